@@ -1,0 +1,231 @@
+====================================
+Ljutomer-MCB Design Review Record
+====================================
+
+1 Scope
+=======
+
+Before design work, the plan was reviewed in one round of three independent
+readings, each given only the requirements and the plan and each looking for
+one kind of fault: ordinary operation, limits and mode changes, and budgets.
+Each finding was worked through as a concrete case. The plan was then fixed,
+and the Ljutomer-MCB Block Specification and the Ljutomer-MCB Interface
+Specification carry the fixes. A second review of the revised plan found the
+cases R2-1 to R2-5. Rows S1 and S2 were found when the interface and the
+budgets were specified. The protocol models add their findings as rows PM1
+and PM2.
+
+2 Findings
+==========
+
+Each finding is listed below with its failing case, its severity, the fix or
+the reason for none, and the testbench run or flow run that covers it. A run
+written as ``+test=NAME`` is a run of the self-checking testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR1
+     - The EOP segment 102 is lost and traffic stops. The markers carry 102,
+       so no carrier ever reports a number beyond E = 102, E sticks, and the
+       open packet blocks the replies behind it.
+     - serious
+     - A marker carries the next number to be assigned, and E is skipped
+       when the floor of every live carrier is above E.
+     - ``+test=loss``
+   * - DR2
+     - The SOP segment 200 is lost and skipped with no packet open. Segments
+       201 and 202 then go out as a packet without its header and unflagged. A core
+       reset sets E in mid-packet with the same result.
+     - serious
+     - A segment without SOP while no packet is open is discarded and
+       counted.
+     - ``+test=loss``, ``+test=resets``
+   * - DR3
+     - The gap timer expires in the cycle in which carrier 2 writes entry E.
+       E moves on and leaves a stale valid entry, which later blocks that
+       carrier's slot release or sends stale data.
+     - serious
+     - A skip is held off in any cycle in which a carrier writes entry E,
+       and skips take one cycle.
+     - pipeline model, ``+test=loss``, ``+test=models``
+   * - DR4
+     - With slots written in order behind a release pointer, ``mod3_ready``
+       stuck low stalls the ingress within 127 slots, and the configuration
+       packet that would disable carrier 3 cannot enter. Clearing all
+       weights or enables has the same effect.
+     - serious
+     - Any free slot is used, disabling a carrier flushes its queue, and
+       with no carrier enabled and weighted the data packets are dropped at
+       the ingress.
+     - ``+test=mapper``
+   * - DR5
+     - Receiver 1 is reset while ``m_axis_tready`` is low. The issue queue
+       still holds its old descriptors when it restarts at slot 0. New data
+       goes out under the old descriptors, and their release frees live
+       slots.
+     - serious
+     - The core side acknowledges a receiver restart only when no issued
+       read of that carrier remains.
+     - ``+test=backpressure``
+   * - DR6
+     - The far end is reset and numbers again from 0, which is behind E.
+       Every segment is late, but late traffic keeps the silence timers
+       alive. Resynchronization waits for up to 16,639 segments, or for ever
+       on a lightly loaded link.
+     - serious
+     - Late segments and markers do not restart the silence timer, and when
+       every carrier is lost the next arrival sets E.
+     - ``+test=carrier``
+   * - DR7
+     - The reorder buffers, not the scoreboard, bound the differential
+       delay. The 64 slots of a carrier hold 64.5 us at 500 Mb/s and 55.1 us
+       at 585 Mb/s, and entries above 256 add no tolerance.
+     - serious
+     - Both bounds are stated in the specification. The macro count is
+       fixed by the requirements.
+     - ``+test=reorder`` at the stated bound
+   * - DR8
+     - Cut-through delivery meets the 7-cycle bound but drops
+       ``m_axis_tvalid`` inside a packet while its next segment is still in
+       flight, 82 cycles between groups of four segments at 40 MHz.
+     - serious
+     - The specification states that tvalid may fall inside a packet while
+       the next segment is missing, and that present segments go out back to
+       back.
+     - ``+test=reorder``
+   * - DR9
+     - With the carrier select after the macros, the worst bit travels about
+       2.7 mm around the blocked macros and the keep-out, and misses by 0.36
+       to 0.5 ns even with a +1.0 ns offset.
+     - serious
+     - Each carrier's data is captured in its channel with a small late
+       offset, and the four-way select is registered a cycle later (6 of 7
+       edges). Channels of 80 um separate the pairs.
+     - placed and routed timing, offset table
+   * - DR10
+     - Delay added to leaf clock nets only makes registers late. The early
+       offset planned on the scoreboard valid bits cannot be built, and the
+       insertion limit has no room for offsets.
+     - serious
+     - All offsets are late, and the tree latency plus the largest offset
+       stays within 3.0 ns.
+     - insertion-delay script on the routed run, offset table
+   * - DR11
+     - About 600 macro address and data inputs need about 0.85 ns of hold at
+       the slow corner, about two delay cells each, which is half the
+       hold-buffer budget.
+     - serious
+     - The bit masks and BIST inputs are tied constant, and the registers
+       that drive the macro inputs take a late offset (see S2).
+     - hold-buffer share script on the routed run
+   * - DR12
+     - During an ingress burst the weights are added in each cycle. The
+       deficits saturate or wrap, and the split is wrong afterwards.
+     - minor
+     - Weights are added only while a segment waits, and the deficits are
+       clamped.
+     - ``+test=mapper``
+   * - DR13
+     - An eight-word reply takes the egress while the next segment waits,
+       so its first word comes later than 7 cycles.
+     - minor
+     - Cycles in which a reply occupies the egress are excluded from the
+       bound, as the specification states.
+     - ``+test=config``, latency assertion in the demapper
+   * - DR14
+     - In scan shift the hold fails at the entry hop of each late group, and
+       at the slow corner as well as the fast one.
+     - minor
+     - Hold buffers are placed at the entry hop of each group and sized at
+       both corners.
+     - shift-mode timing at both corners
+   * - DR15
+     - The arrival time wraps after 504 us, and the maximum-wait counter
+       aliases under long backpressure.
+     - minor
+     - The wait saturates at 65,535 cycles.
+     - ``+test=backpressure``
+   * - R2-1
+     - Carrier 3 runs with a longer delay than the others and is declared
+       lost. Everything it delivers afterwards is behind E. It does not
+       restart its silence timer and does not rejoin while traffic flows.
+     - serious
+     - A lost carrier rejoins with a fresh silence timer when it delivers
+       anything less than ``SB_ENTRIES`` behind E, and every carrier rejoins
+       when E is set again.
+     - ``+test=carrier``
+   * - R2-2
+     - A long egress stall stops the issue queue, the carriers deliver
+       nothing at or above E, and healthy carriers are declared lost. When
+       all are lost, E is set afresh and jumps over the segments stored in
+       the scoreboard.
+     - serious
+     - The silence timers are frozen while the issue queue is full or a
+       receiver has no free slot, and E is set again only after the
+       scoreboard has drained in order and an open packet has been closed
+       with tuser.
+     - ``+test=backpressure``
+   * - R2-3
+     - All modulators stall, the packet buffer fills with their queued
+       segments, and the configuration packets that would disable the
+       carriers cannot enter.
+     - serious
+     - After FULL_TIMEOUT cycles of refusal the ingress discards the current
+       data packet, uses up one number, and drops data packets until a slot
+       is free. Configuration packets are never discarded.
+     - ``+test=mapper``
+   * - R2-4
+     - A carrier sends a marker with the next number while a segment that
+       already holds that number has not yet been scheduled onto another
+       carrier. The far end skips the number on an error-free link.
+     - serious
+     - Numbers are assigned in the scheduler when a segment is given to a
+       carrier, and a marker carries the lowest number not yet given to any
+       carrier.
+     - segment model, ``+test=mapper``, ``+test=models``
+   * - R2-5
+     - A core reset shorter than a receiver clock period is not seen by the
+       receivers, which keep their pointers while the core side restarts
+       from zero.
+     - serious
+     - Each carrier starts only after both sides have flushed and
+       acknowledged, and each reset has a specified minimum length.
+     - ``+test=resets``, ``+test=resets +seed=2``
+   * - S1
+     - A core reset lasts longer than about seven receiver cycles. During it
+       each receiver sees ``core_ack`` low, restarts and raises ``rx_up``.
+       After the reset the core side waits to see ``rx_up`` low, which does
+       not happen, and all four carriers hang.
+     - serious
+     - After a core reset the core side holds ``core_ack`` low for at least
+       32 cycles instead of waiting for ``rx_up`` low, and then waits for
+       ``rx_up`` high.
+     - ``+test=resets``, ``+test=resets +seed=2`` (core reset released last)
+   * - S2
+     - With the planned +0.5 ns offset, the macro address and data pins
+       still lack 0.19 to 0.34 ns of hold at the slow corner, which the
+       offset alone does not close.
+     - minor
+     - One delay cell at each address and data pin (about 550 cells, 0.46%
+       of the cell area) closes the rest. A larger offset would only move
+       the delay cells to the inputs of the offset registers.
+     - routed hold timing, hold-buffer share script
+   * - PM1
+     - Protocol model finding. Entry added after the model run (to be
+       completed).
+     - to be completed
+     - to be completed
+     - to be completed
+   * - PM2
+     - Protocol model finding. Entry added after the model run (to be
+       completed).
+     - to be completed
+     - to be completed
+     - to be completed
