@@ -1,0 +1,210 @@
+# ---------------------------------------------------------------------------
+# setup.tcl : libraries, outline and settings of every layout stage
+# ---------------------------------------------------------------------------
+
+set design_name mcb
+
+# ---------------------------------------------------------------------------
+# Paths
+# ---------------------------------------------------------------------------
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set flow_dir    [file dirname [file normalize [info script]]]
+set root_dir    [file dirname $flow_dir]
+set build_dir   [env_or FLOW_BUILD build/mcb]
+set netlist     [env_or FLOW_NETLIST build/synth/mcb.v]
+set sdc_file    [env_or FLOW_SDC constraints/mcb_func.sdc]
+set thread_count [env_or FLOW_THREADS 8]
+
+# Sign-off reads the flow platform's views of the kit, so the layout uses the
+# same technology and cell LEFs. The two-port macro is not in the platform and
+# comes from the kit's SRAM library.
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+set tech_lef  $platform_dir/lef/sg13g2_tech.lef
+set cell_lef  $platform_dir/lef/sg13g2_stdcell.lef
+set macro_lef [list \
+  $sram_dir/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $sram_dir/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef]
+
+set corner_libs [dict create \
+  slow [list \
+    $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $sram_dir/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+    $sram_dir/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib] \
+  fast [list \
+    $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $sram_dir/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+    $sram_dir/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]]
+
+set rc_script $platform_dir/setRC.tcl
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+# Standard-cell area of the synthesized netlist without macros and without the
+# synthesis buffers, which the floorplan removes. The outline follows from it
+# and stays fixed once the RTL is frozen.
+set synth_cell_area_um2 1424416
+
+set macro_area_um2       [expr {2 * 784.48 * 191.34 + 8 * 685.49 * 219.77}]
+set target_utilization   0.62
+set outline_aspect       1.5
+set keepout_share        0.10
+set die_area_limit_um2   7.0e6
+
+# 30.24 um is a whole number of both track pitches (63 x 0.48, 72 x 0.42),
+# so the rows, the tracks and the cell pins share one grid.
+set core_margin  30.24
+set site_width   0.48
+set row_height   3.78
+
+# Utilization counts cells and macros over the core less the keep-out, and
+# the keep-out is a tenth of the die. With die height h and width 1.5 h:
+#   (1.5 h - 2 m)(h - 2 m) - 0.15 h^2 = A / U
+set needed_area [expr {($synth_cell_area_um2 + $macro_area_um2) / $target_utilization}]
+set quad_a [expr {$outline_aspect - $keepout_share * $outline_aspect}]
+set quad_b [expr {-2.0 * $core_margin * ($outline_aspect + 1.0)}]
+set quad_c [expr {4.0 * $core_margin * $core_margin - $needed_area}]
+set die_height_estimate [expr {(-$quad_b + sqrt($quad_b * $quad_b - 4.0 * $quad_a * $quad_c)) / (2.0 * $quad_a)}]
+
+set core_rows  [expr {int(round(($die_height_estimate - 2.0 * $core_margin) / $row_height))}]
+set core_sites [expr {int(round(($outline_aspect * $die_height_estimate - 2.0 * $core_margin) / $site_width))}]
+
+set core_width  [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set die_width   [expr {$core_width + 2.0 * $core_margin}]
+set die_height  [expr {$core_height + 2.0 * $core_margin}]
+set die_box     [list 0 0 $die_width $die_height]
+set core_box    [list $core_margin $core_margin \
+                      [expr {$core_margin + $core_width}] \
+                      [expr {$core_margin + $core_height}]]
+
+# ---------------------------------------------------------------------------
+# Macro groups and channels
+# ---------------------------------------------------------------------------
+
+# Each pair faces its pin edges across the pair channel, and the pairs stand
+# apart by group channels for the routes around obstructed macros.
+set pair_channel   140.0
+set group_channel   80.0
+set east_strip     380.0
+set macro_halo       5.0
+
+set reorder_pairs [list \
+  {u_reorder0_lo u_reorder0_hi} \
+  {u_reorder1_lo u_reorder1_hi} \
+  {u_reorder2_lo u_reorder2_hi} \
+  {u_reorder3_lo u_reorder3_hi}]
+set pktbuf_pair {u_pktbuf.u_bank0 u_pktbuf.u_bank1}
+
+# ---------------------------------------------------------------------------
+# Keep-out for the process and temperature monitor
+# ---------------------------------------------------------------------------
+
+# A square of a tenth of the die, on the north edge of the core, with its east
+# side one group channel west of the reorder macros.
+set keepout_side   [expr {$site_width * round(sqrt($keepout_share * $die_width * $die_height) / $site_width)}]
+set keepout_layers {Metal1 Metal2 Metal3 Metal4}
+
+# Rows stop this far from the keep-out, so that no rail or cell shape on
+# Metal1 touches its obstruction.
+set keepout_halo 2.0
+
+# ---------------------------------------------------------------------------
+# Pins and routing layers
+# ---------------------------------------------------------------------------
+
+set pin_layer_horizontal Metal3
+set pin_layer_vertical   Metal2
+
+set signal_layer_min Metal2
+set signal_layer_max Metal5
+set supply_layers    {Metal1 Metal5 TopMetal1 TopMetal2}
+
+# The platform's track pitches miss the cells' pin grid. These pitches put
+# vertical tracks on every site and horizontal ones on the pin rows.
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Crowded Metal2 at the cell and macro pins slows detailed routing most, so
+# the global router leaves more of it free than of the upper layers.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+set scan_chains_core 12
+set scan_map {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+# A synchronizer's first stage stays a plain flop, so that no chain passes
+# through it or ends on it and only its second stage reads it.
+set scan_excluded_pattern {*stage1_q*}
+
+# ---------------------------------------------------------------------------
+# Placement and repair
+# ---------------------------------------------------------------------------
+
+set place_density   0.62
+# Clock gates come only from the RTL's wrapper, and repair picks no bus keeper
+set dont_use_cells  {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
+set setup_margin    0.0
+
+# ---------------------------------------------------------------------------
+# Stage helpers
+# ---------------------------------------------------------------------------
+
+proc read_libraries {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach lef $::macro_lef {
+    read_lef $lef
+  }
+
+  define_corners {*}[dict keys $::corner_libs]
+  dict for {corner libs} $::corner_libs {
+    foreach lib $libs {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc read_stage {name} {
+  read_libraries
+  read_db $::build_dir/$name.odb
+  read_sdc $::sdc_file
+  source $::rc_script
+  set_thread_count $::thread_count
+}
+
+proc write_stage {name} {
+  write_db  $::build_dir/$name.odb
+  write_def $::build_dir/$name.def
+}
+
+proc find_macro {name} {
+  set pattern "*${name}*"
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "macro $name: [llength $found] instances match $pattern"
+  }
+  return [lindex $found 0]
+}
