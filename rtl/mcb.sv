@@ -189,7 +189,9 @@ module mcb #(
   // Mapper
   // ---------------------------------------------------------------------------
 
-  mcb_mapper u_mapper (
+  mcb_mapper #(
+    .SB_ENTRIES (SB_ENTRIES)
+  ) u_mapper (
     .clk             (clk_core),
     .rst_n           (rst_core_sync_n),
     .scan_en         (scan_en),
