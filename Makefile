@@ -1,0 +1,178 @@
+# ---------------------------------------------------------------------------
+# Makefile : synthesis, layout stages and checks of mcb
+# ---------------------------------------------------------------------------
+
+include tools/tools.mk
+-include model/protocol/model.mk
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+SB_ENTRIES ?= 320
+
+SYNTH_DIR  ?= build/synth
+FLOW_BUILD ?= build/mcb
+STAMPS     := $(FLOW_BUILD)/stamps
+
+RTL := $(sort $(wildcard rtl/*.sv))
+SDC := constraints/mcb_func.sdc constraints/mcb_shift.sdc
+
+# Layout stages in flow order, each run by flow/STAGE.tcl. Every other flow
+# script but the ECO is a helper that any stage may source.
+STAGES       := floorplan pdn place cts route finish
+FLOW_SETUP   := flow/setup.tcl
+FLOW_HELPERS := $(filter-out $(FLOW_SETUP) $(STAGES:%=flow/%.tcl) flow/eco.tcl,$(sort $(wildcard flow/*.tcl)))
+
+# Views that the checks read
+PLACED_DEF   ?= $(FLOW_BUILD)/3_place.def
+ROUTED_NET   ?= $(FLOW_BUILD)/5_route.v
+SIGNOFF_CONF := signoff/mcb.toml
+
+.PHONY: all synth $(STAGES) equiv equiv-synth bench sizes xcheck check-floorplan early ci signoff clean FORCE
+
+all: finish
+
+# ---------------------------------------------------------------------------
+# Input hashes
+# ---------------------------------------------------------------------------
+
+# Each stage has a hash file that lists the sums of its input files and the
+# settings that shape it. The file is rewritten only when that list changes,
+# so a stage reruns when the content of an input changes and never for a
+# date alone. Words: files, settings.
+define write_hash
+	@mkdir -p $(@D)
+	@set -e; { sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+SYNTH_INPUTS   = $(RTL) constraints/mcb_func.sdc $(SYNTH_SCRIPT) tools/tools.mk
+SYNTH_SETTINGS = SB_ENTRIES=$(SB_ENTRIES) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) $(SYNTH_VERSION)
+
+$(SYNTH_DIR)/synth.hash: FORCE
+	$(call write_hash,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+$(SYNTH_DIR)/mcb.v: $(SYNTH_DIR)/synth.hash
+	@mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages $@
+	$(call synth_run,$(SYNTH_DIR),$(SB_ENTRIES)) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+
+synth: $(SYNTH_DIR)/mcb.v
+
+# ---------------------------------------------------------------------------
+# Layout stages
+# ---------------------------------------------------------------------------
+
+# A stage's inputs are its own script, the shared setup and helpers, the
+# constraints, the router version and the stamp of the stage before it. The
+# first stage takes the synthesized netlist instead of a stamp.
+export FLOW_BUILD
+export FLOW_NETLIST := $(SYNTH_DIR)/mcb.v
+export FLOW_SDC     := constraints/mcb_func.sdc
+export FLOW_THREADS := $(PNR_THREADS)
+
+STAGE_SETTINGS = FLOW_SDC=$(FLOW_SDC) $(PNR_VERSION)
+
+define stage_rules
+$(STAMPS)/$(1).hash: $(2) FORCE
+	$$(call write_hash,$(2) $(FLOW_SETUP) flow/$(1).tcl $(FLOW_HELPERS) $(SDC),$(STAGE_SETTINGS))
+
+$(STAMPS)/$(1).done: $(STAMPS)/$(1).hash
+	rm -f $$@
+	$$(call pnr_run,flow/$(1).tcl) > $(FLOW_BUILD)/$(1).log 2>&1 \
+	    || { tail -30 $(FLOW_BUILD)/$(1).log; exit 1; }
+	cp $$< $$@
+
+$(1): $(STAMPS)/$(1).done
+endef
+
+$(eval $(call stage_rules,floorplan,$(SYNTH_DIR)/mcb.v))
+$(eval $(call stage_rules,pdn,$(STAMPS)/floorplan.done))
+$(eval $(call stage_rules,place,$(STAMPS)/pdn.done))
+$(eval $(call stage_rules,cts,$(STAMPS)/place.done))
+$(eval $(call stage_rules,route,$(STAMPS)/cts.done))
+$(eval $(call stage_rules,finish,$(STAMPS)/route.done))
+
+# ---------------------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------------------
+
+equiv-synth: synth
+	$(call equiv_run,$(SYNTH_DIR)/mcb.v,$(SYNTH_DIR)/stages,build/equiv/synth,$(SB_ENTRIES))
+
+equiv: route
+	$(call equiv_run,$(ROUTED_NET),$(SYNTH_DIR)/stages,build/equiv/route,$(SB_ENTRIES))
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+bench:
+	signoff run $(SIGNOFF_CONF) --only lock,design,bench
+
+sizes:
+	bash tests/sizes.sh
+
+xcheck:
+	bash tools/reset_xcheck.sh
+
+# The check runs on the placed design, then once on each damaged copy that
+# tests/cases holds, each of which must fail on the item that it names.
+FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan_*.tcl))
+
+check-floorplan: place
+	$(call pnr_run,scripts/check_floorplan.tcl)
+	@set -e; for case in $(FLOORPLAN_CASES); do \
+	    item=$$(sed -n 's/^# expect: //p' $$case); \
+	    [ -n "$$item" ] || { echo "$$case: names no expected item"; exit 1; }; \
+	    if CHECK_CASE=$$case $(call pnr_run,scripts/check_floorplan.tcl) > $(FLOW_BUILD)/case.log 2>&1; then \
+	        echo "$$case: passed, a failure of $$item was expected"; exit 1; \
+	    fi; \
+	    grep -q "^FAIL  $$item " $(FLOW_BUILD)/case.log \
+	        || { echo "$$case: did not fail on $$item"; tail -5 $(FLOW_BUILD)/case.log; exit 1; }; \
+	    echo "$$case: fails on $$item as expected"; \
+	done
+
+early: place
+	signoff run $(SIGNOFF_CONF) --early $(PLACED_DEF)
+
+# CI runs the flow through routing, or as far as the stage scripts reach
+# until routing has one, and proves the last netlist of that run.
+CI_STAGES := $(foreach stage,floorplan pdn place cts route,$(if $(wildcard flow/$(stage).tcl),$(stage)))
+CI_EQUIV  := $(if $(filter route,$(CI_STAGES)),equiv,equiv-synth)
+
+# A check that fails does not stop the others, but the flow's checks need the
+# flow. The closing line counts the checks.
+ci:
+	@passed=0; failed=0; \
+	count() { if $(MAKE) $$1; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$1 failed"; return 1; fi; }; \
+	count bench; \
+	if count $(lastword $(CI_STAGES)); then \
+	    for check in early check-floorplan $(CI_EQUIV); do count $$check; done; \
+	else \
+	    failed=$$((failed + 3)); echo "ci: the checks of the flow did not run"; \
+	fi; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Sign-off rebuilds every stage from nothing, then runs the sign-off command
+# and the project's own checks. A failed check does not stop the others.
+signoff: clean
+	$(MAKE) finish
+	status=0; \
+	signoff run $(SIGNOFF_CONF) || status=1; \
+	for check in sizes xcheck check-floorplan; do \
+	    $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_BUILD) build/equiv
+
+FORCE:
