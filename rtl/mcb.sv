@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module mcb #(
-  parameter int SB_ENTRIES = 256
+  parameter int SB_ENTRIES = 320
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

@@ -22,7 +22,14 @@ module mcb_reset_sync (
     end
   end
 
-  // Pass the port straight through in scan so that the tester controls the reset
-  assign rst_out_n = test_mode ? rst_in_n : stage2_q;
+  // Pass the port straight through in scan so that the tester controls the
+  // reset. The select is a kit mux cell, because a mux built from gates can
+  // glitch the clear pins when test_mode changes.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage2_q),
+    .A1 (rst_in_n),
+    .S  (test_mode),
+    .X  (rst_out_n)
+  );
 
 endmodule
