@@ -214,11 +214,14 @@ set_io_pin_constraint -region left:${pin_margin}-${die_middle_y} \
 set_io_pin_constraint -region left:${die_middle_y}-[expr {$die_height - $pin_margin}] \
   -pin_names [port_names {m_axis_*}]
 
-# Carrier side, east: one band a carrier from the north, beside its receiver
+# Carrier side, east: one band a carrier from the north, beside its receiver.
+# Each band stops 5 um short of its neighbour, because the pin placer rounds
+# to its track grid and could otherwise put an edge pin in the next band.
 set band_height [expr {$die_height / 4.0}]
+set band_gap    5.0
 for {set carrier 0} {$carrier < 4} {incr carrier} {
-  set band_top    [expr {min($die_height - $pin_margin, $die_height - $carrier * $band_height)}]
-  set band_bottom [expr {max($pin_margin, $die_height - ($carrier + 1) * $band_height)}]
+  set band_top    [expr {min($die_height - $pin_margin, $die_height - $carrier * $band_height - $band_gap)}]
+  set band_bottom [expr {max($pin_margin, $die_height - ($carrier + 1) * $band_height + $band_gap)}]
   set_io_pin_constraint -region right:${band_bottom}-${band_top} \
     -pin_names [port_names [list mod${carrier}_* dem${carrier}_* clk_rx${carrier} rst_rx${carrier}_n]]
 }

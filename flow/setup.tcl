@@ -53,7 +53,7 @@ set rc_script $platform_dir/setRC.tcl
 # Standard-cell area of the synthesized netlist without macros and without the
 # synthesis buffers, which the floorplan removes. The outline follows from it
 # and stays fixed once the RTL is frozen.
-set synth_cell_area_um2 1424416
+set synth_cell_area_um2 1618200
 
 set macro_area_um2       [expr {2 * 784.48 * 191.34 + 8 * 685.49 * 219.77}]
 set target_utilization   0.62
@@ -164,6 +164,74 @@ set dont_use_cells  {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 set setup_margin    0.0
 
 # ---------------------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------------------
+
+set shift_sdc_file [env_or FLOW_SHIFT_SDC constraints/mcb_shift.sdc]
+
+# The kit's fanout limit of 8 holds on clock nets too, so it bounds the
+# leaf clusters. Long buffer distances and strong cells keep clk_core, which
+# starts at the south edge, within its insertion limit.
+set cts_cluster_size    8
+set cts_buffer_distance 800
+set cts_max_skew        0.5
+set cts_root_buffer     sg13g2_buf_16
+set cts_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Limits of the specification, in ns. The skew limit holds among the
+# registers without an offset, and the insertion limit counts the offsets.
+set clock_insertion_limits {clk_core 3.0 clk_rx* 2.7}
+set clock_skew_limit       0.6
+
+# Each offset is the clock arrival of a group's registers after the clock
+# pins of the group's macros on the same clock, at the slow corner. Words:
+# value in ns, reason.
+set tree_offsets [dict create \
+  reorder_capture [list 0.40 "The derated 6.93 ns access of a reorder macro leaves 0.07 ns of the period to its capture register."] \
+  pktbuf_capture  [list 0.30 "The derated 6.79 ns access of a packet buffer bank and its 2:1 bank select miss the period by 0.01 ns."] \
+  macro_inputs    [list 0.70 "The macros need up to 0.99 ns of hold on address and data at the slow corner, against 0.32 ns from the clock of a register beside them."]]
+
+# Offsets are built as a buffer at the group's registers on each leaf net,
+# fed through a chain of the cells below. Words: cell, delay in ns at the
+# slow corner as a first guess, which the chain then measures. A small
+# buffer is the finest step. An offset stays clear of the insertion limit by
+# the margin, which routing uses, and the tolerance bounds how far routing
+# may move a built offset below its plan.
+set offset_driver           sg13g2_buf_8
+set offset_chain_cells      {sg13g2_buf_1 0.08 sg13g2_dlygate4sd1_1 0.19 sg13g2_dlygate4sd2_1 0.27 sg13g2_dlygate4sd3_1 0.62}
+set offset_tolerance        0.10
+set offset_insertion_margin 0.15
+
+# Hold is repaired with this much in hand at both corners and in both modes,
+# because routing and extraction move the short paths by a few tens of ps.
+set hold_margin 0.05
+
+# Repair names its hold buffers hold followed by a number, and any other
+# delay cell outside the offsets counts as one too. Their area must stay
+# under the specification's share of the cell area.
+set hold_buffer_patterns {hold[0-9]*}
+set delay_cell_pattern   sg13g2_dlygate*
+set hold_share_limit     0.02
+
+# ---------------------------------------------------------------------------
+# Routing and finish
+# ---------------------------------------------------------------------------
+
+set antenna_diode        sg13g2_antennanp
+set antenna_ratio_margin 10
+
+# Decap cells break the kit's Metal1 spacing rule, so the rows get plain fill.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+set klayout_tech  $platform_dir/sg13g2.lyt
+set stdcell_gds   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set macro_gds [list \
+  $sram_dir/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+  $sram_dir/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds]
+
+# ---------------------------------------------------------------------------
 # Stage helpers
 # ---------------------------------------------------------------------------
 
@@ -188,6 +256,53 @@ proc read_stage {name} {
   read_sdc $::sdc_file
   source $::rc_script
   set_thread_count $::thread_count
+}
+
+# Both modes, with port budgets that follow the built tree. The func mode
+# keeps the corners of the libraries as its scenes, and shift gets its own.
+proc read_modes {} {
+  set ::clock_tree_built 1
+  read_sdc -mode func $::sdc_file
+  set_mode shift
+  dict for {corner libs} $::corner_libs {
+    define_scene shift_$corner -mode shift -liberty $libs
+  }
+  read_sdc -mode shift $::shift_sdc_file
+  set_mode func
+}
+
+# Worst setup and hold slack by path group in every scene
+proc report_scenes {stage} {
+  foreach scene [sta::scenes] {
+    puts "$stage: scene [$scene name]"
+    report_checks -path_delay max -scenes [$scene name] -format slack_only
+    report_checks -path_delay min -scenes [$scene name] -format slack_only
+  }
+}
+
+# Violations in the router's report. A report that has lines but no
+# violation in the known form stops the stage, since it was not understood.
+proc router_violations {report_file} {
+  if {![file exists $report_file]} {
+    error "no router report $report_file"
+  }
+  set count 0
+  set lines 0
+  set report [open $report_file]
+  while {[gets $report line] >= 0} {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    incr lines
+    if {[string match "violation type*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $report
+  if {$lines > 0 && $count == 0} {
+    error "$report_file has $lines lines and no violation could be read from them"
+  }
+  return $count
 }
 
 proc write_stage {name} {
