@@ -28,7 +28,7 @@ PLACED_DEF   ?= $(FLOW_BUILD)/3_place.def
 ROUTED_NET   ?= $(FLOW_BUILD)/5_route.v
 SIGNOFF_CONF := signoff/mcb.toml
 
-.PHONY: all synth $(STAGES) equiv equiv-synth bench sizes xcheck check-floorplan early ci signoff clean FORCE
+.PHONY: all synth $(STAGES) equiv equiv-synth bench sizes xcheck scan-shift check-floorplan early ci signoff clean FORCE
 
 all: finish
 
@@ -122,6 +122,11 @@ sizes:
 xcheck:
 	bash tools/reset_xcheck.sh
 
+# The shift simulation flushes every chain of the newest netlist, then each
+# damaged copy that tests/cases describes, each of which must fail.
+scan-shift:
+	bash tools/scan_shift.sh --cases
+
 # The check runs on the placed design, then once on each damaged copy that
 # tests/cases holds, each of which must fail on the item that it names.
 FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan_*.tcl))
@@ -167,7 +172,7 @@ signoff: clean
 	$(MAKE) finish
 	status=0; \
 	signoff run $(SIGNOFF_CONF) || status=1; \
-	for check in sizes xcheck check-floorplan; do \
+	for check in sizes xcheck scan-shift check-floorplan; do \
 	    $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
