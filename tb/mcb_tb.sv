@@ -1,0 +1,2713 @@
+// ---------------------------------------------------------------------------
+// mcb_tb.sv : self-checking top-level testbench of the bonding block
+// ---------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module mcb_tb;
+
+  import mcb_model::*;
+
+  // =========================================================================
+  // Random numbers
+  // =========================================================================
+
+  // Own generator, so that every simulator and every netlist start state
+  // sees the same stimulus for one seed.
+  logic [63:0] rng_state = 64'h1;
+
+  function automatic int unsigned random32();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 7);
+    rng_state = rng_state ^ (rng_state << 17);
+    return rng_state[47:16];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'(random32() % $unsigned(high - low + 1));
+  endfunction
+
+  function automatic bit chance(int permille);
+    return random_range(0, 999) < permille;
+  endfunction
+
+  // =========================================================================
+  // Run settings
+  // =========================================================================
+
+  localparam int CARRIERS = 4;
+
+  string       test_name   = "workload";
+  int unsigned seed        = 1;
+  real         core_period = 7.692;
+  // Entry count of the design's default build. The bench cannot read the
+  // design's parameter, so this follows rtl/mcb.sv, and a run at another
+  // size passes +sb_entries. A mismatch shows as an index beyond the count
+  // or as numbers that were never sent.
+  int          sb_entries  = 320;
+  real         rx_period [CARRIERS] = '{25.0, 25.0, 25.0, 25.0};
+  real         run_limit_us = 900.0;
+  // Trace bits of +verbose: 1 modulator words, 4 egress words, 8 ingress
+  // words, 32 egress stalls, 64 commands and replies
+  int          verbose = 0;
+  int          dr7_percent = 97;
+  bit          settings_done = 0;
+
+  initial begin
+    string text;
+    if ($value$plusargs("test=%s", text))
+      test_name = text;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 7.692;
+    if (!$value$plusargs("sb_entries=%d", sb_entries))
+      sb_entries = 320;
+    if (!$value$plusargs("verbose=%d", verbose))
+      verbose = 0;
+    if (!$value$plusargs("dr7_percent=%d", dr7_percent))
+      dr7_percent = 97;
+    rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
+    settings_done = 1;
+  end
+
+  // =========================================================================
+  // Errors and end of run
+  // =========================================================================
+
+  int error_count = 0;
+
+  function automatic string time_text();
+    return $sformatf("%0.3f us", $realtime / 1000.0);
+  endfunction
+
+  function automatic void error(string text);
+    error_count++;
+    if (error_count <= 40)
+      $display("[%s] ERROR %s", time_text(), text);
+    else if (error_count == 41)
+      $display("[%s] ERROR further errors are not printed", time_text());
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%s] %s", time_text(), text);
+  endfunction
+
+
+  // Watchdog
+  bit limit_set = 0;
+
+  initial begin
+    wait (limit_set);
+    #(run_limit_us * 1000.0);
+    error($sformatf("watchdog: test %s still running after %0.0f us", test_name, run_limit_us));
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  // =========================================================================
+  // Clocks and resets
+  // =========================================================================
+
+  logic clk_core = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic clk_rx [CARRIERS] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  logic rst_rx_n [CARRIERS] = '{1'b0, 1'b0, 1'b0, 1'b0};
+
+  initial begin
+    #1;
+    forever begin
+      #(core_period / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  for (genvar c = 0; c < CARRIERS; c++) begin : g_rx_clock
+    initial begin
+      #(1.3 + 2.9 * c);
+      forever begin
+        #(rx_period[c] / 2.0);
+        clk_rx[c] = ~clk_rx[c];
+      end
+    end
+  end
+
+  // Reset state as the checks see it
+  bit core_reset_seen = 0;
+  int core_reset_cycles = 0;
+  int core_epoch = 0;
+
+  // =========================================================================
+  // Design
+  // =========================================================================
+
+  logic [63:0] s_axis_tdata = '0;
+  logic [7:0]  s_axis_tkeep = '0;
+  logic        s_axis_tlast = 1'b0;
+  logic        s_axis_tvalid = 1'b0;
+  logic        s_axis_tready;
+
+  logic [63:0] m_axis_tdata;
+  logic [7:0]  m_axis_tkeep;
+  logic        m_axis_tlast;
+  logic        m_axis_tuser;
+  logic        m_axis_tvalid;
+  logic        m_axis_tready = 1'b0;
+
+  logic [15:0] mod_data [CARRIERS];
+  logic        mod_start [CARRIERS];
+  logic        mod_valid [CARRIERS];
+  logic        mod_ready [CARRIERS] = '{1'b0, 1'b0, 1'b0, 1'b0};
+
+  logic [15:0] dem_data [CARRIERS] = '{16'h0, 16'h0, 16'h0, 16'h0};
+  logic        dem_start [CARRIERS] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  logic        dem_valid [CARRIERS] = '{1'b0, 1'b0, 1'b0, 1'b0};
+
+  logic [15:0] scan_out;
+
+  // Values for the inputs above. Bench procedures set these, and only
+  // module-level code below drives the design's inputs, so that the
+  // simulator schedules every input change.
+  logic [63:0] s_tdata_drive = '0;
+  logic [7:0]  s_tkeep_drive = '0;
+  logic        s_tlast_drive = 1'b0;
+  logic        s_tvalid_drive = 1'b0;
+  logic        m_tready_drive = 1'b0;
+  logic        mod_ready_drive [CARRIERS] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  logic [15:0] dem_data_drive [CARRIERS] = '{16'h0, 16'h0, 16'h0, 16'h0};
+  logic        dem_start_drive [CARRIERS] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  logic        dem_valid_drive [CARRIERS] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  logic        rst_core_drive = 1'b0;
+  logic        rst_rx_drive [CARRIERS] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  event        reset_update;
+
+  always @(reset_update) begin
+    rst_core_n = rst_core_drive;
+    for (int c = 0; c < CARRIERS; c++)
+      rst_rx_n[c] = rst_rx_drive[c];
+  end
+
+  mcb dut (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .clk_rx0       (clk_rx[0]),
+    .clk_rx1       (clk_rx[1]),
+    .clk_rx2       (clk_rx[2]),
+    .clk_rx3       (clk_rx[3]),
+    .rst_rx0_n     (rst_rx_n[0]),
+    .rst_rx1_n     (rst_rx_n[1]),
+    .rst_rx2_n     (rst_rx_n[2]),
+    .rst_rx3_n     (rst_rx_n[3]),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tkeep  (s_axis_tkeep),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tkeep  (m_axis_tkeep),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .mod0_data     (mod_data[0]),
+    .mod0_start    (mod_start[0]),
+    .mod0_valid    (mod_valid[0]),
+    .mod0_ready    (mod_ready[0]),
+    .mod1_data     (mod_data[1]),
+    .mod1_start    (mod_start[1]),
+    .mod1_valid    (mod_valid[1]),
+    .mod1_ready    (mod_ready[1]),
+    .mod2_data     (mod_data[2]),
+    .mod2_start    (mod_start[2]),
+    .mod2_valid    (mod_valid[2]),
+    .mod2_ready    (mod_ready[2]),
+    .mod3_data     (mod_data[3]),
+    .mod3_start    (mod_start[3]),
+    .mod3_valid    (mod_valid[3]),
+    .mod3_ready    (mod_ready[3]),
+    .dem0_data     (dem_data[0]),
+    .dem0_start    (dem_start[0]),
+    .dem0_valid    (dem_valid[0]),
+    .dem1_data     (dem_data[1]),
+    .dem1_start    (dem_start[1]),
+    .dem1_valid    (dem_valid[1]),
+    .dem2_data     (dem_data[2]),
+    .dem2_start    (dem_start[2]),
+    .dem2_valid    (dem_valid[2]),
+    .dem3_data     (dem_data[3]),
+    .dem3_start    (dem_start[3]),
+    .dem3_valid    (dem_valid[3]),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (16'h0000),
+    .scan_out      (scan_out)
+  );
+
+  // =========================================================================
+  // Bench records
+  // =========================================================================
+
+  typedef enum int {
+    FATE_DELIVERED,
+    FATE_DROPPED,
+    FATE_CORRUPTED,
+    FATE_TRUNCATED,
+    FATE_BAD_LENGTH,
+    FATE_SILENCED,
+    FATE_LATE
+  } fate_t;
+
+  class segment_record;
+    int          carrier;
+    longint      pos;
+    logic [15:0] seq;
+    bit          sop;
+    bit          eop;
+    bit          marker;
+    int          length;
+    byte_queue_t payload;
+    fate_t       fate;
+    longint      mod_ps;
+    longint      dem_ps;
+    int          epoch;
+  endclass
+
+  class expected_reply;
+    byte_queue_t bytes;
+    logic [15:0] address;
+    bit          counter_read;
+    bit          value_known;
+    logic [31:0] low;
+    string       what;
+  endclass
+
+  class ingress_packet;
+    int unsigned   id;
+    byte_queue_t   data;
+    bit            is_config;
+    bit            expect_drop;
+    bit            has_reply;
+    expected_reply reply;
+    int            epoch;
+    int            phase;
+    longint        accepted_ps;
+    bit            matched;
+    longint        first_pos;
+    bit_queue_t    seen;
+    bit_queue_t    present;
+  endclass
+
+  class egress_packet;
+    byte_queue_t data;
+    bit          tuser;
+    longint      first_ps;
+    longint      last_ps;
+    int          phase;
+    int          words;
+  endclass
+
+  class line_word;
+    logic [15:0]   data;
+    bit            start;
+    longint        due_ps;
+    bit            last;
+    bit            has_record;
+    segment_record record;
+  endclass
+
+  typedef enum int {
+    MOD_READY_RATE,
+    MOD_READY_STUCK,
+    MOD_READY_ALWAYS
+  } mod_ready_mode_t;
+
+  class carrier_state;
+    // modulator side
+    mod_ready_mode_t ready_mode;
+    int              ready_hold_permille;
+    real             credit;
+    bit              ready;
+    word_queue_t     words;
+    longint          word_ps[$];
+    int              expected_words;
+    bit              last_valid;
+    bit              last_ready;
+    logic [15:0]     last_data;
+    bit              last_start;
+    longint          last_pos;
+    bit              have_last;
+    longint          floor_pos;
+    int              sent;
+    int              data_segments;
+    bit              off_idle;
+    longint          data_bytes;
+    // channel
+    longint          delay_ps;
+    bit              silent;
+    int              loss_permille;
+    int              corrupt_permille;
+    int              truncate_permille;
+    line_word        line[$];
+    segment_record   last_delivered;
+    // demodulator side
+    int              gap_permille;
+    longint          last_dem_ps;
+    int              crc_injected;
+    int              drop_injected;
+    int              late_injected;
+    int              delivered_data;
+    int              delivered_markers;
+
+    function new();
+      ready_mode = MOD_READY_RATE;
+      ready_hold_permille = 0;
+      credit = 0.0;
+      ready = 0;
+      expected_words = -1;
+      last_valid = 0;
+      last_ready = 0;
+      last_data = 16'h0;
+      last_start = 0;
+      last_pos = 0;
+      have_last = 0;
+      floor_pos = -(longint'(1) << 40);
+      sent = 0;
+      data_segments = 0;
+      off_idle = 0;
+      data_bytes = 0;
+      delay_ps = 3000000;
+      silent = 0;
+      loss_permille = 0;
+      corrupt_permille = 0;
+      truncate_permille = 0;
+      last_delivered = null;
+      gap_permille = 0;
+      last_dem_ps = 0;
+      crc_injected = 0;
+      drop_injected = 0;
+      late_injected = 0;
+      delivered_data = 0;
+      delivered_markers = 0;
+    endfunction
+  endclass
+
+  carrier_state carrier [CARRIERS];
+
+  initial begin
+    for (int c = 0; c < CARRIERS; c++)
+      carrier[c] = new();
+  end
+
+  // =========================================================================
+  // Bench state
+  // =========================================================================
+
+  register_model registers = new();
+
+  // Ingress
+  ingress_packet ingress_queue[$];
+  ingress_packet ingress_log[$];
+  ingress_packet ingress_current = null;
+  bit            ingress_busy = 0;
+  int            ingress_word = 0;
+  int            ingress_gap_permille = 0;
+  bit            ingress_hold = 0;
+  bit            s_fire = 0;
+  int unsigned   next_packet_id = 1;
+  int            config_accepted = 0;
+  int            data_accepted = 0;
+
+  // Egress
+  typedef enum int {
+    M_READY_ALWAYS,
+    M_READY_RANDOM,
+    M_READY_LOW,
+    M_READY_BURSTS
+  } m_ready_mode_t;
+
+  m_ready_mode_t m_ready_mode = M_READY_ALWAYS;
+  int            m_ready_permille = 500;
+  int            m_burst_left = 0;
+  egress_packet  egress_data[$];
+  egress_packet  egress_replies[$];
+  byte_queue_t   egress_bytes;
+  bit            egress_open = 0;
+  longint        egress_first_ps = 0;
+  int            egress_words = 0;
+  longint        last_m_valid_ps = 0;
+  bit            last_m_valid = 0;
+  bit            last_m_ready = 0;
+  logic [63:0]   last_m_data = '0;
+  logic [7:0]    last_m_keep = '0;
+  bit            last_m_last = 0;
+  bit            last_m_user = 0;
+  int            egress_truncated = 0;
+  int            egress_packets = 0;
+  int            reply_packets = 0;
+
+  // Throughput window
+  bit            measure_on = 0;
+  longint        measure_bytes = 0;
+
+  // Bubble watch
+  bit            bubble_watch = 0;
+  bit            bubble_started = 0;
+  int            bubble_count = 0;
+  int            bubble_words = 0;
+
+  // Replies
+  expected_reply expected_replies[$];
+  int            replies_owed = 0;
+  bit            diagnostic_read = 0;
+  logic [31:0]   last_reply_value = '0;
+
+  // Mapper and channel bookkeeping
+  segment_record seg_by_pos [longint];
+  longint        epoch_reference = 0;
+  bit            epoch_has_reference = 0;
+  longint        match_last_pos = -(longint'(1) << 40);
+  int            match_packet = 0;
+  ingress_packet match_current = null;
+
+  int     drop_next_sop = 0;
+  int     drop_next_eop = 0;
+  int     drop_next_middle = 0;
+  int     drop_next_any = 0;
+  int     corrupt_next = 0;
+  int     truncate_next = 0;
+  int     bad_length_next = 0;
+  int     rule_mask = 4'hF;
+  longint renumber_offset = 0;
+  longint late_below_pos = -(longint'(1) << 40);
+  longint far_next_pos = 0;
+
+  // Phase
+  int  phase_number = 0;
+  bit  phase_strict = 1;
+  bit  phase_allow_unsent = 0;
+  int  phase_first_packet = 0;
+  int  phase_first_egress = 0;
+  longint phase_far_start = 0;
+  int  phase_delivered = 0;
+
+  // Expected counters
+  longint expected_counter [int];
+  bit     counters_known = 1;
+  int     expected_lost [CARRIERS] = '{0, 0, 0, 0};
+
+  // Core cycle count
+  longint core_cycle = 0;
+  longint last_mod_data_ps = 0;
+
+  // Carriers switched off by ENABLE, as the bench has commanded them
+  logic [3:0] cut_allowed = 4'h0;
+  logic [3:0] carrier_off = 4'h0;
+
+  // =========================================================================
+  // Bench procedures
+  // =========================================================================
+
+  // Procedures sit in a class so that the simulator compiles each of them
+  // once instead of expanding it at every call.
+  class bench_procedures;
+
+    task finish_run();
+      check_replies_done();
+      if (error_count == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL %0d errors in test %s", error_count, test_name);
+      end
+      $finish;
+    endtask
+
+    // =======================================================================
+    // Ingress driver
+    // =======================================================================
+
+    function void drive_ingress_word();
+      int base;
+      int remaining;
+      logic [63:0] data;
+      logic [7:0] keep;
+      base = 8 * ingress_word;
+      remaining = ingress_current.data.size() - base;
+      data = '0;
+      keep = '0;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (lane < remaining) begin
+          data[8 * lane +: 8] = ingress_current.data[base + lane];
+          keep[lane] = 1'b1;
+        end
+      end
+      s_tdata_drive  = data;
+      s_tkeep_drive  = keep;
+      s_tlast_drive  = remaining <= 8;
+      s_tvalid_drive = 1'b1;
+    endfunction
+
+    function void ingress_accepted(ingress_packet packet);
+      packet.accepted_ps = now_ps();
+      packet.epoch = core_epoch;
+      packet.phase = phase_number;
+      if (packet.is_config) begin
+        config_accepted++;
+        bump_counter(ADDR_CONFIG_PACKETS);
+      end else begin
+        data_accepted++;
+        ingress_log.push_back(packet);
+        if (!packet.expect_drop)
+          bump_counter(ADDR_PACKETS_IN);
+        else
+          bump_counter(ADDR_INGRESS_DROPS);
+      end
+    endfunction
+
+    // The design may act on a command, and reply to it, once the word that
+    // holds byte 21 is in, before the rest of a long packet.
+    function void command_seen(ingress_packet packet);
+      if (packet.data[14] == OPCODE_WRITE && {packet.data[16], packet.data[17]} == ADDR_ENABLE) begin
+        cut_allowed = cut_allowed | ~packet.data[21][3:0];
+        carrier_off = carrier_off & packet.data[21][3:0];
+      end
+      if (!packet.has_reply)
+        return;
+      // A read of CONFIG_PACKETS may or may not count its own packet
+      if (packet.reply.counter_read && counter_is_known(packet.reply.address)) begin
+        packet.reply.value_known = 1;
+        packet.reply.low = 32'(expected_counter[packet.reply.address]);
+      end
+      expected_replies.push_back(packet.reply);
+    endfunction
+
+    function void ingress_update();
+      if (s_fire) begin
+        ingress_word++;
+        if (ingress_current.is_config && ingress_word == 3 && ingress_current.data.size() >= COMMAND_BYTES)
+          command_seen(ingress_current);
+        if (8 * ingress_word >= ingress_current.data.size()) begin
+          if (verbose[6] && ingress_current.is_config)
+          note($sformatf("command %0d accepted: %s", ingress_current.id, bytes_text(ingress_current.data, 22)));
+        ingress_accepted(ingress_current);
+          ingress_current = null;
+          ingress_busy = 0;
+        end
+        s_tvalid_drive = 1'b0;
+      end
+      s_fire = 0;
+
+      // A packet cut by a core reset is abandoned, since the design has lost it
+      if (!rst_core_n && ingress_busy && ingress_word > 0) begin
+        ingress_current = null;
+        ingress_busy = 0;
+        s_tvalid_drive = 1'b0;
+      end
+
+      if (!ingress_busy && !ingress_hold && ingress_queue.size() > 0) begin
+        ingress_busy = 1;
+        ingress_current = ingress_queue.pop_front();
+        ingress_word = 0;
+      end
+
+      if (ingress_busy && !s_tvalid_drive) begin
+        if (!chance(ingress_gap_permille))
+          drive_ingress_word();
+      end
+      if (!ingress_busy) begin
+        s_tvalid_drive = 1'b0;
+        s_tlast_drive  = 1'b0;
+        s_tkeep_drive  = 8'h00;
+        s_tdata_drive  = {random32(), random32()};
+      end
+    endfunction
+
+    function void ingress_sample();
+      if (core_reset_seen && core_reset_cycles > 1 && s_axis_tready === 1'b1)
+        error("s_axis_tready is high while rst_core_n is asserted");
+      if (s_tvalid_drive && s_axis_tready === 1'b1 && rst_core_n)
+        s_fire = 1;
+      if (verbose[3] && s_fire)
+        note($sformatf("s_axis word %0d of packet %0d: %h keep %h last %0d", ingress_word,
+                       ingress_current.id, s_axis_tdata, s_axis_tkeep, s_axis_tlast));
+    endfunction
+
+    // =======================================================================
+    // Egress monitor
+    // =======================================================================
+
+    function void m_ready_update();
+      case (m_ready_mode)
+        M_READY_ALWAYS: m_tready_drive = 1'b1;
+        M_READY_LOW:    m_tready_drive = 1'b0;
+        M_READY_RANDOM: m_tready_drive = chance(m_ready_permille);
+        M_READY_BURSTS: begin
+          if (m_burst_left <= 0) begin
+            m_tready_drive = ~m_tready_drive;
+            m_burst_left = m_tready_drive ? random_range(1, 40) : random_range(1, 60);
+          end
+          m_burst_left--;
+        end
+        default: m_tready_drive = 1'b1;
+      endcase
+    endfunction
+
+    function void egress_finish(bit tuser);
+      egress_packet packet;
+      packet = new();
+      packet.data = egress_bytes;
+      packet.tuser = tuser;
+      packet.first_ps = egress_first_ps;
+      packet.last_ps = now_ps();
+      packet.phase = phase_number;
+      packet.words = egress_words;
+      if (is_config_packet(packet.data) && !tuser) begin
+        reply_packets++;
+        check_reply(packet);
+      end else begin
+        egress_packets++;
+        bump_counter(ADDR_PACKETS_OUT);
+        if (tuser) begin
+          egress_truncated++;
+          bump_counter(ADDR_TRUNCATED);
+        end
+        egress_data.push_back(packet);
+      end
+      egress_bytes.delete();
+      egress_open = 0;
+      egress_words = 0;
+    endfunction
+
+    function void egress_sample();
+      bit valid;
+      bit fire;
+      int count;
+      valid = (m_axis_tvalid === 1'b1);
+
+      if (!core_reset_seen)
+        return;
+      if (!rst_core_n) begin
+        if (core_reset_cycles > 1 && m_axis_tvalid !== 1'b0)
+          error("m_axis_tvalid is not low while rst_core_n is asserted");
+        if (egress_open) begin
+          note($sformatf("egress packet of %0d bytes cut by the core reset", egress_bytes.size()));
+          egress_bytes.delete();
+          egress_open = 0;
+          egress_words = 0;
+        end
+        last_m_valid = 0;
+        return;
+      end
+
+      if (m_axis_tvalid === 1'bx || (valid && ($isunknown(m_axis_tlast) || $isunknown(m_axis_tkeep))))
+        error("m_axis control output is unknown after reset");
+
+      // Stable while stalled
+      if (last_m_valid && !last_m_ready) begin
+        if (!valid)
+          error("m_axis_tvalid fell before the word was accepted");
+        else if (m_axis_tdata !== last_m_data || m_axis_tkeep !== last_m_keep
+                 || m_axis_tlast !== last_m_last || (m_axis_tlast && m_axis_tuser !== last_m_user))
+          error("m_axis word changed while m_axis_tready was low");
+      end
+      last_m_valid = valid;
+      last_m_ready = m_tready_drive;
+      last_m_data  = m_axis_tdata;
+      last_m_keep  = m_axis_tkeep;
+      last_m_last  = m_axis_tlast;
+      last_m_user  = m_axis_tuser;
+      if (valid)
+        last_m_valid_ps = now_ps();
+
+      // No bubble inside a burst of present segments
+      if (bubble_watch && m_tready_drive) begin
+        if (valid)
+          bubble_started = 1;
+        if (bubble_started && bubble_words > 0 && !valid)
+          bubble_count++;
+      end
+
+      fire = valid && m_tready_drive;
+      if (verbose[5] && valid)
+        note($sformatf("m_axis valid, ready %0d mode %0d", m_tready_drive, m_ready_mode));
+      if (!fire)
+        return;
+
+      if (bubble_watch && bubble_words > 0)
+        bubble_words--;
+
+      if (!m_axis_tlast && m_axis_tkeep !== 8'hFF)
+        error($sformatf("m_axis_tkeep %h is not all ones on a word without tlast", m_axis_tkeep));
+      if (m_axis_tlast) begin
+        bit ended;
+        ended = 0;
+        for (int lane = 0; lane < 8; lane++) begin
+          if (!m_axis_tkeep[lane])
+            ended = 1;
+          else if (ended)
+            error($sformatf("m_axis_tkeep %h on the tlast word is not contiguous", m_axis_tkeep));
+        end
+        if (!m_axis_tkeep[0])
+          error("m_axis_tkeep is zero on the tlast word");
+      end
+
+      if (!egress_open) begin
+        egress_open = 1;
+        egress_first_ps = now_ps();
+      end
+      egress_words++;
+      count = 0;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (m_axis_tkeep[lane]) begin
+          egress_bytes.push_back(m_axis_tdata[8 * lane +: 8]);
+          count++;
+        end
+      end
+      if (measure_on)
+        measure_bytes += count;
+      if (verbose[2])
+        note($sformatf("m_axis %h keep %h last %0d user %0d", m_axis_tdata, m_axis_tkeep,
+                       m_axis_tlast, m_axis_tuser));
+      if (m_axis_tlast)
+        egress_finish(m_axis_tuser === 1'b1);
+    endfunction
+
+    // =======================================================================
+    // Configuration replies
+    // =======================================================================
+
+    function void check_reply(egress_packet packet);
+      expected_reply reply;
+      logic [31:0] value;
+      if (verbose[6])
+        note($sformatf("reply %s, %0d expected", bytes_text(packet.data, 22), expected_replies.size()));
+      if (expected_replies.size() == 0) begin
+        error($sformatf("unexpected configuration reply of %0d bytes, opcode %h status %h",
+                        packet.data.size(), packet.data.size() > 15 ? packet.data[14] : 8'h0,
+                        packet.data.size() > 15 ? packet.data[15] : 8'h0));
+        return;
+      end
+      reply = expected_replies.pop_front();
+      replies_owed--;
+      if (packet.data.size() != REPLY_BYTES) begin
+        error($sformatf("reply to %s is %0d bytes, expected %0d", reply.what, packet.data.size(),
+                        REPLY_BYTES));
+        return;
+      end
+      value = {packet.data[18], packet.data[19], packet.data[20], packet.data[21]};
+      for (int index = 0; index < REPLY_BYTES; index++) begin
+        if (index >= 18 && index < 22 && reply.counter_read)
+          continue;
+        if (packet.data[index] != reply.bytes[index]) begin
+          error($sformatf("reply to %s: byte %0d is %h, expected %h", reply.what, index,
+                          packet.data[index], reply.bytes[index]));
+          return;
+        end
+      end
+      if (reply.counter_read && reply.value_known && !diagnostic_read) begin
+        longint high;
+        high = expected_counter[reply.address];
+        if (value < reply.low || value > high)
+          error($sformatf("reply to %s: counter %h reads %0d, expected %0d to %0d", reply.what,
+                          reply.address, value, reply.low, high));
+      end
+      if (reply.address == ADDR_ENABLE && reply.bytes[14] == (OPCODE_WRITE | 8'h80)) begin
+      carrier_off = ~reply.bytes[21][3:0];
+      cut_allowed = ~reply.bytes[21][3:0];
+    end
+    if (reply.counter_read && reply.address == ADDR_MAX_WAIT && value > 32'd65535)
+        error($sformatf("MAX_WAIT reads %0d, above its 16-bit range", value));
+      last_reply_value = value;
+    endfunction
+
+    function void check_replies_done();
+      if (replies_owed != 0)
+        error($sformatf("%0d configuration replies never came", replies_owed));
+    endfunction
+
+    // =======================================================================
+    // Expected counters
+    // =======================================================================
+
+    function void clear_counters();
+      expected_counter.delete();
+      for (int c = 0; c < CARRIERS; c++)
+        for (int kind = 0; kind <= COUNTER_LOST; kind++)
+          expected_counter[carrier_counter_address(c, kind)] = 0;
+      for (int address = ADDR_PACKETS_IN; address <= ADDR_NOSOP_DISCARDS; address++)
+        expected_counter[address] = 0;
+      // A reset inside a relaxed phase leaves the counts of that phase unknown
+      counters_known = phase_strict;
+    endfunction
+
+    function void bump_counter(logic [15:0] address, longint amount = 1);
+      if (expected_counter.exists(address))
+        expected_counter[address] = expected_counter[address] + amount;
+    endfunction
+
+    // Counters that the bench follows exactly. The maximum wait depends on
+    // the design's timing and is checked only where it saturates.
+    function bit counter_is_known(logic [15:0] address);
+      if (!expected_counter.exists(address))
+        return 0;
+      if (address == ADDR_MAX_WAIT)
+        return 0;
+      if (address >= ADDR_CARRIER_BASE && address < ADDR_PACKETS_IN) begin
+        if (address[2:0] == 3'(COUNTER_SENT))
+          return 1;
+      end
+      return counters_known;
+    endfunction
+
+    // =======================================================================
+    // Modulator side of each carrier
+    // =======================================================================
+
+    function void mod_update(int c);
+      carrier_state state;
+      real rate;
+      state = carrier[c];
+      rate = core_period / rx_period[c];
+      case (state.ready_mode)
+        MOD_READY_STUCK: state.ready = 0;
+        MOD_READY_ALWAYS: state.ready = 1;
+        default: begin
+          state.credit = state.credit + rate;
+          if (state.credit > 2.0)
+            state.credit = 2.0;
+          state.ready = state.credit >= 1.0 && !chance(state.ready_hold_permille);
+        end
+      endcase
+      mod_ready_drive[c] = state.ready;
+    endfunction
+
+    function void mod_sample(int c);
+      carrier_state state;
+      bit valid;
+      state = carrier[c];
+      valid = (mod_valid[c] === 1'b1);
+      if (!core_reset_seen)
+        return;
+      if (!rst_core_n) begin
+        if (core_reset_cycles > 1 && mod_valid[c] !== 1'b0)
+          error($sformatf("mod%0d_valid is not low while rst_core_n is asserted", c));
+        state.words.delete();
+        state.word_ps.delete();
+        state.expected_words = -1;
+        state.last_valid = 0;
+        return;
+      end
+      if (mod_valid[c] === 1'bx || (valid && mod_start[c] === 1'bx))
+        error($sformatf("mod%0d control output is unknown after reset", c));
+
+      if (verbose[0] && (valid || state.words.size() > 0))
+        note($sformatf("mod%0d valid %0d ready %0d start %0d data %h", c, valid, state.ready,
+                       mod_start[c], mod_data[c]));
+
+      if (state.last_valid && !state.last_ready && !cut_allowed[c]) begin
+        if (!valid)
+          error($sformatf("mod%0d_valid fell before the word was accepted", c));
+        else if (mod_data[c] !== state.last_data || mod_start[c] !== state.last_start)
+          error($sformatf("mod%0d word changed while mod%0d_ready was low", c, c));
+      end
+
+      // Inside a segment the stream has no gap. Clearing the carrier's ENABLE
+      // bit may end a segment early, and the partial segment goes to the far
+      // end as it is.
+      if (!valid && state.words.size() > 0) begin
+        if (cut_allowed[c]) begin
+          channel_cut(c);
+        end else begin
+          error($sformatf("mod%0d has a gap inside a segment after word %0d", c,
+                          state.words.size()));
+        end
+      end
+
+      if (!carrier_off[c])
+        state.off_idle = 0;
+      else if (!valid)
+        state.off_idle = 1;
+      state.last_valid = valid;
+      state.last_ready = state.ready;
+      state.last_data  = mod_data[c];
+      state.last_start = mod_start[c];
+
+      if (!(valid && state.ready))
+        return;
+      state.credit = state.credit - 1.0;
+
+      if (mod_start[c] === 1'b1) begin
+        if (state.words.size() > 0 && cut_allowed[c])
+          channel_cut(c);
+        if (state.words.size() > 0)
+          error($sformatf("mod%0d segment cut short after %0d words, expected %0d", c,
+                          state.words.size(), state.expected_words));
+        if (carrier_off[c] && state.off_idle)
+          error($sformatf("mod%0d starts a segment or marker while the carrier is disabled", c));
+        state.words.delete();
+        state.word_ps.delete();
+        state.expected_words = -1;
+        state.sent++;
+        bump_counter(carrier_counter_address(c, COUNTER_SENT));
+      end else if (state.words.size() == 0) begin
+        error($sformatf("mod%0d word %h without mod%0d_start outside a segment", c, mod_data[c], c));
+        return;
+      end
+      state.words.push_back(mod_data[c]);
+      state.word_ps.push_back(now_ps());
+      if (state.words.size() > 3)
+        last_mod_data_ps = now_ps();
+      if (state.words.size() == 2) begin
+        logic [15:0] flags;
+        flags = state.words[1];
+        state.expected_words = flags[13] ? 3 : 3 + payload_word_count(int'(flags[6:0]));
+      end
+      if (state.expected_words > 0 && state.words.size() == state.expected_words)
+        segment_done(c);
+    endfunction
+
+    // =======================================================================
+    // Segment check at the modulator and channel fate
+    // =======================================================================
+
+    // Partial segment of a carrier switched off mid-segment
+  function void channel_cut(int c);
+    carrier_state state;
+    state = carrier[c];
+    for (int index = 0; index < state.words.size(); index++) begin
+      line_word item;
+      item = new();
+      item.data = state.words[index];
+      item.start = (index == 0);
+      item.due_ps = state.word_ps[index] + state.delay_ps;
+      item.last = 0;
+      item.record = null;
+      item.has_record = 0;
+      state.line.push_back(item);
+    end
+    counters_known = 0;
+    state.words.delete();
+    state.word_ps.delete();
+    state.expected_words = -1;
+  endfunction
+
+  function void segment_done(int c);
+      carrier_state state;
+      segment_record record;
+      logic [15:0] seq;
+      logic [15:0] flags;
+      string where;
+      state = carrier[c];
+      seq = state.words[0];
+      flags = state.words[1];
+      record = new();
+      record.carrier = c;
+      record.seq = seq;
+      record.sop = flags[15];
+      record.eop = flags[14];
+      record.marker = flags[13];
+      record.length = int'(flags[6:0]);
+      record.mod_ps = state.word_ps[0];
+      record.dem_ps = 0;
+      record.epoch = core_epoch;
+      where = $sformatf("mod%0d seq %h (lap %0d index %0d)", c, seq, seq[15:9], seq[8:0]);
+
+      // Header
+      if (state.words[2] !== crc16(seq, flags))
+        error($sformatf("%s: header CRC %h, expected %h", where, state.words[2], crc16(seq, flags)));
+      if (flags[12:7] != 6'd0)
+        error($sformatf("%s: reserved flag bits set (%h)", where, flags));
+      if (int'(seq[8:0]) >= sb_entries)
+        error($sformatf("%s: index beyond %0d entries", where, sb_entries));
+      if (record.marker && (record.length != 0 || record.sop || record.eop))
+        error($sformatf("%s: marker with flags %h", where, flags));
+      if (!record.marker && (record.length < 1 || record.length > SEGMENT_BYTES))
+        error($sformatf("%s: length %0d", where, record.length));
+
+      // Payload
+      for (int index = 0; index < payload_word_count(record.length); index++) begin
+        logic [15:0] word;
+        word = state.words[3 + index];
+        for (int half = 0; half < 2; half++) begin
+          int byte_index;
+          byte_index = 2 * index + half;
+          if (byte_index < record.length)
+            record.payload.push_back(word[8 * half +: 8]);
+          else if (word[8 * half +: 8] != 8'h00)
+            error($sformatf("%s: byte %0d past the length is %h", where, byte_index,
+                            word[8 * half +: 8]));
+        end
+      end
+
+      // Position in the unwrapped numbering of this core epoch
+      if (!epoch_has_reference) begin
+        epoch_reference = seq_linear(seq, sb_entries);
+        epoch_has_reference = 1;
+      end
+      record.pos = seq_unwrap(seq, epoch_reference, sb_entries);
+      if (record.pos > epoch_reference)
+        epoch_reference = record.pos;
+      if (record.pos < 0)
+        error($sformatf("%s: below {0, 0}, where numbering starts after a core reset", where));
+
+      // Order on this carrier
+      if (record.marker) begin
+        if (state.have_last && record.pos <= state.last_pos)
+          error($sformatf("%s: marker at or below the carrier's last segment (%0d)", where,
+                          state.last_pos));
+        if (record.pos < state.floor_pos)
+          error($sformatf("%s: marker below the carrier's previous marker", where));
+        state.floor_pos = record.pos;
+      end else begin
+        if (state.have_last && record.pos <= state.last_pos)
+          error($sformatf("%s: not above the carrier's last segment (%0d)", where, state.last_pos));
+        if (record.pos < state.floor_pos)
+          error($sformatf("%s: below the carrier's last marker (%0d)", where, state.floor_pos));
+        state.last_pos = record.pos;
+        state.have_last = 1;
+        state.data_segments++;
+        state.data_bytes += record.length;
+        if (seg_by_pos.exists(record.pos))
+          error($sformatf("%s: number given twice (also carrier %0d)", where,
+                          seg_by_pos[record.pos].carrier));
+        else
+          seg_by_pos[record.pos] = record;
+      end
+
+      channel_send(c, record, state.words, state.word_ps);
+      state.words.delete();
+      state.word_ps.delete();
+      state.expected_words = -1;
+    endfunction
+
+    function fate_t choose_fate(int c, segment_record record);
+      carrier_state state;
+      state = carrier[c];
+      if (state.silent)
+        return FATE_SILENCED;
+      if (record.marker)
+        return FATE_DELIVERED;
+      if (rule_mask[c]) begin
+        if (drop_next_sop > 0 && record.sop && !record.eop) begin
+          drop_next_sop--;
+          return FATE_DROPPED;
+        end
+        if (drop_next_eop > 0 && record.eop && !record.sop) begin
+          drop_next_eop--;
+          return FATE_DROPPED;
+        end
+        if (drop_next_middle > 0 && !record.sop && !record.eop) begin
+          drop_next_middle--;
+          return FATE_DROPPED;
+        end
+        if (drop_next_any > 0) begin
+          drop_next_any--;
+          return FATE_DROPPED;
+        end
+        if (corrupt_next > 0) begin
+          corrupt_next--;
+          return FATE_CORRUPTED;
+        end
+        if (truncate_next > 0 && record.length > 8) begin
+          truncate_next--;
+          return FATE_TRUNCATED;
+        end
+        if (bad_length_next > 0) begin
+          bad_length_next--;
+          return FATE_BAD_LENGTH;
+        end
+      end
+      if (chance(state.loss_permille))
+        return FATE_DROPPED;
+      if (chance(state.corrupt_permille))
+        return FATE_CORRUPTED;
+      if (record.length > 8 && chance(state.truncate_permille))
+        return FATE_TRUNCATED;
+      return FATE_DELIVERED;
+    endfunction
+
+    function void channel_send(int c, segment_record record, word_queue_t words,
+                                         longint word_ps[$]);
+      carrier_state state;
+      word_queue_t frame;
+      longint renumbered;
+      int count;
+      state = carrier[c];
+      record.fate = choose_fate(c, record);
+      if (record.fate == FATE_SILENCED || record.fate == FATE_DROPPED)
+        return;
+
+      frame = words;
+      renumbered = record.pos + renumber_offset;
+      if (renumber_offset != 0) begin
+        frame[0] = seq_from_linear(renumbered, sb_entries);
+        frame[2] = crc16(frame[0], frame[1]);
+      end
+      if (!record.marker && renumbered < late_below_pos && record.fate == FATE_DELIVERED) begin
+        record.fate = FATE_LATE;
+        state.late_injected++;
+        bump_counter(carrier_counter_address(c, COUNTER_LATE));
+      end
+
+      count = frame.size();
+      case (record.fate)
+        FATE_CORRUPTED: begin
+          int word_index;
+          word_index = random_range(0, 2);
+          frame[word_index] = frame[word_index] ^ (16'h1 << random_range(0, 15));
+          state.crc_injected++;
+          bump_counter(carrier_counter_address(c, COUNTER_CRC_ERROR));
+        end
+        FATE_TRUNCATED: begin
+          count = random_range(4, frame.size() - 1);
+          state.drop_injected++;
+          bump_counter(carrier_counter_address(c, COUNTER_DROP));
+        end
+        FATE_BAD_LENGTH: begin
+          frame[1] = {frame[1][15:14], 1'b0, 6'd0, chance(500) ? 7'd0 : 7'(random_range(65, 127))};
+          frame[2] = crc16(frame[0], frame[1]);
+          state.drop_injected++;
+          bump_counter(carrier_counter_address(c, COUNTER_DROP));
+        end
+        default: begin
+        end
+      endcase
+
+      if (!record.marker && (record.fate == FATE_DELIVERED || record.fate == FATE_LATE))
+        bump_counter(carrier_counter_address(c, COUNTER_RECEIVED));
+      if (record.fate == FATE_DELIVERED) begin
+        if (record.marker) begin
+          state.delivered_markers++;
+          if (renumbered > far_next_pos)
+            far_next_pos = renumbered;
+        end else begin
+          state.delivered_data++;
+          state.last_delivered = record;
+          phase_delivered++;
+          if (renumbered + 1 > far_next_pos)
+            far_next_pos = renumbered + 1;
+        end
+      end
+
+      for (int index = 0; index < count; index++) begin
+        line_word item;
+        item = new();
+        item.data = frame[index];
+        item.start = (index == 0);
+        item.due_ps = word_ps[index] + state.delay_ps;
+        item.last = (index == count - 1);
+        item.record = record;
+        item.has_record = 1;
+        state.line.push_back(item);
+      end
+    endfunction
+
+    // Copy of an earlier segment, sent again so that it arrives behind the
+    // expected number and must be discarded as late
+    function bit inject_duplicate(int c);
+      carrier_state state;
+      segment_record record;
+      word_queue_t frame;
+      state = carrier[c];
+      record = state.last_delivered;
+      if (record == null)
+        return 0;
+      frame = segment_words(seq_from_linear(record.pos + renumber_offset, sb_entries), record.sop,
+                           record.eop, 0, record.payload);
+      for (int index = 0; index < frame.size(); index++) begin
+        line_word item;
+        item = new();
+        item.data = frame[index];
+        item.start = (index == 0);
+        item.due_ps = now_ps() + state.delay_ps;
+        item.last = (index == frame.size() - 1);
+        item.record = null;
+        item.has_record = 0;
+        state.line.push_back(item);
+      end
+      state.late_injected++;
+      bump_counter(carrier_counter_address(c, COUNTER_LATE));
+      bump_counter(carrier_counter_address(c, COUNTER_RECEIVED));
+      return 1;
+    endfunction
+
+    // =======================================================================
+    // Demodulator side of each carrier
+    // =======================================================================
+
+    function void dem_update(int c);
+      carrier_state state;
+      state = carrier[c];
+      if (state.line.size() > 0 && state.line[0].due_ps <= now_ps() && !chance(state.gap_permille)) begin
+        line_word item;
+        item = state.line.pop_front();
+        dem_valid_drive[c] = 1'b1;
+        dem_data_drive[c]  = item.data;
+        dem_start_drive[c] = item.start;
+        state.last_dem_ps = now_ps();
+        if (item.last && item.has_record)
+          item.record.dem_ps = now_ps();
+      end else begin
+        dem_valid_drive[c] = 1'b0;
+        dem_data_drive[c]  = 16'(random32());
+        dem_start_drive[c] = random32() % 2;
+      end
+    endfunction
+
+    // =======================================================================
+    // Traffic helpers
+    // =======================================================================
+
+    function int packet_length(int long_permille);
+      int pick;
+      if (chance(long_permille))
+        return random_range(1024, 1518);
+      pick = random_range(0, 9);
+      if (pick == 0)
+        return random_range(1, 17);
+      if (pick < 4)
+        return random_range(60, 128);
+      return random_range(18, 1518);
+    endfunction
+
+    function ingress_packet queue_data(int length, bit expect_drop = 0);
+      ingress_packet packet;
+      packet = new();
+      packet.id = next_packet_id++;
+      packet.data = data_packet(packet.id, length);
+      packet.is_config = 0;
+      packet.expect_drop = expect_drop;
+      packet.reply = null;
+      packet.has_reply = 0;
+      packet.matched = 0;
+      packet.first_pos = 0;
+      ingress_queue.push_back(packet);
+      return packet;
+    endfunction
+
+    function void queue_packets(int count, int long_permille);
+      for (int index = 0; index < count; index++)
+        void'(queue_data(packet_length(long_permille)));
+    endfunction
+
+    function void queue_command(logic [7:0] opcode, logic [15:0] address, logic [31:0] data,
+                                          int length = 64);
+      ingress_packet packet;
+      expected_reply reply;
+      logic [7:0] status;
+      logic [31:0] reply_data;
+      packet = new();
+      packet.id = next_packet_id++;
+      packet.is_config = 1;
+      packet.expect_drop = 0;
+      packet.data = command_packet(opcode, address, data, length, packet.id);
+      packet.reply = null;
+      packet.has_reply = 0;
+      if (length >= COMMAND_BYTES) begin
+        reply = new();
+        registers.execute(opcode, address, data, 32'h0, status, reply_data);
+        reply.bytes = reply_packet(packet.data, status, reply_data);
+        reply.address = address;
+        reply.counter_read = is_counter_address(address);
+        reply.value_known = 0;
+        reply.low = 0;
+        reply.what = $sformatf("command %0d (opcode %h address %h data %h)", packet.id, opcode,
+                               address, data);
+        packet.reply = reply;
+        packet.has_reply = 1;
+        replies_owed++;
+      end
+      ingress_queue.push_back(packet);
+    endfunction
+
+    function void config_write(logic [15:0] address, logic [31:0] data);
+      queue_command(OPCODE_WRITE, address, data);
+    endfunction
+
+    function void config_read(logic [15:0] address);
+      queue_command(OPCODE_READ, address, 32'h0);
+    endfunction
+
+    task wait_core(int cycles);
+      repeat (cycles) @(negedge clk_core);
+    endtask
+
+    task wait_us(real time_us);
+      #(time_us * 1000.0);
+    endtask
+
+    // No data word is still on its way through a channel; markers do not count
+    function bit lines_empty();
+      for (int c = 0; c < CARRIERS; c++)
+        foreach (carrier[c].line[index])
+          if (!carrier[c].line[index].has_record)
+            return 0;
+          else if (!carrier[c].line[index].record.marker)
+            return 0;
+      return 1;
+    endfunction
+
+    task wait_ingress_idle(real limit_us = 200.0);
+      longint deadline;
+      deadline = now_ps() + longint'(limit_us * 1.0e6);
+      while ((ingress_queue.size() > 0 || ingress_busy) && now_ps() < deadline)
+        wait_core(1);
+      if (ingress_queue.size() > 0 || ingress_busy)
+        error($sformatf("ingress still holds %0d packets after %0.0f us (s_axis_tready stuck low?)",
+                        ingress_queue.size() + int'(ingress_busy), limit_us));
+    endtask
+
+    task wait_replies(real limit_us = 100.0);
+      longint deadline;
+      deadline = now_ps() + longint'(limit_us * 1.0e6);
+      while (replies_owed > 0 && now_ps() < deadline)
+        wait_core(1);
+      if (replies_owed > 0)
+        error($sformatf("%0d configuration replies still owed after %0.0f us", replies_owed, limit_us));
+    endtask
+
+    // Everything sent has come out. A strict phase ends once every packet
+    // that the model expects is out and the egress has been idle for the
+    // quiet time. A relaxed phase ends once a probe packet sent after the
+    // disturbance comes out whole, which shows that the link has recovered.
+    task drain(real quiet_us, real limit_us = 150.0, bit use_probe = 1);
+      longint deadline;
+      longint quiet_ps;
+      longint probe_ps;
+      ingress_packet probes[$];
+      bit recovered;
+      m_ready_mode = M_READY_ALWAYS;
+      wait_ingress_idle(limit_us);
+      deadline = now_ps() + longint'(limit_us * 1.0e6);
+      quiet_ps = longint'(quiet_us * 1.0e6);
+      probe_ps = 0;
+      recovered = 0;
+      while (now_ps() < deadline) begin
+        bit settled;
+        settled = !ingress_busy && ingress_queue.size() == 0 && !egress_open && replies_owed == 0
+                  && lines_empty() && now_ps() - last_mod_data_ps > 1000000;
+        if (settled && phase_strict) begin
+          int expected;
+          expected = expected_egress_count();
+          if (expected >= 0 && egress_data.size() - phase_first_egress >= expected
+              && now_ps() - last_m_valid_ps > quiet_ps)
+            break;
+          // Packets that were never sent end the wait only where allowed
+          if (expected < 0 && phase_allow_unsent && now_ps() - last_mod_data_ps > quiet_ps * 4
+              && now_ps() - last_m_valid_ps > quiet_ps * 4)
+            break;
+        end else if (!phase_strict) begin
+          // Once any probe is out whole the link has recovered, and the
+          // probes still in flight come out before the egress falls quiet.
+          int outstanding;
+          outstanding = 0;
+          recovered = 0;
+          foreach (probes[k]) begin
+            bit out;
+            out = 0;
+            for (int index = phase_first_egress; index < egress_data.size() && !out; index++)
+              if (!egress_data[index].tuser && same_bytes(egress_data[index].data, probes[k].data))
+                out = 1;
+            if (out) begin
+              recovered = 1;
+              outstanding = 0;
+            end else begin
+              outstanding++;
+            end
+          end
+          // Probes sent after the first one that came out must come out too
+          if (settled && ((recovered && outstanding == 0) || !use_probe)
+              && now_ps() - last_m_valid_ps > quiet_ps)
+            break;
+          if (settled && use_probe && !recovered && now_ps() - probe_ps > longint'(5.0e6)) begin
+            probes.push_back(queue_data(64));
+            probe_ps = now_ps();
+          end
+        end
+        wait_core(16);
+      end
+      if (now_ps() >= deadline) begin
+        error($sformatf("drain did not finish within %0.0f us (egress open %0d, replies owed %0d, phase %s)",
+                        limit_us, egress_open, replies_owed, phase_strict ? "strict" : "relaxed"));
+        dump_counters();
+      end
+    endtask
+
+    // Counter values printed for diagnosis, without checks
+    task dump_counters();
+      string text;
+      text = "";
+      diagnostic_read = 1;
+      for (int address = ADDR_CARRIER_BASE; address <= ADDR_NOSOP_DISCARDS; address++) begin
+        if (is_counter_address(16'(address))) begin
+          config_read(16'(address));
+          wait_replies(20.0);
+          text = {text, $sformatf(" %02h:%0d", address, last_reply_value)};
+        end
+      end
+      diagnostic_read = 0;
+      note($sformatf("counters at the failure:%s", text));
+    endtask
+
+    // Packets the model expects out of this phase, or -1 while some packet
+    // has not been fully sent on the modulator ports
+    function int expected_egress_count();
+      int count;
+      match_mapper();
+      count = 0;
+      for (int index = phase_first_packet; index < ingress_log.size(); index++) begin
+        if (ingress_log[index].expect_drop)
+          continue;
+        if (!ingress_log[index].matched)
+          return -1;
+        foreach (ingress_log[index].seen[s])
+          if (!ingress_log[index].seen[s])
+            return -1;
+        count += ingress_log[index].present[0];
+      end
+      return count;
+    endfunction
+
+    // =======================================================================
+    // Phases and checks
+    // =======================================================================
+
+    function void begin_phase(bit strict, bit allow_unsent = 0);
+      phase_number++;
+      phase_strict = strict;
+      phase_allow_unsent = allow_unsent;
+      phase_first_packet = ingress_log.size();
+      phase_first_egress = egress_data.size();
+      phase_far_start = far_next_pos;
+      phase_delivered = 0;
+      if (!strict)
+        counters_known = 0;
+    endfunction
+
+    function bit segment_matches(segment_record record, ingress_packet packet, int index);
+      byte_queue_t slice;
+      slice = segment_slice(packet.data, index);
+      return same_bytes(slice, record.payload);
+    endfunction
+
+    // Attribute every numbered segment of this epoch to its packet
+    function void match_mapper();
+      longint keys[$];
+      longint pos;
+      if (seg_by_pos.first(pos)) begin
+        do begin
+          if (pos > match_last_pos)
+            keys.push_back(pos);
+        end while (seg_by_pos.next(pos));
+      end
+      foreach (keys[k]) begin
+        segment_record record;
+        int index;
+        int count;
+        string where;
+        record = seg_by_pos[keys[k]];
+        match_last_pos = keys[k];
+        where = $sformatf("mapper: segment seq %h on mod%0d at %0.3f us", record.seq, record.carrier,
+                          real'(record.mod_ps) / 1.0e6);
+        if (record.sop) begin
+          int found;
+          found = -1;
+          for (int j = match_packet; j < ingress_log.size() && j < match_packet + 256; j++) begin
+            if (ingress_log[j].epoch != record.epoch || ingress_log[j].expect_drop)
+              continue;
+            if (segment_matches(record, ingress_log[j], 0)) begin
+              found = j;
+              break;
+            end
+          end
+          if (found < 0) begin
+            if (phase_strict)
+              error($sformatf("%s: first segment of %0d bytes (%s) matches no accepted packet",
+                              where, record.payload.size(), bytes_text(record.payload, 24)));
+            match_current = null;
+            continue;
+          end
+          for (int j = match_packet; j < found; j++) begin
+            if (!ingress_log[j].expect_drop && ingress_log[j].epoch == record.epoch
+                && !phase_allow_unsent && phase_strict)
+              error($sformatf("mapper: packet %0d (%0d bytes) sent no first segment",
+                              ingress_log[j].id, ingress_log[j].data.size()));
+          end
+          match_current = ingress_log[found];
+          match_packet = found + 1;
+          match_current.matched = 1;
+          match_current.first_pos = record.pos;
+          count = segment_count(match_current.data.size());
+          match_current.seen.delete();
+          match_current.present.delete();
+          for (int s = 0; s < count; s++) begin
+            match_current.seen.push_back(0);
+            match_current.present.push_back(0);
+          end
+          index = 0;
+        end else begin
+          if (match_current == null) begin
+            if (phase_strict && !phase_allow_unsent)
+              error($sformatf("%s: segment without a packet start", where));
+            continue;
+          end
+          index = int'(record.pos - match_current.first_pos);
+          count = segment_count(match_current.data.size());
+          if (index >= count) begin
+            if (phase_strict && !phase_allow_unsent)
+              error($sformatf("%s: beyond the end of packet %0d", where, match_current.id));
+            match_current = null;
+            continue;
+          end
+        end
+        count = segment_count(match_current.data.size());
+        if (!segment_matches(record, match_current, index))
+          error($sformatf("%s: payload differs from packet %0d segment %0d at byte %0d", where,
+                          match_current.id, index,
+                          first_difference(record.payload, segment_slice(match_current.data, index))));
+        if (record.eop != (index == count - 1) || record.sop != (index == 0))
+          error($sformatf("%s: flags SOP %0d EOP %0d for segment %0d of %0d", where, record.sop,
+                          record.eop, index, count));
+        match_current.seen[index] = 1;
+        match_current.present[index] = (record.fate == FATE_DELIVERED);
+      end
+    endfunction
+
+    // Compare the egress of this phase with the model
+    function void check_phase(string label);
+      egress_packet got[$];
+      ingress_packet sent[$];
+      int skips;
+      int nosop;
+      int expected_out;
+      match_mapper();
+      for (int index = phase_first_egress; index < egress_data.size(); index++)
+        got.push_back(egress_data[index]);
+      for (int index = phase_first_packet; index < ingress_log.size(); index++)
+        sent.push_back(ingress_log[index]);
+
+      if (phase_strict) begin
+        int cursor;
+        cursor = 0;
+        nosop = 0;
+        expected_out = 0;
+        foreach (sent[k]) begin
+          packet_outcome outcome;
+          ingress_packet packet;
+          int present_count;
+          packet = sent[k];
+          if (packet.expect_drop)
+            continue;
+          if (!packet.matched) begin
+            if (!phase_allow_unsent)
+              error($sformatf("%s: packet %0d (%0d bytes) never reached a modulator", label,
+                              packet.id, packet.data.size()));
+            continue;
+          end
+          for (int s = 0; s < packet.seen.size(); s++)
+            if (!packet.seen[s] && !phase_allow_unsent)
+              error($sformatf("%s: packet %0d segment %0d (pos %0d) never reached a modulator", label,
+                              packet.id, s, packet.first_pos + s));
+          outcome = reassemble(packet.data, packet.present);
+          present_count = 0;
+          foreach (packet.present[s])
+            present_count += packet.present[s];
+          nosop += present_count - outcome.segments_out;
+          if (!outcome.emitted)
+            continue;
+          expected_out++;
+          if (cursor >= got.size()) begin
+            error($sformatf("%s: packet %0d (%0d bytes%s) did not come out", label, packet.id,
+                            packet.data.size(), outcome.truncated ? ", truncated" : ""));
+            continue;
+          end
+          if (!same_bytes(got[cursor].data, outcome.data) || got[cursor].tuser != outcome.truncated) begin
+            error($sformatf("%s: egress packet %0d at %0.3f us: %0d bytes tuser %0d, expected packet %0d with %0d bytes tuser %0d (first difference at byte %0d)",
+                            label, cursor, real'(got[cursor].first_ps) / 1.0e6, got[cursor].data.size(),
+                            got[cursor].tuser, packet.id, outcome.data.size(), outcome.truncated,
+                            first_difference(got[cursor].data, outcome.data)));
+          end
+          cursor++;
+        end
+        if (cursor < got.size())
+          error($sformatf("%s: %0d more egress packets than expected, first at %0.3f us with %0d bytes",
+                          label, got.size() - cursor, real'(got[cursor].first_ps) / 1.0e6,
+                          got[cursor].data.size()));
+        skips = int'(far_next_pos - phase_far_start) - phase_delivered;
+        if (skips < 0)
+          skips = 0;
+        bump_counter(ADDR_SKIPS, skips);
+        bump_counter(ADDR_NOSOP_DISCARDS, nosop);
+        note($sformatf("%s: %0d packets in, %0d out as expected (%0d skips, %0d without start)", label,
+                       sent.size(), expected_out, skips, nosop));
+      end else begin
+        // Relaxed: what comes out is, in order, whole packets or truncated
+        // prefixes of whole segments of the packets that went in.
+        int cursor;
+        int intact;
+        int damaged;
+        cursor = 0;
+        intact = 0;
+        damaged = 0;
+        foreach (got[g]) begin
+          int found;
+          found = -1;
+          for (int k = cursor; k < sent.size(); k++) begin
+            if (sent[k].expect_drop)
+              continue;
+            if (!got[g].tuser && same_bytes(got[g].data, sent[k].data)) begin
+              found = k;
+              break;
+            end
+            if (got[g].tuser && is_segment_prefix(got[g].data, sent[k].data)) begin
+              found = k;
+              break;
+            end
+          end
+          if (found < 0) begin
+            error($sformatf("%s: egress packet at %0.3f us (%0d bytes, tuser %0d) matches no packet that went in, in order",
+                            label, real'(got[g].first_ps) / 1.0e6, got[g].data.size(), got[g].tuser));
+          end else begin
+            cursor = found + 1;
+            if (got[g].tuser)
+              damaged++;
+            else
+              intact++;
+          end
+        end
+        note($sformatf("%s: %0d packets in, %0d out whole, %0d truncated", label, sent.size(), intact,
+                       damaged));
+      end
+    endfunction
+
+    function string bytes_text(byte_queue_t data, int count);
+    string text;
+    text = "";
+    for (int index = 0; index < count && index < data.size(); index++)
+      text = {text, $sformatf("%02h", data[index])};
+    return text;
+  endfunction
+
+  // Packets of a phase that must be intact, apart from an allowance
+    function int phase_intact_count();
+      int count;
+      count = 0;
+      for (int index = phase_first_egress; index < egress_data.size(); index++)
+        if (!egress_data[index].tuser)
+          count++;
+      return count;
+    endfunction
+
+    function void new_epoch();
+      match_mapper();
+      seg_by_pos.delete();
+        epoch_has_reference = 1;
+      epoch_reference = 0;
+      match_last_pos = -(longint'(1) << 40);
+      match_current = null;
+      match_packet = ingress_log.size();
+      core_epoch++;
+      for (int c = 0; c < CARRIERS; c++) begin
+        carrier[c].have_last = 0;
+        carrier[c].floor_pos = -(longint'(1) << 40);
+        carrier[c].last_delivered = null;
+      end
+      renumber_offset = 0;
+      late_below_pos = -(longint'(1) << 40);
+      far_next_pos = 0;
+    endfunction
+
+    // =======================================================================
+    // Resets
+    // =======================================================================
+
+    task core_reset(real length_ns);
+      rst_core_drive = 1'b0;
+      -> reset_update;
+      core_reset_seen = 1;
+      #(length_ns);
+      rst_core_drive = 1'b1;
+      -> reset_update;
+      new_epoch();
+      registers.reset();
+      clear_counters();
+      for (int c = 0; c < CARRIERS; c++) begin
+        carrier[c].sent = 0;
+      end
+    endtask
+
+    task rx_reset(int c, real length_ns);
+      rst_rx_drive[c] = 1'b0;
+      -> reset_update;
+      #(length_ns);
+      rst_rx_drive[c] = 1'b1;
+      -> reset_update;
+      counters_known = 0;
+    endtask
+
+    // Power-on: every reset asserted from time zero
+    task power_on();
+      rst_core_drive = 1'b0;
+      -> reset_update;
+      for (int c = 0; c < CARRIERS; c++)
+        rst_rx_drive[c] = 1'b0;
+        -> reset_update;
+      core_reset_seen = 1;
+      #(250.0);
+      for (int c = 0; c < CARRIERS; c++)
+        rst_rx_drive[c] = 1'b1;
+        -> reset_update;
+      #(3.0 * core_period);
+      rst_core_drive = 1'b1;
+      -> reset_update;
+      new_epoch();
+      registers.reset();
+      clear_counters();
+      // Restart handshake of every carrier
+      wait_us(2.0);
+    endtask
+
+    // =======================================================================
+    // Configuration helpers
+    // =======================================================================
+
+    int gap_cycles = 8448;
+    int silence_cycles = 16384;
+    int marker_cycles = 256;
+
+    task set_timeouts(int gap, int silence, int marker);
+      gap_cycles = gap;
+      silence_cycles = silence;
+      marker_cycles = marker;
+      config_write(ADDR_GAP_TIMEOUT, gap);
+      config_write(ADDR_SILENCE_TIMEOUT, silence);
+      config_write(ADDR_MARKER_INTERVAL, marker);
+      wait_replies();
+    endtask
+
+    function real gap_us();
+      return real'(gap_cycles) * core_period / 1000.0;
+    endfunction
+
+    function real quiet_after_loss_us();
+      return 2.0 * gap_us() + real'(marker_cycles) * core_period / 1000.0 + 2.0;
+    endfunction
+
+    function void set_delays_us(real d0, real d1, real d2, real d3);
+      set_delay(0, d0);
+      set_delay(1, d1);
+      set_delay(2, d2);
+      set_delay(3, d3);
+    endfunction
+
+    // A channel is first in, first out, so markers still queued behind a
+    // long delay would hold back what follows a shorter one. They are
+    // dropped when the delay falls, which a far end takes like any lost
+    // marker.
+    function void set_delay(int c, real delay_us);
+      longint delay_ps;
+      line_word kept[$];
+      delay_ps = longint'(delay_us * 1.0e6);
+      if (delay_ps < carrier[c].delay_ps) begin
+        foreach (carrier[c].line[index]) begin
+          if (!carrier[c].line[index].has_record)
+            kept.push_back(carrier[c].line[index]);
+          else if (!carrier[c].line[index].record.marker)
+            kept.push_back(carrier[c].line[index]);
+        end
+        carrier[c].line = kept;
+      end
+      carrier[c].delay_ps = delay_ps;
+    endfunction
+
+    function void random_delays(real low_us, real high_us);
+      for (int c = 0; c < CARRIERS; c++)
+        carrier[c].delay_ps = longint'(low_us * 1.0e6)
+                              + longint'(random_range(0, int'((high_us - low_us) * 1000.0))) * 1000;
+    endfunction
+
+    function void all_mod_ready(mod_ready_mode_t mode, int hold_permille = 0);
+      for (int c = 0; c < CARRIERS; c++) begin
+        carrier[c].ready_mode = mode;
+        carrier[c].ready_hold_permille = hold_permille;
+      end
+    endfunction
+
+    // Short timeouts, so that losses resolve within microseconds. The gap
+    // timeout must still exceed the largest skew between carriers, which is
+    // the channel delay difference plus a full transmit queue of four
+    // segments and the one on the wire at the slowest carrier.
+    task quick_link(real extra_skew_us = 0.0);
+      real slowest;
+      real skew_us;
+      real gap_us;
+      longint low;
+      longint high;
+      slowest = rx_period[0];
+      low = carrier[0].delay_ps;
+      high = carrier[0].delay_ps;
+      for (int c = 1; c < CARRIERS; c++) begin
+        if (rx_period[c] > slowest)
+          slowest = rx_period[c];
+        if (carrier[c].delay_ps < low)
+          low = carrier[c].delay_ps;
+        if (carrier[c].delay_ps > high)
+          high = carrier[c].delay_ps;
+      end
+      skew_us = real'(high - low) / 1.0e6 + 5.0 * 35.0 * slowest / 1000.0 + extra_skew_us;
+      gap_us = skew_us + 3.0;
+      set_timeouts(int'(gap_us * 1000.0 / core_period), int'((gap_us + 6.0) * 1000.0 / core_period), 64);
+    endtask
+
+    // A strict phase of clean traffic, which every disturbance must be
+    // followed by
+    task clean_phase(string label, int packets, int long_permille = 300);
+      begin_phase(1);
+      queue_packets(packets, long_permille);
+      drain(4.0 + real'(marker_cycles) * core_period / 1000.0);
+      check_phase(label);
+    endtask
+
+    // Counter reads after a quiet phase
+    task read_counters(string label);
+      for (int c = 0; c < CARRIERS; c++)
+        for (int kind = 0; kind <= COUNTER_LOST; kind++)
+          config_read(carrier_counter_address(c, kind));
+      for (int address = ADDR_PACKETS_IN; address <= ADDR_NOSOP_DISCARDS; address++)
+        config_read(16'(address));
+      wait_replies(200.0);
+      note($sformatf("%s: counters read", label));
+    endtask
+
+    // =======================================================================
+    // Tests
+    // =======================================================================
+
+    // Sustained load on all four carriers at 40 MHz
+    task test_workload();
+      real window_us;
+      real mbps;
+      longint start_ps;
+      window_us = 40.0;
+      set_delays_us(2.0, 2.6, 3.1, 3.7);
+      begin_phase(1);
+      queue_packets(16, 900);
+      wait_us(10.0);
+      measure_bytes = 0;
+      measure_on = 1;
+      start_ps = now_ps();
+      while (now_ps() - start_ps < longint'(window_us * 1.0e6)) begin
+        if (ingress_queue.size() < 8)
+          queue_packets(8, 900);
+        wait_core(64);
+      end
+      measure_on = 0;
+      mbps = real'(measure_bytes) * 8.0 / (real'(now_ps() - start_ps) / 1.0e6);
+      $display("FIGURE egress_mbps %0d", int'(mbps));
+      if (mbps < 2000.0)
+        error($sformatf("egress throughput %0.1f Mb/s is below 2000 Mb/s", mbps));
+      drain(2.0);
+      check_phase("workload");
+    endtask
+
+    // DR1, DR2, header CRC errors, truncated segments, DR3
+    task test_loss();
+      set_delays_us(2.0, 2.5, 3.0, 3.5);
+      quick_link();
+
+      // DR1: last segment lost, then idle; a reply must still get out
+      begin_phase(1);
+      drop_next_eop = 1;
+      void'(queue_data(200));
+      wait_ingress_idle();
+      wait_us(6.0);
+      config_read(ADDR_GAP_TIMEOUT);
+      drain(2.0);
+      check_phase("DR1 last segment lost then idle");
+
+      // DR2: first segment lost
+      begin_phase(1);
+      drop_next_sop = 1;
+      void'(queue_data(300));
+      void'(queue_data(150));
+      drain(2.0);
+      check_phase("DR2 first segment lost");
+
+      // Middle segments and any kind, under load
+      begin_phase(1);
+      drop_next_middle = 2;
+      queue_packets(4, 500);
+      wait_us(3.0);
+      drop_next_any = 2;
+      queue_packets(4, 500);
+      drain(2.0);
+      check_phase("lost segments under load");
+
+      // Header CRC errors, truncated segments, bad lengths with a good CRC
+      begin_phase(1);
+      corrupt_next = 2;
+      queue_packets(3, 500);
+      wait_us(2.0);
+      truncate_next = 2;
+      queue_packets(3, 500);
+      wait_us(2.0);
+      bad_length_next = 2;
+      queue_packets(3, 500);
+      drain(2.0);
+      check_phase("header errors and truncated segments");
+      read_counters("loss counters");
+
+      // Random loss on every carrier
+      begin_phase(1);
+      for (int c = 0; c < CARRIERS; c++) begin
+        carrier[c].loss_permille = 20;
+        carrier[c].corrupt_permille = 10;
+        carrier[c].truncate_permille = 10;
+      end
+      queue_packets(8, 500);
+      wait_ingress_idle();
+      for (int c = 0; c < CARRIERS; c++) begin
+        carrier[c].loss_permille = 0;
+        carrier[c].corrupt_permille = 0;
+        carrier[c].truncate_permille = 0;
+      end
+      drain(2.0);
+      check_phase("random loss");
+
+      // DR2: core reset while packets are in flight, so that E starts
+      // mid-packet from segments still in the channels
+      begin_phase(0);
+      queue_packets(6, 800);
+      wait_us(5.0);
+      core_reset(40.0);
+      quick_link();
+      drain(2.0);
+      check_phase("DR2 core reset mid-packet");
+      clean_phase("after core reset", 4);
+
+      dr3_sweep(4, 4);
+      clean_phase("after DR3 sweep", 6, 900);
+    endtask
+
+    // DR3: segment E arrives in the cycle in which the gap timer runs out.
+    // One carrier's delay is stepped across the gap timeout in steps of a
+    // few core cycles so that some attempt writes entry E in that cycle.
+    task dr3_sweep(int steps, int step_cycles);
+      int late_carrier;
+      real base_us;
+      base_us = 2.0;
+      set_delays_us(base_us, base_us, base_us, base_us);
+      set_timeouts(64, 3000, 64);
+      for (int step = 0; step < steps; step++) begin
+        real extra_us;
+        begin_phase(0);
+        late_carrier = step % CARRIERS;
+        extra_us = gap_us() + real'(step * step_cycles - steps * step_cycles / 2) * core_period / 1000.0;
+        set_delay(late_carrier, base_us + extra_us);
+        void'(queue_data(64 * 6));
+        drain(gap_us() + 1.0, 60.0, 0);
+        set_delay(late_carrier, base_us);
+        check_phase($sformatf("DR3 step %0d", step));
+      end
+      quick_link();
+    endtask
+
+    // DR7, late and far-ahead segments, DR8
+    task test_reorder();
+      real bound_us;
+      set_delays_us(2.0, 2.0, 2.0, 2.0);
+      quick_link();
+
+      // DR8: segments already present leave the egress back to back
+      begin_phase(1);
+      m_ready_mode = M_READY_LOW;
+      queue_packets(5, 1000);
+      wait_ingress_idle();
+      wait_us(5.0);
+      bubble_count = 0;
+      bubble_started = 0;
+      bubble_words = 0;
+      for (int index = phase_first_packet; index < ingress_log.size(); index++)
+        bubble_words += (ingress_log[index].data.size() + 7) / 8;
+      bubble_watch = 1;
+      drain(2.0);
+      bubble_watch = 0;
+      if (bubble_count != 0)
+        error($sformatf("DR8: %0d idle cycles on m_axis between segments that were present", bubble_count));
+      check_phase("DR8 no bubble");
+
+      // DR7: differential delay just under the stated bound, with no loss
+      bound_us = real'(dr7_percent) / 100.0 * reorder_bound_us();
+      set_delays_us(2.0, 2.0, 2.0, 2.0 + bound_us);
+      quick_link();
+      begin_phase(1);
+      note($sformatf("DR7: carrier 3 delayed by %0.1f us", bound_us));
+      queue_packets(4, 1000);
+      while (ingress_log.size() < phase_first_packet + 2)
+        wait_core(64);
+      // Load the link for as long as the delay, so that the other carriers'
+      // reorder buffers fill to the bound
+      while (now_ps() - ingress_log[phase_first_packet].accepted_ps < longint'(bound_us * 1.0e6)) begin
+        if (ingress_queue.size() < 2)
+          queue_packets(2, 1000);
+        wait_core(64);
+      end
+      drain(2.0);
+      check_phase("DR7 differential delay at the bound");
+      set_delays_us(2.0, 2.6, 2.3, 2.1);
+      quick_link();
+
+      // Late segments: copies of delivered segments arrive behind E
+      begin_phase(1);
+      queue_packets(3, 500);
+      wait_ingress_idle();
+      wait_us(5.0);
+      for (int c = 0; c < CARRIERS; c++)
+        void'(inject_duplicate(c));
+      queue_packets(3, 500);
+      drain(2.0);
+      check_phase("late copies");
+
+      // Window edges: the numbering jumps while the link is idle
+      renumber_jump("just behind E", -1, 1);
+      renumber_jump("last entry of the window", sb_entries - 1, 1);
+      renumber_jump("first number past the window", sb_entries, 0);
+      read_counters("reorder counters");
+    endtask
+
+    // Stated delay bound: the lesser of the scoreboard window over the
+    // aggregate payload rate and 63 reorder slots over the fastest carrier
+    function real reorder_bound_us();
+      real fastest_mbps;
+      real total_mbps;
+      real carrier_mbps;
+      real window_us;
+      real slots_us;
+      fastest_mbps = 0.0;
+      total_mbps = 0.0;
+      for (int c = 0; c < CARRIERS; c++) begin
+        carrier_mbps = 16.0 * 1000.0 / rx_period[c] * 32.0 / 35.0;
+        total_mbps += carrier_mbps;
+        if (carrier_mbps > fastest_mbps)
+          fastest_mbps = carrier_mbps;
+      end
+      window_us = real'(sb_entries) * 512.0 / total_mbps;
+      slots_us = 63.0 * 512.0 / fastest_mbps;
+      return (window_us < slots_us) ? window_us : slots_us;
+    endfunction
+
+    // Far end numbering moves by a jump between packets. Jumps inside the
+    // window and a step back by one resolve without loss, apart from the
+    // numbers that land behind E.
+    task renumber_jump(string label, longint jump, bit strict);
+      drain(2.0);
+      begin_phase(strict);
+      if (jump < 0)
+        late_below_pos = far_next_pos;
+      renumber_offset += jump;
+      queue_packets(4, 300);
+      drain(2.0);
+      check_phase($sformatf("jump %0d (%s)", jump, label));
+      if (!strict)
+        clean_phase($sformatf("after jump %0d", jump), 4);
+    endtask
+
+    // Carrier loss and return, R2-1, DR6
+    task test_carrier();
+      real silence_us;
+      set_delays_us(2.0, 2.4, 2.8, 3.2);
+      quick_link(4.0);
+      silence_us = real'(silence_cycles) * core_period / 1000.0;
+
+      // Carrier 2 falls silent for longer than the silence timeout
+      begin_phase(1);
+      carrier[2].silent = 1;
+      for (int burst = 0; burst < 5; burst++) begin
+        queue_packets(1, 0);
+        wait_us(silence_us / 3.0);
+      end
+      wait_ingress_idle();
+      bump_counter(carrier_counter_address(2, COUNTER_LOST));
+      carrier[2].silent = 0;
+      drain(2.0);
+      check_phase("carrier 2 silent");
+      clean_phase("carrier 2 back", 6, 500);
+
+      // R2-1: a lost carrier comes back with a longer delay
+      begin_phase(0);
+      carrier[1].silent = 1;
+      queue_packets(2, 0);
+      wait_us(silence_us + 4.0);
+      carrier[1].delay_ps = carrier[1].delay_ps + 4000000;
+      carrier[1].silent = 0;
+      queue_packets(8, 600);
+      drain(2.0);
+      check_phase("R2-1 lost carrier rejoins with a longer delay");
+      clean_phase("after R2-1", 6, 500);
+
+      // DR6: far end numbering restarts
+      begin_phase(0);
+      renumber_offset += longint'(LAP_COUNT / 2) * sb_entries + random_range(0, sb_entries - 1);
+      queue_packets(6, 500);
+      drain(2.0, 200.0);
+      check_phase("DR6 far end numbering restarts");
+      clean_phase("after DR6", 6, 500);
+      read_counters("carrier counters");
+    endtask
+
+    // Backpressure on every port, DR5, DR15, R2-2
+    task test_backpressure();
+      set_delays_us(2.0, 2.2, 2.9, 3.3);
+      quick_link();
+
+      // Every port throttled
+      begin_phase(1);
+      ingress_gap_permille = 200;
+      all_mod_ready(MOD_READY_RATE, 150);
+      m_ready_mode = M_READY_RANDOM;
+      m_ready_permille = 450;
+      queue_packets(6, 700);
+      wait_ingress_idle();
+      m_ready_mode = M_READY_BURSTS;
+      queue_packets(5, 700);
+      wait_ingress_idle();
+      ingress_gap_permille = 0;
+      all_mod_ready(MOD_READY_RATE, 0);
+      drain(2.0);
+      check_phase("backpressure on every port");
+
+      // DR5: receiver reset while the egress is stalled
+      begin_phase(0);
+      m_ready_mode = M_READY_LOW;
+      queue_packets(6, 800);
+      wait_ingress_idle();
+      wait_us(4.0);
+      rx_reset(1, 200.0);
+      wait_us(3.0);
+      drain(2.0);
+      check_phase("DR5 receiver reset with m_axis_tready low");
+      clean_phase("after DR5", 3, 500);
+
+      // DR15 and R2-2: egress stalled past the 16-bit arrival count
+      begin_phase(1);
+      m_ready_mode = M_READY_LOW;
+      queue_packets(5, 800);
+      wait_ingress_idle();
+      // The demodulators run at 20 MHz through the stall, which is in their
+      // range and halves the cost of simulating it
+      for (int c = 0; c < CARRIERS; c++)
+        rx_period[c] = 50.0;
+      wait_core(66000);
+      drain(2.0);
+      check_phase("DR15 long egress stall");
+      config_read(ADDR_MAX_WAIT);
+      wait_replies();
+      if (last_reply_value != 32'd65535)
+        error($sformatf("DR15: MAX_WAIT reads %0d after a stall of 66000 cycles, expected 65535",
+                        last_reply_value));
+    endtask
+
+    // DR4, DR12, R2-3, R2-4
+    task test_mapper();
+      set_delays_us(2.0, 2.3, 2.6, 2.9);
+      quick_link();
+
+      // DR4: modulator 3 stuck; the other carriers carry on
+      begin_phase(0, 1);
+      carrier[3].ready_mode = MOD_READY_STUCK;
+      queue_packets(10, 400);
+      wait_ingress_idle(100.0);
+      drain(2.0);
+      check_phase("DR4 modulator 3 stuck");
+      if (phase_intact_count() < 5)
+        error($sformatf("DR4: only %0d of %0d packets came out whole with modulator 3 stuck",
+                        phase_intact_count(), ingress_log.size() - phase_first_packet));
+
+      // Disabling carrier 3 flushes its queue; then it comes back
+      begin_phase(0, 1);
+      config_write(ADDR_ENABLE, 32'h7);
+      wait_replies();
+      carrier[3].ready_mode = MOD_READY_RATE;
+      queue_packets(4, 400);
+      drain(2.0);
+      check_phase("DR4 carrier 3 disabled");
+      config_write(ADDR_ENABLE, 32'hF);
+      wait_replies();
+      wait_us(2.0);
+      clean_phase("DR4 carrier 3 enabled again", 6, 500);
+
+      // DR4: every carrier disabled; data is dropped, configuration still works
+      begin_phase(1);
+      config_write(ADDR_ENABLE, 32'h0);
+      wait_replies();
+      for (int index = 0; index < 4; index++)
+        void'(queue_data(packet_length(300), 1));
+      config_read(ADDR_ENABLE);
+      wait_replies();
+      config_write(ADDR_ENABLE, 32'hF);
+      wait_replies();
+      wait_us(2.0);
+      queue_packets(4, 300);
+      drain(2.0);
+      check_phase("DR4 all carriers disabled, then enabled");
+
+      // Every weight zero acts as no carrier enabled
+      begin_phase(1);
+      for (int c = 0; c < CARRIERS; c++)
+        config_write(ADDR_WEIGHT0 + 16'(c), 0);
+      wait_replies();
+      for (int index = 0; index < 3; index++)
+        void'(queue_data(packet_length(300), 1));
+      for (int c = 0; c < CARRIERS; c++)
+        config_write(ADDR_WEIGHT0 + 16'(c), 64);
+      wait_replies();
+      wait_us(2.0);
+      queue_packets(3, 300);
+      drain(2.0);
+      check_phase("all weights zero");
+      read_counters("mapper counters");
+
+      dr12_split();
+
+      // R2-3: every modulator stalled; the full timeout starts discarding
+      // and configuration stays reachable
+      begin_phase(0, 1);
+      config_write(ADDR_FULL_TIMEOUT, 300);
+      wait_replies();
+      all_mod_ready(MOD_READY_STUCK);
+      queue_packets(8, 800);
+      wait_us(12.0);
+      config_read(ADDR_FULL_TIMEOUT);
+      wait_replies(30.0);
+      all_mod_ready(MOD_READY_RATE);
+      drain(2.0);
+      check_phase("R2-3 stalled modulators");
+      config_write(ADDR_FULL_TIMEOUT, 65535);
+      wait_replies();
+      clean_phase("after R2-3", 6, 500);
+
+      r24_sweep(4);
+    endtask
+
+    // DR12: a burst with every carrier ineligible, then uneven weights.
+    // The carriers run at rates in proportion to their weights and the load
+    // stays under their capacity, so that all stay eligible, and the bytes
+    // given to carrier c must be n x WEIGHTc within 4,160 bytes.
+    task dr12_split();
+      logic [11:0] weight [4];
+      longint start_bytes [CARRIERS];
+      real low_n;
+      real high_n;
+      begin_phase(1);
+      all_mod_ready(MOD_READY_STUCK);
+      // Shorter than the silence timeout, so that no carrier is declared lost
+      queue_packets(5, 1000);
+      wait_us(6.0);
+      all_mod_ready(MOD_READY_RATE);
+      drain(2.0);
+      check_phase("DR12 burst");
+
+      weight = '{12'd64, 12'd56, 12'd40, 12'd32};
+      rx_period[0] = 25.0;
+      rx_period[1] = 28.6;
+      rx_period[2] = 40.0;
+      rx_period[3] = 50.0;
+      for (int c = 0; c < CARRIERS; c++)
+        config_write(ADDR_WEIGHT0 + 16'(c), 32'(weight[c]));
+      wait_replies();
+      quick_link();
+      begin_phase(1);
+      for (int c = 0; c < CARRIERS; c++)
+        start_bytes[c] = carrier[c].data_bytes;
+      ingress_gap_permille = 820;
+      queue_packets(12, 1000);
+      drain(2.0);
+      ingress_gap_permille = 0;
+      check_phase("DR12 uneven weights");
+      low_n = 0.0;
+      high_n = 1.0e12;
+      for (int c = 0; c < CARRIERS; c++) begin
+        real bytes;
+        bytes = real'(carrier[c].data_bytes - start_bytes[c]);
+        if ((bytes - 4160.0) / real'(weight[c]) > low_n)
+          low_n = (bytes - 4160.0) / real'(weight[c]);
+        if ((bytes + 4160.0) / real'(weight[c]) < high_n)
+          high_n = (bytes + 4160.0) / real'(weight[c]);
+      end
+      note($sformatf("DR12: bytes per carrier %0d %0d %0d %0d for weights 64 56 40 32",
+                     carrier[0].data_bytes - start_bytes[0], carrier[1].data_bytes - start_bytes[1],
+                     carrier[2].data_bytes - start_bytes[2], carrier[3].data_bytes - start_bytes[3]));
+      if (low_n > high_n)
+        error("DR12: the split is not n x WEIGHTc within 4160 bytes for any n");
+      for (int c = 0; c < CARRIERS; c++)
+        config_write(ADDR_WEIGHT0 + 16'(c), 64);
+      wait_replies();
+    endtask
+
+    // R2-4: after an idle spell a single packet must arrive whole. The
+    // packet starts at offsets across the marker interval, so that some
+    // attempt lands on the cycle in which a marker starts.
+    task r24_sweep(int steps);
+      for (int step = 0; step < steps; step++) begin
+        begin_phase(1);
+        wait_core(marker_cycles + step * marker_cycles / steps + step);
+        void'(queue_data(random_range(60, 200)));
+        drain(1.0);
+        check_phase($sformatf("R2-4 step %0d", step));
+      end
+    endtask
+
+    // Registers, counters, bad commands, changes under traffic, DR13
+    task test_config();
+      logic [31:0] value;
+
+      // Reset values
+      for (int address = 0; address <= ADDR_FULL_TIMEOUT; address++)
+        config_read(16'(address));
+      wait_replies();
+
+      // Every setting written and read back
+      for (int address = 0; address <= ADDR_FULL_TIMEOUT; address++) begin
+        if (address != ADDR_ENABLE) begin
+          value = random32();
+          config_write(16'(address), value | 32'h40);
+          config_read(16'(address));
+        end
+      end
+      wait_replies();
+      for (int c = 0; c < CARRIERS; c++)
+        config_write(ADDR_WEIGHT0 + 16'(c), 64);
+      config_write(ADDR_FULL_TIMEOUT, 65535);
+      config_write(ADDR_ENABLE, 32'h5);
+      config_read(ADDR_ENABLE);
+      config_write(ADDR_ENABLE, 32'hF);
+      set_delays_us(2.0, 2.4, 2.2, 2.8);
+      quick_link();
+
+      // Bad commands, short and long command packets
+      queue_command(8'h03, ADDR_GAP_TIMEOUT, 32'h1234);
+      queue_command(8'h00, ADDR_GAP_TIMEOUT, 32'h1234);
+      queue_command(8'h82, ADDR_PACKETS_IN, 32'h1234);
+      config_read(16'h0009);
+      config_read(16'h0016);
+      config_read(16'h0038);
+      config_read(16'hFFFF);
+      config_write(ADDR_PACKETS_IN, 32'h5);
+      config_write(ADDR_MAX_WAIT, 32'h5);
+      config_write(16'h0100, 32'h5);
+      queue_command(OPCODE_READ, ADDR_ENABLE, 32'h0, 21);
+      queue_command(OPCODE_READ, ADDR_ENABLE, 32'h0, 14);
+      queue_command(OPCODE_READ, ADDR_ENABLE, 32'h0, 22);
+      queue_command(OPCODE_READ, ADDR_ENABLE, 32'h0, 1500);
+      queue_command(OPCODE_READ, ADDR_CONFIG_PACKETS, 32'h0, 300);
+      wait_replies();
+      clean_phase("config clean traffic", 8, 500);
+      read_counters("config counters after clean traffic");
+
+      // Changes under traffic, with replies among the data packets (DR13)
+      begin_phase(1);
+      for (int round = 0; round < 8; round++) begin
+        queue_packets(2, 500);
+        case (round % 4)
+          0: config_write(ADDR_WEIGHT0 + 16'(round % 4), random_range(32, 96));
+          1: config_read(ADDR_PACKETS_IN);
+          2: config_write(ADDR_MARKER_INTERVAL, random_range(48, 128));
+          default: config_read(carrier_counter_address(round % 4, COUNTER_SENT));
+        endcase
+      end
+      drain(2.0);
+      check_phase("DR13 replies among data packets");
+      for (int c = 0; c < CARRIERS; c++)
+        config_write(ADDR_WEIGHT0 + 16'(c), 64);
+      quick_link();
+      latency_check();
+      read_counters("config counters at the end");
+    endtask
+
+    // End-to-end latency of single segments on an idle egress, from the
+    // sampling of the last word on demN to the first word on m_axis
+    task latency_check();
+      real worst_ns;
+      real bound_ns;
+      real slowest;
+      worst_ns = 0.0;
+      slowest = rx_period[0];
+      for (int c = 1; c < CARRIERS; c++)
+        if (rx_period[c] > slowest)
+          slowest = rx_period[c];
+      bound_ns = 6.0 * slowest + 16.0 * core_period;
+      for (int index = 0; index < 6; index++) begin
+        ingress_packet packet;
+        segment_record record;
+        begin_phase(1);
+        packet = queue_data(random_range(20, 64));
+        drain(1.0);
+        check_phase($sformatf("latency %0d", index));
+        // No continue here: the simulator mishandled it in a task loop
+        if (packet.matched && egress_data.size() > phase_first_egress) begin
+          real latency_ns;
+          record = seg_by_pos[packet.first_pos];
+          // First word seen at the sample point, a quarter period after the
+          // edge that launched it; the last word was driven half an rx
+          // period before the edge that sampled it.
+          latency_ns = real'(egress_data[phase_first_egress].first_ps - record.dem_ps) / 1000.0
+                       - 0.75 * core_period - 0.5 * rx_period[record.carrier];
+          if (latency_ns > worst_ns)
+            worst_ns = latency_ns;
+        end
+      end
+      note($sformatf("latency: worst %0.1f ns from the last demodulator word to the first egress word (bound %0.1f ns)",
+                     worst_ns, bound_ns));
+      if (worst_ns > bound_ns)
+        error($sformatf("latency %0.1f ns exceeds %0.1f ns", worst_ns, bound_ns));
+    endtask
+
+    // A reset at a swept offset after the last word of a segment reached its
+    // demodulator port, so that it lands in each cycle of the crossing
+    task reset_in_crossing(int step, bit core);
+      segment_record record;
+      int c;
+      real offset_ns;
+      bit found;
+      begin_phase(0);
+      void'(queue_data(64));
+      found = 0;
+      for (int wait_step = 0; wait_step < 20000 && !found; wait_step++) begin
+        wait_core(1);
+        for (int k = 0; k < CARRIERS; k++) begin
+          if (carrier[k].line.size() > 0 && !found) begin
+            if (carrier[k].line[$].has_record) begin
+              if (!carrier[k].line[$].record.marker && carrier[k].line[$].last) begin
+                record = carrier[k].line[$].record;
+                found = 1;
+              end
+            end
+          end
+        end
+      end
+      if (!found) begin
+        error("reset sweep: the probe segment never reached a channel");
+        return;
+      end
+      c = record.carrier;
+      while (record.dem_ps == 0)
+        wait_core(1);
+      offset_ns = real'(step) * rx_period[c] / 2.0 + 1.0;
+      #(offset_ns);
+      if (core) begin
+        core_reset(31.0);
+        quick_link();
+      end else begin
+        rx_reset(c, 200.0);
+      end
+      drain(2.0);
+      check_phase($sformatf("%s reset %0.1f ns after the last word on dem%0d", core ? "core" : "receiver",
+                            offset_ns, c));
+      clean_phase($sformatf("after reset step %0d", step), 3);
+    endtask
+
+    // Each reset alone and together, at minimum length, in mid-traffic and in
+    // the cycles of a crossing, with an access right after each release
+    task test_resets();
+      set_delays_us(2.0, 2.3, 2.7, 3.1);
+      quick_link();
+
+      // Each receiver reset alone, in mid-traffic, at its minimum length
+      for (int c = 0; c < CARRIERS; c++) begin
+        begin_phase(0);
+        queue_packets(4, 600);
+        wait_us(real'(random_range(3, 5)));
+        rx_reset(c, 200.0);
+        queue_packets(2, 300);
+        drain(2.0);
+        check_phase($sformatf("receiver %0d reset in traffic", c));
+      end
+      clean_phase("after the receiver resets", 4);
+
+      // Core reset alone at its minimum length, with a command waiting on
+      // s_axis as the reset ends; the reply must show the reset value
+      begin_phase(0);
+      queue_packets(4, 700);
+      wait_us(real'(random_range(3, 5)));
+      ingress_hold = 1;
+      wait_core(1);
+      core_reset(31.0);
+      config_read(ADDR_GAP_TIMEOUT);
+      ingress_queue.push_front(ingress_queue.pop_back());
+      ingress_hold = 0;
+      wait_replies();
+      quick_link();
+      drain(2.0);
+      check_phase("core reset in traffic");
+      clean_phase("after core reset", 4);
+
+      // Every reset together at minimum length
+      begin_phase(0);
+      queue_packets(4, 700);
+      wait_us(4.0);
+      fork
+        core_reset(31.0);
+        rx_reset(0, 200.0);
+        rx_reset(1, 200.0);
+        rx_reset(2, 200.0);
+        rx_reset(3, 200.0);
+      join
+      quick_link();
+      drain(2.0);
+      check_phase("all resets together");
+      clean_phase("after all resets", 4);
+
+      // Resets in the cycles of a crossing; the two seeds take turns
+      for (int step = seed % 2; step < 8; step += 4)
+        reset_in_crossing(step, step >= 4);
+    endtask
+
+    // Directed cases from the protocol models' counterexamples
+    task test_models();
+      set_delays_us(2.0, 2.0, 2.0, 2.0);
+      quick_link();
+      dr3_sweep(14, 1);
+      clean_phase("after DR3 sweep", 12, 900);
+      r24_sweep(10);
+    endtask
+
+    // Index and lap wrap and window edges, for builds at other entry counts
+    task test_wrap();
+      longint lap_space;
+      set_delays_us(2.0, 2.4, 2.8, 3.2);
+      quick_link();
+
+      // Index wrap under traffic
+      begin_phase(1);
+      while (far_next_pos < 2 * sb_entries + 10) begin
+        if (ingress_queue.size() < 6)
+          queue_packets(6, 900);
+        wait_core(64);
+      end
+      drain(2.0);
+      check_phase("index wrap");
+
+      // Lap wrap: jumps inside the window carry the numbering to the end of
+      // the lap space, then traffic crosses it
+      lap_space = longint'(LAP_COUNT) * sb_entries;
+      while (((far_next_pos + renumber_offset) % lap_space) < lap_space - 3 * sb_entries) begin
+        renumber_offset += sb_entries - 1;
+        wait_us(3.0 + real'(marker_cycles) * core_period / 1000.0);
+      end
+      begin_phase(1);
+      while (((far_next_pos + renumber_offset) % lap_space) > sb_entries) begin
+        if (ingress_queue.size() < 6)
+          queue_packets(6, 900);
+        wait_core(64);
+      end
+      drain(2.0);
+      check_phase("lap wrap");
+
+      renumber_jump("just behind E", -1, 1);
+      renumber_jump("last entry of the window", sb_entries - 1, 1);
+      renumber_jump("first number past the window", sb_entries, 0);
+
+      // Differential delay that puts one carrier close to a window behind
+      set_delays_us(2.0, 2.0, 2.0, 2.0 + 0.9 * reorder_bound_us());
+      quick_link();
+      begin_phase(1);
+      queue_packets(20, 900);
+      drain(2.0, 300.0);
+      check_phase("one carrier near a window behind");
+    endtask
+
+  endclass
+
+  bench_procedures bench = new();
+
+  for (genvar c = 0; c < CARRIERS; c++) begin : g_dem
+    initial begin
+      wait (settings_done);
+      forever begin
+        @(negedge clk_rx[c]);
+        bench.dem_update(c);
+        dem_valid[c] = dem_valid_drive[c];
+        dem_data[c]  = dem_data_drive[c];
+        dem_start[c] = dem_start_drive[c];
+      end
+    end
+  end
+
+  // =========================================================================
+  // Core clock loop
+  // =========================================================================
+
+  initial begin
+    wait (settings_done);
+    forever begin
+      @(negedge clk_core);
+      core_cycle++;
+      if (!rst_core_n)
+        core_reset_cycles++;
+      else
+        core_reset_cycles = 0;
+      bench.ingress_update();
+      bench.m_ready_update();
+      for (int c = 0; c < CARRIERS; c++)
+        bench.mod_update(c);
+      s_axis_tdata  = s_tdata_drive;
+      s_axis_tkeep  = s_tkeep_drive;
+      s_axis_tlast  = s_tlast_drive;
+      s_axis_tvalid = s_tvalid_drive;
+      m_axis_tready = m_tready_drive;
+      for (int c = 0; c < CARRIERS; c++)
+        mod_ready[c] = mod_ready_drive[c];
+      #(core_period * 0.25);
+      bench.ingress_sample();
+      bench.egress_sample();
+      for (int c = 0; c < CARRIERS; c++)
+        bench.mod_sample(c);
+    end
+  end
+
+  // =========================================================================
+  // Main sequence
+  // =========================================================================
+
+  initial begin
+    wait (settings_done);
+    run_limit_us = (test_name == "backpressure") ? 900.0 : 500.0;
+    if (test_name == "wrap")
+      run_limit_us = 20000.0;
+    limit_set = 1;
+    // Demodulator clocks at 40 MHz in the workload, reorder and reset runs,
+    // between 20 and 40 MHz in the carrier and backpressure runs, and
+    // between 30 and 40 MHz elsewhere
+    if (test_name == "carrier" || test_name == "backpressure") begin
+      for (int c = 0; c < CARRIERS; c++)
+        rx_period[c] = 25.0 + real'(random_range(0, 250)) / 10.0;
+    end else if (test_name != "workload" && test_name != "reorder" && test_name != "resets") begin
+      for (int c = 0; c < CARRIERS; c++)
+        rx_period[c] = 25.0 + real'(random_range(0, 85)) / 10.0;
+    end
+    note($sformatf("test %s seed %0d clk_core %0.3f ns clk_rx %0.1f %0.1f %0.1f %0.1f ns entries %0d",
+                   test_name, seed, core_period, rx_period[0], rx_period[1], rx_period[2],
+                   rx_period[3], sb_entries));
+    bench.power_on();
+    case (test_name)
+      "workload":     bench.test_workload();
+      "loss":         bench.test_loss();
+      "reorder":      bench.test_reorder();
+      "carrier":      bench.test_carrier();
+      "backpressure": bench.test_backpressure();
+      "mapper":       bench.test_mapper();
+      "config":       bench.test_config();
+      "resets":       bench.test_resets();
+      "models":       bench.test_models();
+      "wrap":         bench.test_wrap();
+      default:        error($sformatf("unknown test %s", test_name));
+    endcase
+    bench.finish_run();
+  end
+
+endmodule
