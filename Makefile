@@ -19,7 +19,7 @@ SDC := constraints/mcb_func.sdc constraints/mcb_shift.sdc
 
 # Layout stages in flow order, each run by flow/STAGE.tcl. Every other flow
 # script but the ECO is a helper that any stage may source.
-STAGES       := floorplan pdn place cts route finish
+STAGES       := floorplan pdn place cts route eco finish
 FLOW_SETUP   := flow/setup.tcl
 FLOW_HELPERS := $(filter-out $(FLOW_SETUP) $(STAGES:%=flow/%.tcl) flow/eco.tcl,$(sort $(wildcard flow/*.tcl)))
 
@@ -97,7 +97,8 @@ $(eval $(call stage_rules,pdn,$(STAMPS)/floorplan.done))
 $(eval $(call stage_rules,place,$(STAMPS)/pdn.done))
 $(eval $(call stage_rules,cts,$(STAMPS)/place.done))
 $(eval $(call stage_rules,route,$(STAMPS)/cts.done))
-$(eval $(call stage_rules,finish,$(STAMPS)/route.done))
+$(eval $(call stage_rules,eco,$(STAMPS)/route.done))
+$(eval $(call stage_rules,finish,$(STAMPS)/eco.done))
 
 # ---------------------------------------------------------------------------
 # Equivalence
