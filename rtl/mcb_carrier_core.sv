@@ -95,12 +95,14 @@ module mcb_carrier_core #(
   logic        waiting;
   logic        near_late;
   logic        at_or_above;
+  logic        in_reach;
 
   logic        stage_valid_q;
   logic        stage_marker_q;
   logic        stage_write_q;
   logic        stage_hit_q;
   logic        stage_late_q;
+  logic        stage_floor_q;
   logic [8:0]  stage_index_q;
   logic [15:0] stage_after_q;
   logic [5:0]  stage_slot_q;
@@ -113,6 +115,8 @@ module mcb_carrier_core #(
   logic        floor_valid_q;
   logic [15:0] floor_next;
   logic        floor_valid_next;
+  logic        floor_from_check;
+  logic        floor_from_stage;
 
   logic [19:0] silence_q;
   logic        lost_q;
@@ -194,6 +198,9 @@ module mcb_carrier_core #(
 
   // The acknowledgement stays high through the flush, so a running receiver
   // only sees it fall after the last issued read of this carrier is gone.
+  // FLUSH_START never lowers it, because the scoreboard can still issue an
+  // entry of this carrier in that cycle and the reader counts the read only
+  // from the next one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       link_state_q <= LINK_FLUSH_START;
@@ -242,6 +249,7 @@ module mcb_carrier_core #(
   assign hits_now  = in_window && lap_delta == 7'd0 && index_eq;
 
   assign at_or_above = in_window || waiting;
+  assign in_reach    = at_or_above || near_late;
 
   // A segment far ahead stays here and stalls the FIFO. A marker never waits.
   assign check_active = check_valid_q && link_run && sequence_run;
@@ -277,6 +285,7 @@ module mcb_carrier_core #(
       stage_write_q  <= 1'b0;
       stage_hit_q    <= 1'b0;
       stage_late_q   <= 1'b0;
+      stage_floor_q  <= 1'b0;
       stage_index_q  <= '0;
       stage_after_q  <= '0;
       stage_slot_q   <= '0;
@@ -290,6 +299,7 @@ module mcb_carrier_core #(
         stage_write_q  <= !check_marker && in_window && !(hits_now && advance);
         stage_hit_q    <= !check_marker && (advance ? hits_next : hits_now);
         stage_late_q   <= !check_marker && (!in_window || (hits_now && advance));
+        stage_floor_q  <= !check_marker && in_reach;
         stage_index_q  <= check_index;
         stage_after_q  <= seq_increment(check_seq);
         stage_slot_q   <= check_desc_q[21:16];
@@ -315,16 +325,27 @@ module mcb_carrier_core #(
   // Floor
   // ---------------------------------------------------------------------------
 
+  // Every descriptor less than SB_ENTRIES behind E moves the floor, late ones
+  // included, so that a carrier which sends only slightly late markers keeps
+  // a current floor. A floor left unchanged for 64 laps would alias above E.
   // The check stage holds a later descriptor than the write stage, so it wins.
+  assign floor_from_check = check_active && ((check_marker && in_reach) || (!check_marker && waiting));
+  assign floor_from_stage = link_run && stage_valid_q && stage_floor_q;
+
+  // A rejoining carrier may hold a floor from before it was lost, so the floor
+  // is withdrawn until its own segment reaches the write stage a cycle later.
   always_comb begin
     floor_next = floor_q;
     floor_valid_next = floor_valid_q;
-    if (check_active && ((check_marker && at_or_above) || (!check_marker && waiting))) begin
+    if (floor_from_check) begin
       floor_next = check_seq;
       floor_valid_next = 1'b1;
-    end else if (write_valid) begin
+    end else if (floor_from_stage) begin
       floor_next = stage_after_q;
       floor_valid_next = 1'b1;
+    end
+    if (rejoin && !floor_from_check) begin
+      floor_valid_next = 1'b0;
     end
     if (jump || !link_run) begin
       floor_valid_next = 1'b0;
@@ -348,8 +369,11 @@ module mcb_carrier_core #(
   // Silence timer and lost flag
   // ---------------------------------------------------------------------------
 
-  assign silence_restart = check_active && at_or_above;
-  assign rejoin          = check_active && lost_q && (at_or_above || near_late);
+  // Anything less than SB_ENTRIES behind E restarts the timer, because the
+  // markers of a slow idle carrier arrive a few numbers late. Only a far-end
+  // restart of the numbering is farther behind.
+  assign silence_restart = check_active && in_reach;
+  assign rejoin          = check_active && lost_q && in_reach;
   assign silence_count   = sequence_run && link_run && !lost_q && !queue_full && !slots_full_sync;
   assign declare_lost    = silence_count && !silence_restart && silence_q >= silence_timeout;
 

@@ -345,4 +345,16 @@ module mcb_demapper #(
     !($past(latency_start, 8) && !$past(latency_met, 6) && !$past(latency_met, 5) && !$past(latency_met, 4)
       && !$past(latency_met, 3) && !$past(latency_met, 2) && !$past(latency_met, 1) && !latency_met));
 
+  // ---------------------------------------------------------------------------
+  // Restart against issue
+  // ---------------------------------------------------------------------------
+
+  // The acknowledgement of a receiver restart never falls in a cycle that
+  // issues a read of that carrier, or the restarted receiver could overwrite
+  // the slot before the reader has read it.
+  for (genvar carrier = 0; carrier < 4; carrier++) begin : g_restart
+    assert property (@(posedge clk) disable iff (!checks_age_q[3])
+      $fell(core_ack[carrier]) |-> !$past(push && !push_token && push_carrier == 2'(carrier)));
+  end
+
 endmodule
