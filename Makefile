@@ -28,7 +28,7 @@ PLACED_DEF   ?= $(FLOW_BUILD)/3_place.def
 ROUTED_NET   ?= $(FLOW_BUILD)/5_route.v
 SIGNOFF_CONF := signoff/mcb.toml
 
-.PHONY: all synth $(STAGES) equiv equiv-synth bench sizes xcheck scan-shift check-floorplan early ci signoff clean FORCE
+.PHONY: all synth $(STAGES) equiv equiv-synth bench sizes xcheck scan-shift check-floorplan check-timing picture early ci signoff clean FORCE
 
 all: finish
 
@@ -145,6 +145,28 @@ check-floorplan: place
 	    echo "$$case: fails on $$item as expected"; \
 	done
 
+# Clock, hold-buffer and offset scripts on the finished layout, then once on
+# each damaged copy, each of which must fail on the item that it names.
+TIMING_CHECKS := clock_report hold_share offset_table
+
+check-timing: finish
+	@set -e; for check in $(TIMING_CHECKS); do \
+	    $(call pnr_run,scripts/$$check.tcl); \
+	    for case in tests/cases/$${check}_*.tcl; do \
+	        item=$$(sed -n 's/^# expect: //p' $$case); \
+	        [ -n "$$item" ] || { echo "$$case: names no expected item"; exit 1; }; \
+	        if CHECK_CASE=$$case $(call pnr_run,scripts/$$check.tcl) > $(FLOW_BUILD)/case.log 2>&1; then \
+	            echo "$$case: passed, a failure of $$item was expected"; exit 1; \
+	        fi; \
+	        grep -q "FAIL.*$$item" $(FLOW_BUILD)/case.log \
+	            || { echo "$$case: did not fail on $$item"; tail -5 $(FLOW_BUILD)/case.log; exit 1; }; \
+	        echo "$$case: fails on $$item as expected"; \
+	    done; \
+	done
+
+picture: finish
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+
 early: place
 	signoff run $(SIGNOFF_CONF) --early $(PLACED_DEF)
 
@@ -173,7 +195,7 @@ signoff: clean
 	$(MAKE) finish
 	status=0; \
 	signoff run $(SIGNOFF_CONF) || status=1; \
-	for check in sizes xcheck scan-shift check-floorplan; do \
+	for check in sizes xcheck scan-shift check-floorplan check-timing; do \
 	    $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status

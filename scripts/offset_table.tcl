@@ -1,0 +1,368 @@
+# ---------------------------------------------------------------------------
+# offset_table.tcl : offset table of the layout run, as doc/offsets.rst
+# ---------------------------------------------------------------------------
+
+# FLOW_BUILD names the layout folder, CHECK_STAGE the database (6_final by
+# default) and OFFSET_TABLE the file written. CHECK_CASE names a script from
+# tests/cases that damages the loaded design, to show that the script fails,
+# and its table then goes to the layout folder.
+
+proc stop {text} {
+  puts "offset_table: FAIL, $text"
+  exit 1
+}
+
+# ---------------------------------------------------------------------------
+# Inputs
+# ---------------------------------------------------------------------------
+
+if {[catch {
+  source [file join [file dirname [file normalize [info script]]] .. flow setup.tcl]
+} message]} {
+  stop "flow settings unreadable: $message"
+}
+foreach name {tree_offsets reorder_pairs pktbuf_pair rcx_rules} {
+  if {![info exists $name]} {
+    stop "setting $name is missing"
+  }
+}
+
+set stage [env_or CHECK_STAGE 6_final]
+set database $build_dir/$stage.odb
+set groups_file $build_dir/3_offset_groups.tcl
+set case [env_or CHECK_CASE ""]
+set output [env_or OFFSET_TABLE [expr {$case eq "" ? "$root_dir/doc/offsets.rst" : "$build_dir/offsets_case.rst"}]]
+foreach file [list $database $groups_file $sdc_file $shift_sdc_file] {
+  if {![file readable $file]} {
+    stop "missing $file"
+  }
+}
+
+if {[catch {
+  read_libraries
+  read_db $database
+  source $rc_script
+  set_thread_count $thread_count
+  source $groups_file
+} message]} {
+  stop "$database unreadable: $message"
+}
+
+if {$case ne ""} {
+  if {[catch {apply {{file} {source $file}} $case} message]} {
+    stop "case $case failed: $message"
+  }
+  puts "offset_table: design edited by $case"
+}
+
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+# The modes come first, since a scene defined later gets no parasitics.
+if {[catch {
+  read_modes
+  if {$routed} {
+    extract_parasitics -for_timing -ext_model_file $rcx_rules
+  } else {
+    estimate_parasitics -placement
+  }
+} message]} {
+  stop "timing setup failed: $message"
+}
+
+# ---------------------------------------------------------------------------
+# Measures
+# ---------------------------------------------------------------------------
+
+# Midway between the early and the late arrival of the rising edge
+proc clock_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
+  if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+    stop "no rising clock edge reaches [get_full_name $pin]"
+  }
+  return [list $clock [expr {($early + $late) / 2.0}]]
+}
+
+proc register_clock_pin {name} {
+  set pins [get_pins -quiet -of_objects [get_cells -quiet $name] -filter "is_register_clock == 1"]
+  if {[llength $pins] == 0} {
+    stop "offset register $name is missing or has no clock pin"
+  }
+  return $pins
+}
+
+proc group_macros {group} {
+  if {[string match pktbuf* $group]} {
+    return $::pktbuf_pair
+  }
+  foreach pair $::reorder_pairs {
+    if {[string match reorder[string index [lindex $pair 0] end-3]_* $group]} {
+      return $pair
+    }
+  }
+  stop "offset group $group matches no macro pair"
+}
+
+proc group_kind {group} {
+  if {[string match *_inputs $group]} {
+    return macro_inputs
+  }
+  return [expr {[string match pktbuf* $group] ? "pktbuf_capture" : "reorder_capture"}]
+}
+
+# Latest macro clock pin of each clock at one corner
+proc macro_reference {group scene} {
+  set reference [dict create]
+  foreach name [group_macros $group] {
+    foreach pin [register_clock_pin [[find_macro $name] getName]] {
+      lassign [clock_arrival $pin $scene] clock time
+      if {![dict exists $reference $clock] || $time > [dict get $reference $clock]} {
+        dict set reference $clock $time
+      }
+    }
+  }
+  return $reference
+}
+
+# Worst slack over the given scenes at the given pins, from the run
+proc worst_slack {pins side scenes} {
+  set worst ""
+  foreach scene $scenes {
+    with_output_to_variable text {
+      report_checks -path_delay $side -to $pins -scenes $scene -format slack_only
+    }
+    foreach line [split $text "\n"] {
+      if {[regexp {^\s*\S.*\s(-?[0-9]+\.[0-9]+)\s*$} $line -> slack]} {
+        set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+      }
+    }
+  }
+  if {$worst eq ""} {
+    stop "no $side path ends at the [llength $pins] pins given"
+  }
+  return $worst
+}
+
+set offset_members [dict create]
+dict for {group members} $offset_groups {
+  foreach name $members {
+    dict set offset_members $name $group
+  }
+}
+
+# Mean arrival of the registers without an offset, by clock and corner
+set plain_mean [dict create]
+foreach clock_object [all_clocks] {
+  set clock [get_name $clock_object]
+  foreach scene {slow fast} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock_object -clock_pins] {
+      set inst [$block findInst [get_full_name [$pin instance]]]
+      if {[[$inst getMaster] isBlock] || [dict exists $offset_members [$inst getName]]} {
+        continue
+      }
+      set sum [expr {$sum + [lindex [clock_arrival $pin $scene] 1]}]
+      incr count
+    }
+    if {$count == 0} {
+      stop "$clock has no register without an offset"
+    }
+    dict set plain_mean $clock $scene [expr {$sum / $count}]
+  }
+}
+
+# A built offset further than the tolerance below its plan fails the
+# script, after the table is written.
+set shortfall_limit $offset_tolerance
+
+set all_scenes [lmap scene [sta::scenes] { $scene name }]
+set rows {}
+set short {}
+dict for {group members} $offset_groups {
+  if {[llength $members] == 0} {
+    stop "offset group $group has no register"
+  }
+  set kind [group_kind $group]
+  if {![dict exists $tree_offsets $kind]} {
+    stop "no planned value and reason for $kind"
+  }
+  lassign [dict get $tree_offsets $kind] value reason
+
+  set reference_slow [macro_reference $group slow]
+  set built {}
+  set ahead_slow {}
+  set ahead_fast {}
+  set clock_pins {}
+  set data_pins {}
+  set bases [dict create]
+  foreach name $members {
+    set pin [register_clock_pin $name]
+    lappend clock_pins $pin
+    lappend data_pins {*}[get_pins -of_objects [get_cells $name] -filter "direction == input && is_register_clock == 0"]
+    lassign [clock_arrival $pin slow] clock slow_time
+    lassign [clock_arrival $pin fast] clock fast_time
+    if {![dict exists $reference_slow $clock]} {
+      stop "$name of $group is on $clock, which clocks none of its macros"
+    }
+    lappend built [expr {$slow_time - [dict get $reference_slow $clock]}]
+    lappend ahead_slow [expr {$slow_time - [dict get $plain_mean $clock slow]}]
+    lappend ahead_fast [expr {$fast_time - [dict get $plain_mean $clock fast]}]
+    set base [string map {\\ ""} $name]
+    regsub {\$_[A-Za-z0-9_]+$} $base "" base
+    regsub {\[[0-9]+\]$} $base {[*]} base
+    dict incr bases $base
+  }
+  set built [lsort -real $built]
+
+  # Capture groups gain setup on the paths from their macros, and input groups
+  # gain hold on the paths into their macros. Both lose hold on the paths into
+  # their registers by how far they lie behind the registers without an offset.
+  set macro_pins {}
+  foreach name [group_macros $group] {
+    lappend macro_pins {*}[get_pins -of_objects [get_cells [[find_macro $name] getName]] \
+      -filter "direction == input && is_register_clock == 0"]
+  }
+  if {$kind eq "macro_inputs"} {
+    set gained_text "hold at the macro pins"
+    set gained_slack [worst_slack $macro_pins min $all_scenes]
+  } else {
+    set gained_text "setup from the macros"
+    set gained_slack [worst_slack $data_pins max $all_scenes]
+  }
+  set lost [tcl::mathfunc::max 0.0 {*}$ahead_fast]
+  set lost_slack [worst_slack $data_pins min $all_scenes]
+
+  set cells 0
+  foreach inst [$block getInsts] {
+    if {[string match offset_${group}_* [$inst getName]]} {
+      incr cells
+    }
+  }
+
+  lappend rows [dict create group $group kind $kind value $value reason $reason \
+    bases $bases count [llength $members] cells $cells \
+    built_min [lindex $built 0] built_max [lindex $built end] \
+    gained [lindex $built 0] gained_text $gained_text gained_slack $gained_slack \
+    lost $lost lost_slack $lost_slack]
+  puts [format "offset_table: %-18s %4d registers, built %+.3f to %+.3f ns, %d cells" \
+    $group [llength $members] [lindex $built 0] [lindex $built end] $cells]
+  if {[lindex $built 0] < $value - $shortfall_limit} {
+    lappend short $group
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Document
+# ---------------------------------------------------------------------------
+
+proc ns {value} {
+  return [format "%+.3f" $value]
+}
+
+set parasitics [expr {$routed ? "extracted from the routed wires" : "estimated from the placement"}]
+set text {}
+lappend text ".. Generated by scripts/offset_table.tcl from the layout run. Do not edit."
+lappend text ""
+lappend text "=========================="
+lappend text "Ljutomer-MCB clock offsets"
+lappend text "=========================="
+lappend text ""
+lappend text "1 Offsets"
+lappend text "========="
+lappend text ""
+lappend text "The clock tree delays the registers at the pins of each macro behind the"
+lappend text "clock pins of that macro. An offset is the clock arrival of a register"
+lappend text "less that of the latest clock pin of its macros on the same clock, midway"
+lappend text "between the early and the late arrival at the slow corner. The figures below"
+lappend text "come from the database ``$stage`` with parasitics $parasitics. The"
+lappend text "cells column counts the buffers and delay cells added on the leaf clock"
+lappend text "nets, and a group without cells took its offset from the tree itself."
+lappend text "The table is not written as passing when a built offset falls more than"
+lappend text "[format %.2f $shortfall_limit] ns below its plan."
+lappend text ""
+lappend text "The offset groups and their registers are listed below."
+lappend text ""
+lappend text ".. list-table::"
+lappend text "   :header-rows: 1"
+lappend text ""
+lappend text "   * - Group"
+lappend text "     - Registers"
+lappend text "     - Count"
+lappend text "     - Planned (ns)"
+lappend text "     - Built (ns)"
+lappend text "     - Cells"
+foreach row $rows {
+  set names {}
+  dict for {base count} [dict get $row bases] {
+    lappend names "``$base`` ($count)"
+  }
+  lappend text "   * - [dict get $row group]"
+  lappend text "     - [join $names ", "]"
+  lappend text "     - [dict get $row count]"
+  lappend text "     - [ns [dict get $row value]]"
+  lappend text "     - [ns [dict get $row built_min]] to [ns [dict get $row built_max]]"
+  lappend text "     - [dict get $row cells]"
+}
+lappend text ""
+lappend text "2 Slack"
+lappend text "======="
+lappend text ""
+lappend text "Each offset gains on the paths named in the table below by at least its"
+lappend text "smallest built value. It costs hold on the paths into its registers by as"
+lappend text "much as they lie behind the mean of the registers without an offset on"
+lappend text "the same clock, taken at the fast corner, where hold binds. The worst"
+lappend text "slacks are those of the same run over every scene of both modes."
+lappend text ""
+lappend text ".. list-table::"
+lappend text "   :header-rows: 1"
+lappend text ""
+lappend text "   * - Group"
+lappend text "     - Gains"
+lappend text "     - Gained (ns)"
+lappend text "     - Worst slack there (ns)"
+lappend text "     - Hold lost (ns)"
+lappend text "     - Worst hold slack into the group (ns)"
+foreach row $rows {
+  lappend text "   * - [dict get $row group]"
+  lappend text "     - [dict get $row gained_text]"
+  lappend text "     - [ns [dict get $row gained]]"
+  lappend text "     - [ns [dict get $row gained_slack]]"
+  lappend text "     - [ns [dict get $row lost]]"
+  lappend text "     - [ns [dict get $row lost_slack]]"
+}
+lappend text ""
+lappend text "3 Reasons"
+lappend text "========="
+lappend text ""
+lappend text "The reason for each kind of offset is given below."
+lappend text ""
+lappend text ".. list-table::"
+lappend text "   :header-rows: 1"
+lappend text ""
+lappend text "   * - Kind"
+lappend text "     - Planned (ns)"
+lappend text "     - Reason"
+dict for {kind plan} $tree_offsets {
+  lassign $plan value reason
+  lappend text "   * - [string map {_ " "} $kind]"
+  lappend text "     - [ns $value]"
+  lappend text "     - $reason"
+}
+
+if {[catch {
+  set file [open $output w]
+  puts $file [join $text "\n"]
+  close $file
+} message]} {
+  stop "$output not written: $message"
+}
+if {[llength $short] > 0} {
+  stop "$output written, but the offsets of [join $short ", "] fall more than $shortfall_limit ns short of the plan"
+}
+puts "offset_table: PASS, $output written from $stage"
