@@ -20,7 +20,10 @@ and PM2.
 
 Each finding is listed below with its failing case, its severity, the fix or
 the reason for none, and the testbench run or flow run that covers it. A run
-written as ``+test=NAME`` is a run of the self-checking testbench.
+written as ``+test=NAME`` is a run of the self-checking testbench in the
+sign-off list of the Ljutomer-MCB Block Specification, section 10. A flow run
+or model that has not been run yet is marked so, and it does not cover the
+finding until it has.
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +57,8 @@ written as ``+test=NAME`` is a run of the self-checking testbench.
      - serious
      - A skip is held off in any cycle in which a carrier writes entry E,
        and skips take one cycle.
-     - pipeline model, ``+test=loss``, ``+test=models``
+     - ``+test=loss`` and ``+test=models`` (arrival swept across the gap
+       timeout), pipeline model (not yet run)
    * - DR4
      - With slots written in order behind a release pointer, ``mod3_ready``
        stuck low stalls the ingress within 127 slots, and the configuration
@@ -80,17 +84,22 @@ written as ``+test=NAME`` is a run of the self-checking testbench.
        alive. Resynchronization waits for up to 16,639 segments, or for ever
        on a lightly loaded link.
      - serious
-     - Late segments and markers do not restart the silence timer, and when
-       every carrier is lost the next arrival sets E.
+     - Segments and markers ``SB_ENTRIES`` or more behind E do not restart
+       the silence timer or move the floor, and when every carrier is lost
+       the next arrival sets E.
      - ``+test=carrier``
    * - DR7
      - The reorder buffers, not the scoreboard, bound the differential
        delay. The 64 slots of a carrier hold 64.5 us at 500 Mb/s and 55.1 us
        at 585 Mb/s, and entries above 256 add no tolerance.
      - serious
-     - Both bounds are stated in the specification. The macro count is
-       fixed by the requirements.
-     - ``+test=reorder`` at the stated bound
+     - Both bounds are stated in the specification, the reorder buffer bound
+       as 60 x 512 bits over the rate of the fastest carrier, which allows
+       for the slot check, the spread of numbers over the carriers and the
+       release path. The macro count is fixed by the requirements.
+     - ``+test=reorder`` (DR7 phase, one carrier delayed by 97% of
+       63 x 512 bits over the fastest carrier's rate, which lies beyond the
+       stated bound and so also covers it)
    * - DR8
      - Cut-through delivery meets the 7-cycle bound but drops
        ``m_axis_tvalid`` inside a packet while its next segment is still in
@@ -108,7 +117,9 @@ written as ``+test=NAME`` is a run of the self-checking testbench.
      - Each carrier's data is captured in its channel with a small late
        offset, and the four-way select is registered a cycle later (6 of 7
        edges). Channels of 80 um separate the pairs.
-     - placed and routed timing, offset table
+     - trial placement at 256 entries (setup slack +0.285 ns with ideal
+       clocks and the planned offsets), routed timing and offset table (not
+       yet run)
    * - DR10
      - Delay added to leaf clock nets only makes registers late. The early
        offset planned on the scoreboard valid bits cannot be built, and the
@@ -116,7 +127,7 @@ written as ``+test=NAME`` is a run of the self-checking testbench.
      - serious
      - All offsets are late, and the tree latency plus the largest offset
        stays within 3.0 ns.
-     - insertion-delay script on the routed run, offset table
+     - insertion-delay script on the routed run, offset table (not yet run)
    * - DR11
      - About 600 macro address and data inputs need about 0.85 ns of hold at
        the slow corner, about two delay cells each, which is half the
@@ -124,7 +135,7 @@ written as ``+test=NAME`` is a run of the self-checking testbench.
      - serious
      - The bit masks and BIST inputs are tied constant, and the registers
        that drive the macro inputs take a late offset (see S2).
-     - hold-buffer share script on the routed run
+     - hold-buffer share script on the routed run (not yet run)
    * - DR12
      - During an ingress burst the weights are added in each cycle. The
        deficits saturate or wrap, and the split is wrong afterwards.
@@ -138,14 +149,15 @@ written as ``+test=NAME`` is a run of the self-checking testbench.
      - minor
      - Cycles in which a reply occupies the egress are excluded from the
        bound, as the specification states.
-     - ``+test=config``, latency assertion in the demapper
+     - ``+test=config`` (replies among data packets), latency assertion in
+       the demapper
    * - DR14
      - In scan shift the hold fails at the entry hop of each late group, and
        at the slow corner as well as the fast one.
      - minor
      - Hold buffers are placed at the entry hop of each group and sized at
        both corners.
-     - shift-mode timing at both corners
+     - shift-mode timing at both corners on the routed run (not yet run)
    * - DR15
      - The arrival time wraps after 504 us, and the maximum-wait counter
        aliases under long backpressure.
@@ -189,7 +201,8 @@ written as ``+test=NAME`` is a run of the self-checking testbench.
      - Numbers are assigned in the scheduler when a segment is given to a
        carrier, and a marker carries the lowest number not yet given to any
        carrier.
-     - segment model, ``+test=mapper``, ``+test=models``
+     - ``+test=mapper`` and ``+test=models`` (single packets swept across
+       the marker interval), segment model (not yet run)
    * - R2-5
      - A core reset shorter than a receiver clock period is not seen by the
        receivers, which keep their pointers while the core side restarts
@@ -204,19 +217,24 @@ written as ``+test=NAME`` is a run of the self-checking testbench.
        After the reset the core side waits to see ``rx_up`` low, which does
        not happen, and all four carriers hang.
      - serious
-     - After a core reset the core side holds ``core_ack`` low for at least
-       32 cycles instead of waiting for ``rx_up`` low, and then waits for
-       ``rx_up`` high.
-     - ``+test=resets``, ``+test=resets +seed=2`` (core reset released last)
+     - After a core reset the core side drives ``core_ack`` low and waits
+       until it sees ``rx_up`` low or 64 ``clk_core`` cycles have passed,
+       whichever comes first, and then waits for ``rx_up`` high.
+     - not covered yet. The core resets of the testbench last 31 and 40 ns,
+       and at power-on ``rst_core_n`` is released three core cycles after the
+       receiver resets, before any receiver can raise ``rx_up``. No run holds ``rst_core_n`` low for more than seven receiver cycles while
+       the receivers run.
    * - S2
      - With the planned +0.5 ns offset, the macro address and data pins
        still lack 0.19 to 0.34 ns of hold at the slow corner, which the
        offset alone does not close.
      - minor
-     - One delay cell at each address and data pin (about 550 cells, 0.46%
-       of the cell area) closes the rest. A larger offset would only move
-       the delay cells to the inputs of the offset registers.
-     - routed hold timing, hold-buffer share script
+     - One delay cell at each address and data pin (about 550 cells, 0.47%
+       of the cell area) closes the rest, or the macro-input offset is raised
+       to about +0.65 ns. The trial placement at 256 entries confirmed the
+       shortfall on the write-data pins (about 0.13 ns at +0.5 ns), and the
+       clock-tree stage makes the choice.
+     - routed hold timing, hold-buffer share script (not yet run)
    * - PM1
      - Protocol model finding. Entry added after the model run (to be
        completed).

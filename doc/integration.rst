@@ -7,31 +7,35 @@ Ljutomer-MCB Integration Notes
 
 Ljutomer-MCB is one hard block, ``mcb``, implemented flat in IHP SG13G2 with
 one instance per chip. It connects the switch on its west edge to four carrier
-modems on its east edge. The planned outline is 3126 x 2084 um (6.515 mm2)
-with ten SRAM macros inside. The outline is fixed at RTL freeze and stays
-within 7 mm2, as derived in the Ljutomer-MCB Block Specification, section 8.1.
+modems on its east edge. The outline is 2981.76 x 1988.28 um (5.929 mm2)
+with ten SRAM macros inside, derived from the synthesis at 320 entries in the
+Ljutomer-MCB Block Specification, section 8.1. It is fixed at RTL freeze and
+stays within 7 mm2.
 The ports, registers and behaviour are specified in the Ljutomer-MCB Interface
 Specification.
 
 2 Both ends of a link
 =====================
 
-The two chips of a split-mount link must be built with the same
-``SB_ENTRIES``, because the sequence index wraps at ``SB_ENTRIES`` and the far
-end classifies numbers by it. The planned value is 256. The register settings
-of the two ends must also fit each other, as listed below with the defaults.
+The two chips of a split-mount link must both be built with ``SB_ENTRIES``
+set to 320, because the sequence index wraps at ``SB_ENTRIES`` and the far end
+classifies numbers by it. A far end built with another value is not
+supported. The register settings of the two ends must also fit each other, as
+listed below with the defaults.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Rule
-     - Defaults at 256 entries
-   * - GAP_TIMEOUT here exceeds the largest differential delay
-     - 65.0 us against 64.5 us
+     - Defaults at 320 entries
+   * - GAP_TIMEOUT here exceeds the largest differential delay, which must
+       stay below the bound of the Ljutomer-MCB Interface Specification,
+       section 8.7
+     - 65.0 us against 61.4 us
    * - SILENCE_TIMEOUT here exceeds MARKER_INTERVAL of the far end plus the
        largest differential delay plus one segment time
-     - 126.0 us against 1.97 + 64.5 + 0.9 us
+     - 126.0 us against 1.97 + 61.4 + 1.0 us
    * - Both ends enable and weight the same carriers
      - all four, weight 64
 
@@ -52,12 +56,14 @@ Clock             Source                               Functional frequency    S
                   east edge
 ================  ===================================  ======================  ============
 
-A receiver whose recovered clock stops simply falls silent, and the far end's
-data on that carrier is lost until the clock returns. The clock of a
-demodulator that loses lock may glitch. To avoid a corrupted receiver state,
-``rst_rxN_n`` should be asserted while the demodulator is out of lock and
-released once its clock is stable again. The other
-carriers are not affected.
+Each ``clk_rxN`` must run between 20 and 40 MHz whenever ``rst_rxN_n`` is
+released. The clock of a demodulator that loses lock may glitch or stop, so
+``rst_rxN_n`` must be asserted while the demodulator is out of lock and
+released once its clock is stable again. This matters most during a core
+reset, which a running receiver must see through its own clock before the
+core side accepts it again (section 3.2). A receiver held in reset falls
+silent, the far end's data on that carrier is lost until it runs again, and
+the other carriers are not affected.
 
 3.2 Resets
 ----------
@@ -77,11 +83,27 @@ Reset             Minimum
 ``rst_rxN_n``     200 ns
 ================  ============
 
-A domain leaves reset only after two edges of its clock, which must run for
-the release to complete. A core reset cuts a packet that is open on the egress
-without tlast. The switch must discard that packet, and it must start the
-ingress on a packet boundary after the reset. ``test_mode`` and
-``scan_en`` must be held low in operation.
+The release rules follow from the restart handshake of the Ljutomer-MCB
+Interface Specification, section 9.3, and are listed below.
+
+1. A domain leaves reset only after two edges of its clock, which must run for
+   the release to complete. ``s_axis_tready`` rises at the third or fourth
+   ``clk_core`` edge after ``rst_core_n`` is released.
+2. After a core reset, the core side of each carrier waits until its receiver
+   drops ``rx_up`` or until 64 ``clk_core`` cycles (492 ns) have passed. A
+   running receiver at 20 MHz or more sees the core reset and restarts well
+   within that time. A receiver whose clock is slower or stopped does not,
+   so its reset must be held asserted as required in section 3.1.
+3. A receiver reset alone restarts only its own carrier, after the reads of
+   that carrier already issued on the egress are done. With ``m_axis_tready``
+   held low this waits for the egress.
+4. The resets may be released in any order. With ``m_axis_tready`` high a
+   carrier runs within 1 us of the later of its two releases.
+
+A core reset cuts a packet that is open on the egress without tlast. The
+switch must discard that packet, and it must start the ingress on a packet
+boundary after the reset. ``test_mode`` and ``scan_en`` must be held low in
+operation.
 
 4 Port timing budgets
 =====================
@@ -108,15 +130,16 @@ combinational path runs through the block.
 5 Keep-out
 ==========
 
-An area of 807 x 807 um, a tenth of the outline, is reserved for the SoC's
-process and temperature monitor. It lies in the north-west of the block between
-the reorder macros and the west egress edge. It reaches the north edge of the
-block, where the SoC can route to the monitor from outside on Metal1 to Metal4.
-The planned position is x 330 to 1137 um and y 1277 to 2084 um from the lower
-left corner of the die, and the LEF view gives the final one. Inside it the
-block places no cells and routes nothing on Metal1 to Metal4. Block signals may
-cross it on Metal5, and the TopMetal1 and TopMetal2 power straps of the block
-pass over it.
+An area of 769.92 x 771.12 um, a tenth of the outline, is reserved for the
+SoC's process and temperature monitor. It lies in the north-west of the block
+between the reorder macros and the west egress edge, at x 270.24 to 1040.16 um
+and y 1186.92 to 1958.04 um from the lower left corner of the die. It is flush
+with the north edge of the core, so 30.24 um of the block's margin lie between
+it and the north edge of the die, and no block pin is on that edge. The SoC
+reaches the monitor across this margin, and the LEF view of the routed block
+shows what the block uses there. Inside the area the block places no cells and
+routes nothing on Metal1 to Metal4. Block signals may cross it on Metal5, and
+the TopMetal1 and TopMetal2 power straps of the block pass over it.
 
 6 Power
 =======
@@ -135,12 +158,24 @@ Block Specification, section 9.
 ======
 
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
-twelve on ``clk_core`` and one on each ``clk_rxN``. In scan shift the SoC
-drives ``test_mode`` and ``scan_en`` high and all five clocks at 50 MHz from
-their ports. The reset synchronizers are then bypassed, and the resets act
-directly from their ports. The chain lengths come from the scan report of the
-final run. The SRAM macros are not on the chains, and their BIST inputs are
-tied inactive.
+numbered as listed below. In scan shift the SoC drives ``test_mode`` and
+``scan_en`` high and all five clocks at 50 MHz from their ports. The reset
+synchronizers are then bypassed, and the resets act directly from their
+ports. The SRAM macros are not on the chains, and their BIST inputs are tied
+inactive.
+
+==========  ============  ==========================
+Chain       Clock         Registers at 320 entries
+==========  ============  ==========================
+0 to 11     ``clk_core``  1,557 each
+12          ``clk_rx0``   548
+13          ``clk_rx1``   548
+14          ``clk_rx2``   548
+15          ``clk_rx3``   548
+==========  ============  ==========================
+
+The lengths are those of the scan stage at 320 entries, and the scan report of
+the final run gives the ones to use.
 
 8 Hand-off views
 ================
@@ -168,9 +203,10 @@ the block's clock tree and appear in the insertion delay of ``clk_core``
 9 Status
 ========
 
-The block is not yet signed off. The sizes and budgets in these notes are
-derived from the kit's LEF and Liberty views and from cell estimates made
-before trial synthesis, and they are not results of a run. The current state
+The block is not yet signed off. The outline and the chain lengths in these
+notes come from the synthesis and the floorplan and scan stages at 320
+entries, and the budgets are derived from the kit's LEF and Liberty views.
+None of them is a result of the routed run. The current state
 of each target against its result is in the repository's README, and until
 sign-off passes the views of the best routed database are handed over with the
 misses listed there.

@@ -16,7 +16,7 @@ the ports are in the Ljutomer-MCB Integration Notes, section 4.
 
 All lengths are in bytes, all times in cycles of the clock named, and a
 number written {lap, index} is a sequence number (section 5). ``SB_ENTRIES``
-is the build parameter of the block, 256 unless stated.
+is the build parameter of the block, 320 unless stated.
 
 2 Ports
 =======
@@ -63,29 +63,45 @@ Port                   Dir    Width  Clock         Description
 
 The ingress is an AXI4-Stream slave. A word is transferred in a cycle in which
 ``s_axis_tvalid`` and ``s_axis_tready`` are both high. Byte 0 of a packet is in
-bits 7:0 of its first word. ``s_axis_tkeep`` must be all ones on all words but
+bits 7:0 of its first word. ``s_axis_tkeep`` must be all ones on every word but
 the last, and on the last word it must be contiguous from bit 0. Other tkeep
 patterns are not supported. A packet can have any length from one byte.
 
-A packet is a configuration packet when it has at least 14 bytes and bytes 12
-and 13 are 0x88 and 0xB5. Any other packet is a data packet. The block
-drives ``s_axis_tready`` low in any cycle in which it cannot take the word,
-including inside a packet. This happens when the packet buffer is full, when a
-transmitter reads the bank that the word would be written to, and when a
-configuration packet must wait for an earlier reply (section 6.2).
+``s_axis_tready`` is driven from a register and does not depend on
+``s_axis_tvalid`` in the same cycle. When the ingress cannot pass a word on, it
+takes one more word and holds it, and ``s_axis_tready`` is low from the next
+cycle until there is room again, inside a packet as well as between packets.
+No word is lost. This happens when the packet buffer or the segment queue is
+full, when transmitter reads take the bank that the word would be written to,
+and when a configuration packet waits for an earlier reply (section 6.2).
+
+A packet is a configuration packet when its second word carries bytes 12 and
+13 (``s_axis_tkeep`` bit 5 set) and they are 0x88 and 0xB5. Every other packet
+is a data packet, among them every packet of one word and every packet of 9 to
+13 bytes.
 
 A data packet is dropped whole and counted in INGRESS_DROPS when no carrier is
-enabled with a non-zero weight at the start of the packet. The words of a
-dropped packet are accepted. Configuration packets are not dropped.
+enabled with a non-zero weight. The choice is made once for each packet, when
+its second word (or its only word) is examined, and it holds for the whole
+packet. The words of a dropped packet are accepted. Configuration packets are
+never dropped.
 
-When a data word has been offered and refused for FULL_TIMEOUT consecutive
-cycles, the ingress enters discard mode. It accepts and discards the rest of
-the current packet through its tlast, drops the partly filled segment, and uses
-up one sequence number so that the far end ends the packet with
-``m_axis_tuser`` (section 8.5). The cut counts in TRUNCATED. If no word of the
-packet had been taken yet, the packet counts in INGRESS_DROPS instead. Further
-data packets are dropped whole and counted in INGRESS_DROPS until a segment
-slot is free again.
+The full timeout counts consecutive cycles in which the ingress holds a data
+word that it cannot pass on, whatever the cause. A cycle with no such word
+restarts the count. When the count reaches FULL_TIMEOUT, the ingress enters
+discard mode and ends the packet in progress in one of two ways.
+
+1. When at least one whole segment of 64 bytes of the packet has been passed
+   on, the ingress uses up one sequence number, so that the far end ends the
+   packet with ``m_axis_tuser`` (section 8.5), and the cut counts in
+   TRUNCATED.
+2. Otherwise the packet uses no number and counts in INGRESS_DROPS.
+
+In both cases the rest of the packet is accepted and discarded through its
+tlast, together with the partly filled segment, and the packet does not count
+in PACKETS_IN. Further data packets are dropped whole and counted in
+INGRESS_DROPS until the packet buffer has a free slot and the segment queue has
+room again. Configuration packets are never discarded.
 
 3.2 Egress
 ----------
@@ -94,22 +110,21 @@ The egress is an AXI4-Stream master carrying rebuilt data packets and
 configuration replies, which are not interleaved. Once ``m_axis_tvalid`` is
 high it stays high, with the other outputs held, until the word is accepted.
 ``m_axis_tvalid`` does not depend on ``m_axis_tready`` in the same cycle.
-``m_axis_tkeep`` is all ones on all words but the last. On the last word of a
-packet it is contiguous from bit 0 and covers the bytes of the packet's last
-segment in that word. Bytes outside tkeep are not specified.
+
+``m_axis_tkeep`` is all ones on every word without tlast. On the tlast word of
+a packet that ends with its EOP segment, it is contiguous from bit 0 and covers
+the bytes of that segment in the word. A truncated packet and a reply end with
+tkeep all ones. Bytes outside tkeep are not specified.
 
 ``m_axis_tuser`` is meaningful only on the tlast word, where 1 marks a
-truncated packet. A truncated packet ends with a whole word, because all
-segments but a packet's last are 64 bytes. ``m_axis_tready`` may be held low for
-any time. No data is lost inside the block while it is low, and the stall
-reaches the receivers, which drop segments and count them once their reorder
-buffers are full.
+truncated packet. ``m_axis_tready`` may be held low for any time. No data is
+lost inside the block while it is low, and the stall reaches the receivers,
+which drop segments and count them once their reorder buffers are full.
 
 ``m_axis_tvalid`` may fall inside a packet while its next segment has not
-arrived. The gap lasts until the segment arrives or is skipped, which is at
-most GAP_TIMEOUT cycles after a later segment has arrived, and at most
-SILENCE_TIMEOUT cycles when nothing later arrives. Segments that are
-present go out back to back with no idle cycle (section 8.6).
+arrived. The gap ends when the segment arrives or its number is skipped by the
+rules of section 8.3. Segments that are present go out back to back with no
+idle cycle (section 8.6).
 
 4 Carrier interfaces
 ====================
@@ -121,9 +136,9 @@ Each modulator stream is a valid and ready handshake on ``clk_core``. A word is
 transferred in a cycle in which ``modN_valid`` and ``modN_ready`` are both
 high, and ``modN_data`` and ``modN_start`` are held while ``modN_valid`` is high
 and ``modN_ready`` is low. ``modN_start`` is high with header word 0 only. Once
-word 0 of a segment has been transferred, ``modN_valid`` stays high until the
-last word of that segment, and the modulator sees no gap inside a segment while
-it is ready. Between segments ``modN_valid`` may be low for any time.
+word 0 of a segment has been transferred, the modulator sees no gap inside the
+segment while it is ready, unless the carrier is disabled (section 7.4).
+Between segments ``modN_valid`` may be low for any time.
 
 4.2 Demodulator inputs
 ----------------------
@@ -132,9 +147,8 @@ Each demodulator input is sampled on the rising edge of its ``clk_rxN``.
 ``demN_valid`` qualifies ``demN_data`` and ``demN_start``, and there is no
 ready. The words of a segment may be separated by cycles with ``demN_valid``
 low. A segment begins with a valid word that has ``demN_start`` high, and it
-ends with its last payload word. Valid words outside a segment are ignored. A
-segment that is interrupted by ``demN_start`` before its last word is dropped
-and counted.
+ends with its last payload word, or with word 2 for a marker. Valid words
+outside a segment are ignored.
 
 4.3 Segment format
 ------------------
@@ -160,7 +174,8 @@ XOR. Words 0x0203 and 0xC040 give 0x6E68, and words 0x0000 and 0x2000 give
 The payload is sent in rows of 64 bits. Row r holds bytes 8r to 8r+7 with
 byte 8r in bits 7:0, and word k of a row (k from 0 to 3) carries row bits
 16k+15 to 16k. Bytes past the length are sent as zero and ignored on receipt.
-A marker has MARKER set, SOP, EOP and length zero, and no payload.
+A marker is sent with word 1 equal to 0x2000 and has no payload. On receipt,
+bits 12:7 of word 1 are ignored, and so are SOP and EOP of a marker.
 
 The mapper sends a segment without EOP only with a length of 64. A received
 segment without EOP and with a shorter length is not supported, and its egress
@@ -172,7 +187,8 @@ words are not specified.
 The index counts from 0 to ``SB_ENTRIES`` - 1, and the lap counts modulo 128
 and increments when the index wraps. The number after {lap, ``SB_ENTRIES`` - 1}
 is {lap + 1, 0}. Both ends of a link must be built with the same
-``SB_ENTRIES``, and an index of ``SB_ENTRIES`` or more is not supported.
+``SB_ENTRIES``. A received segment whose index is ``SB_ENTRIES`` or more is
+discarded and counted as late, and a marker with such an index is ignored.
 
 A received number s is classified against the expected number E by the lap
 difference ld = (lap of s - lap of E) mod 128 and an index compare, as listed
@@ -202,8 +218,8 @@ with ld = 127 and an index above that of E.
 ------------
 
 A configuration packet carries one command in the bytes listed below. Bytes
-past 21 are ignored. A configuration packet shorter than 22 bytes gets no
-reply and still counts in CONFIG_PACKETS.
+past 21 are ignored, and byte 15 is not checked. A configuration packet
+shorter than 22 bytes gets no reply and still counts in CONFIG_PACKETS.
 
 =========  =========================================================
 Bytes      Contents
@@ -238,16 +254,21 @@ Bytes      Contents
 15         Status: 0 ok, 1 unknown opcode, 2 unknown address or a write
            to a read-only address
 16, 17     Register address of the request
-18 to 21   Value of the addressed register after the command, or zero
-           when the address is unknown, byte 18 holding bits 31:24
+18 to 21   Value of the addressed register after the command, byte 18
+           holding bits 31:24
 22 to 63   Zero
 =========  =========================================================
 
-A command with status 1 or 2 changes no register. A reply goes out on the
-egress at the next packet boundary, that is when no egress packet is open. One
-reply can wait. While it waits, the ingress holds the next configuration
-packet with ``s_axis_tready`` low, from the word that shows its EtherType until
-the reply has been sent, and the packets behind it wait too.
+The value in bytes 18 to 21 is given for every opcode, the unknown ones
+included, whenever the address is listed in section 6.3, and it is zero for an
+unknown address. A command with status 1 or 2 changes no register.
+
+A reply goes out on the egress at the next packet boundary, so its first word
+follows the tlast word of the packet that is open when it is ready.
+From the cycle in which a command is complete until the last word of its reply
+has been accepted, the next configuration packet waits at the ingress, even
+one that needs no reply. The ingress takes at most three words of it and
+holds ``s_axis_tready`` low after them, and the packets behind it wait too.
 
 6.3 Register map
 ----------------
@@ -276,10 +297,13 @@ Address               Name                                  Bits   Access  Reset
 0x0037                NOSOP_DISCARDS                        31:0   RO      0
 ====================  ====================================  =====  ======  =======
 
-The timeouts are specified for values of 16 and more. Lower values are stored
-and read back, but their timing is not specified. An action that a timeout
-starts happens no earlier than the programmed number of cycles and no later
-than four cycles after it.
+The timeouts and the marker interval are specified for values of 16 and more.
+An action that one of them starts happens no earlier than the programmed
+number of cycles and no later than four cycles after it. Lower values are
+stored and read back, and two of them have a defined use. A GAP_TIMEOUT of 0
+skips an empty E at once whenever a later segment is held (section 8.3). A MARKER_INTERVAL of 0 sends markers with one idle cycle
+between them (section 7.3). The timing of the other low values is not
+specified.
 
 6.4 Counters
 ------------
@@ -294,28 +318,37 @@ k = 0, sent       Header word 0 of a segment or marker accepted on ``modc``
 k = 1, received   Data segment of carrier c taken by the core side from its
                   receiver, late ones included
 k = 2, CRC        Header of carrier c failing its CRC (segments and markers)
-k = 3, drops      Segment or marker dropped by receiver c for a bad length
-                  (0 without MARKER, above 64, or not 0 with MARKER), for a
-                  cut by ``demN_start``, for no free slot, or for no FIFO space
-k = 4, late       Data segment of carrier c discarded as late, and a write
-                  refused as a duplicate (section 10)
+k = 3, drops      Segment or marker dropped by receiver c (section 8.1)
+k = 4, late       Data segment of carrier c discarded as late (section 8.2),
+                  and a write refused as a duplicate (section 10)
 k = 5, lost       Declaration of carrier c as lost
 PACKETS_IN        Data packet accepted whole at the ingress (at its tlast)
 PACKETS_OUT       Data packet whose tlast word was accepted on the egress,
                   truncated ones included and replies excluded
-SKIPS             Advance of E over an empty entry
-TRUNCATED         Egress packet ended with tuser, and ingress cut
+SKIPS             Advance of E over an empty entry, in operation and in the
+                  drain of section 8.4
+TRUNCATED         Egress packet ended with tuser, and ingress cut that used
+                  up a sequence number (section 3.1)
 CONFIG_PACKETS    Configuration packet received (at its tlast)
-MAX_WAIT          Largest reorder wait of a segment since reset, from its
-                  scoreboard write to its issue, saturating at 65,535
-INGRESS_DROPS     Data packet dropped whole at the ingress
+MAX_WAIT          Largest reorder wait since reset (below)
+INGRESS_DROPS     Data packet dropped whole at the ingress, and a packet cut
+                  by the full timeout that used no number
 NOSOP_DISCARDS    Segment discarded by the reader for lacking SOP while no
                   packet was open
 ================  ===========================================================
 
-The reorder wait saturates at 65,535 cycles even when the 16-bit arrival time
-has wrapped. A wait of more than 504 us reads as 65,535 and not as a small
-value. A receiver reset does not change the counters of its carrier.
+The reorder wait of a segment is the number of ``clk_core`` cycles from its
+scoreboard write to its issue, and MAX_WAIT holds the largest one, limited to
+65,535. A wait of 65,536 cycles (504 us) or more reads as 65,535 and never as
+a small value, however long it is.
+
+The CRC and drop counts of each receiver reach the core as 8-bit Gray counts.
+A move of exactly one step is counted, and any other change, which only a
+receiver reset causes, is taken as the new reference without counting. Moves
+are not counted in the first four ``clk_core`` cycles after a core reset. A
+receiver reset therefore leaves the counters of its carrier unchanged. Every
+event reaches its counter within eight ``clk_core`` cycles, and two drops in
+one ``clk_rxN`` cycle reach it in consecutive cycles.
 
 7 Mapper
 ========
@@ -327,8 +360,9 @@ A data packet of L bytes is cut into ceil(L/64) segments. The first has SOP and
 the last has EOP, and a packet of up to 64 bytes has both. All segments but the
 last have a length of 64, and the last has the rest. Segments are numbered
 consecutively in packet order at the moment the scheduler gives them to a
-carrier, starting from {0, 0} after a core reset. Each number is given to
-one carrier, and each carrier sends its segments in number order.
+carrier, starting from {0, 0} after a core reset. Each number is given to one
+carrier, except a number used up by a cut (section 3.1), which goes to none.
+Each carrier sends its segments in number order.
 
 7.2 Scheduling
 --------------
@@ -338,35 +372,42 @@ its transmit queue of four segments is not full. The scheduler gives each
 segment to the eligible carrier with the largest deficit, the lowest index
 winning a tie, and subtracts the segment length from that deficit. When no
 eligible carrier has a positive deficit, every eligible carrier adds its
-weight, and this happens only while a segment waits. Deficits start at zero and
-are clamped to the range -64 to 4095. Over any interval in which the same
-carriers stay eligible, the bytes given to carrier c equal n x WEIGHTc within
-4,160 bytes, where n is the same for every eligible carrier.
+weight, and this happens only while a segment waits. Deficits start at zero
+and stay within -63 to 4095. Over any interval in which the same carriers stay
+eligible, the bytes given to carrier c equal n x WEIGHTc within 4,160 bytes,
+where n is the same for every eligible carrier.
 
 7.3 Markers
 -----------
 
-A carrier whose transmit queue has been empty and whose stream has been idle
-for MARKER_INTERVAL cycles sends a marker. The marker carries the lowest
-number not yet given to any carrier before the cycle in which the marker
-starts. While
-the carrier stays idle, the next marker follows MARKER_INTERVAL cycles after
-the previous one has been sent. A marker tells the far end that this carrier will never deliver a
-lower number.
+A carrier with no segment queued sends a marker after an idle spell. With
+``modN_ready`` held high, carrier N leaves exactly MARKER_INTERVAL + 1 cycles
+with ``modN_valid`` low after the last word of a segment or marker and then
+starts the marker, unless a segment becomes ready first. While the carrier
+stays idle, markers follow one another at that spacing. A disabled carrier
+sends no markers.
+
+The marker carries the lowest number not yet given to any carrier, taken in
+the cycle in which its word 0 is formed, which is at most one cycle before
+that word is presented on ``modN``. A number given out in that cycle can
+therefore equal the marker's number, on this carrier or another. A marker
+tells the far end that this carrier will never deliver a lower number.
 
 7.4 Disabled and stalled carriers
 ---------------------------------
 
-Clearing ENABLE bit c stops carrier c at once. Its queued segments are
-discarded, a segment in progress ends after the word that is on the port, and
-it sends no markers while disabled. The numbers of the discarded segments are
-lost, and the far end skips them and truncates their packets. Setting the bit
-again makes the carrier eligible.
+Clearing ENABLE bit c stops carrier c. Its queued segments are discarded and
+their slots freed, and a segment in progress stops after the words already
+passed to the modulator port, at most two, each of which is held until it is
+accepted. The far end drops the cut segment when the next segment starts on
+that carrier. The numbers of the discarded segments are lost, and the far end
+skips them and truncates their packets. Setting the bit again makes the
+carrier eligible once its queue has been cleared.
 
-A modulator that holds ``modN_ready`` low holds only the segments queued for its
-carrier. The carrier becomes ineligible once its queue is full, and the other
-carriers continue. Configuration packets still reach the block through the
-ingress, and the carrier can be disabled by one.
+A modulator that holds ``modN_ready`` low holds only the segments queued for
+its carrier. The carrier becomes ineligible once its queue is full, and the
+other carriers continue. Configuration packets still reach the block through
+the ingress, and the carrier can be disabled by one.
 
 8 Demapper
 ==========
@@ -374,12 +415,25 @@ ingress, and the carrier can be disabled by one.
 8.1 Receivers
 -------------
 
-A receiver drops and counts a segment or marker whose header fails the CRC
-(in the CRC counter), and one with a bad length, a cut by ``demN_start``, no free
-slot or no FIFO space (in the drop counter). It stores any other data segment in
-a free slot of its reorder buffer and passes its descriptor to the core side,
-and it passes each good marker. A receiver that is in reset or restarting
-ignores its inputs without counting (section 9).
+A receiver checks each segment and marker as it arrives. It drops and counts
+in the CRC counter one whose header fails the CRC. It drops and counts in the
+drop counter one with any of the faults listed below.
+
+1. A data segment with length 0 or above 64, or a marker with a length other
+   than 0.
+2. A segment or marker cut short by ``demN_start`` before its last word.
+3. A data segment that finds all 64 slots of its reorder buffer held. The
+   slot check is made at its first payload word.
+4. A segment or marker whose descriptor finds no room towards the core side.
+   A receiver keeps up to nine descriptors that the core side has not taken,
+   eight in its crossing FIFO and one at the FIFO output.
+
+Every other data segment is stored in a slot, and its descriptor is passed to
+the core side one ``clk_rxN`` cycle after its last row has been written. Every
+other marker is passed on without a slot. A slot stays held from the
+descriptor until the core side has read or discarded the segment and freed
+the slot, which it does in slot order. A receiver that is in reset or
+restarting ignores its inputs without counting (section 9).
 
 The descriptor that a receiver passes to the core side is not seen at the
 ports, but the reference model and the protocol models use its fields, which
@@ -401,14 +455,22 @@ Bits        Field   Contents
 
 The core side takes the descriptors of each carrier in order and classifies
 each one against E (section 5). A segment in the window is written into the
-scoreboard at its index. A late segment is discarded and counted as late. A
-waiting segment stops that carrier's descriptors until E has moved close
-enough for it to enter the window. A marker does not wait.
+scoreboard at its index. A segment is discarded, counted as late and its slot
+freed when it is late, when its index is ``SB_ENTRIES`` or more, or when its
+number equals E in a cycle in which E advances. A waiting segment stops that
+carrier's descriptors until E has moved close enough for it to enter the
+window. A marker never waits.
 
-Each carrier has a floor, the lowest number it can still deliver. The floor
-moves to one more than each segment written into the scoreboard, to the number
-of each waiting segment and to the number of each marker at or above E, and it
-does not move back. Late segments and late markers leave it unchanged.
+Each carrier has a floor, the lowest number it can still deliver. The floor is
+set to one more than the number of each segment less than ``SB_ENTRIES``
+behind E, whether that segment is written, refused as a duplicate or
+discarded as late, to the number of a waiting segment in every cycle that it
+waits, and to the number of each marker less than ``SB_ENTRIES`` behind E.
+Descriptors farther behind, which only a far-end restart of the numbering
+sends, leave it unchanged. A carrier has no floor after E is set
+(section 8.4) and after its own restart. A lost carrier that rejoins (rule 4
+of section 8.3) has no floor until the descriptor that rejoins it sets one, a
+marker in the same cycle and a segment in the next.
 
 8.3 Resequencer rules
 ---------------------
@@ -419,17 +481,20 @@ is up (section 9.3) and not lost.
 1. When entry E is valid and the issue queue has room, the entry is issued and
    cleared and E advances, all in one cycle.
 2. When entry E is empty and the issue queue has room, E is skipped in one
-   cycle when the floor of every live carrier is above E, or when the gap timer
-   reaches GAP_TIMEOUT. The gap timer counts while E is empty and a later
-   segment is in the scoreboard or waiting, and it restarts after each
-   advance. A skip is held off in any cycle in which a carrier writes entry E,
+   cycle when every live carrier has a floor above E, or when the gap timer
+   reaches GAP_TIMEOUT. A live carrier with no floor holds off the first of
+   these until it has a floor or is declared lost. The gap timer counts the
+   cycles since the last advance in which E is empty and a later segment is
+   in the scoreboard or waiting, and it restarts at each advance. A skip is held off in any cycle in which a carrier writes entry E,
    and that entry is then issued.
-3. A live carrier that delivers no segment or marker at or above E for
-   SILENCE_TIMEOUT cycles is declared lost and counted, and it leaves rule 2.
-   Late segments and late markers do not restart its silence timer. The timer
-   is frozen while the issue queue is full or the carrier's receiver has no
-   free slot, to avoid declaring healthy carriers lost in a long egress
-   stall.
+3. A live carrier that delivers no segment or marker less than
+   ``SB_ENTRIES`` behind E for SILENCE_TIMEOUT cycles is declared lost and
+   counted, and it leaves rule 2. A waiting segment counts as a delivery in
+   every cycle that it waits, and segments and markers farther behind do not
+   count. The silence timer runs only while E is in operation, not during
+   the drain and the wait for E of section 8.4. It is frozen while the issue
+   queue is full or the carrier's receiver has no free slot, to avoid
+   declaring healthy carriers lost in a long egress stall.
 4. A lost carrier rejoins rule 2 with a fresh silence timer when it delivers
    any segment or marker less than ``SB_ENTRIES`` behind E.
 
@@ -437,15 +502,18 @@ is up (section 9.3) and not lost.
 ---------------------
 
 When every carrier is lost or down, the demapper drains and resynchronizes.
-E steps once round the whole window, issuing the valid entries in order and
-skipping the empty ones, each empty entry counting in SKIPS. A packet that is
-then still open is ended with tuser. Only then is E set again, by the first
-descriptor or marker of any carrier that is up, which sets E to its own
-number. All carriers then rejoin as live with a fresh silence timer and with
-no floor, and no carrier is above E until it delivers. After a core reset the
-demapper starts at this last step. Descriptors that
-arrive during the drain wait in their receivers, which keep storing segments
-and drop them when full.
+E makes exactly ``SB_ENTRIES`` advances, issuing the valid entries in order and
+skipping the empty ones without waiting for floors or the gap timer. Each skip
+counts in SKIPS. Every advance needs room in the issue queue, and a skip is
+held off by a write to entry E as in rule 2. A packet that is then still open
+is ended with tuser. Only then is E set again, by the first descriptor or
+marker of any carrier that is up, which sets E to its own number, the lowest
+carrier index winning when several arrive together. All carriers then rejoin
+as live with a fresh silence timer and with no floor. After a core reset the
+demapper starts at this last step. From the start of the drain until E is set,
+the core side takes no descriptor beyond the one it holds for each carrier.
+Descriptors that arrive meanwhile wait in their receivers, which keep storing
+segments and drop them when full.
 
 8.5 Packet rebuild
 ------------------
@@ -475,12 +543,12 @@ reaching the scoreboard, provided that ``m_axis_tready`` is high, no earlier
 segment is still being sent and no reply is on the egress. Cycles in which a
 reply occupies the egress do not count toward the bound. Seen from the ports,
 the same conditions give at most 6 ``clk_rxN`` cycles plus 16 ``clk_core``
-cycles from the sampling of the segment's last word on ``demN`` to its first
-word on ``m_axis``, which adds the receiver pipeline and the clock crossing to
-the bound. After a segment's first word, its words go out one per cycle while
-``m_axis_tready`` is high, and the next segment's first word follows the
-previous segment's last word with no idle cycle when it has been issued by
-then.
+cycles from the ``clk_rxN`` edge that samples the segment's last word on
+``demN`` to its first word on ``m_axis``, which adds the receiver pipeline and
+the clock crossing to the bound. After a segment's first word, its
+words go out one per cycle while ``m_axis_tready`` is high, and the next
+segment's first word follows the previous segment's last word with no idle
+cycle when it has been issued by then.
 
 With all four carriers at 40 MHz, 64-byte segments and ``m_axis_tready`` high,
 the egress carries the payload at 2340.6 Mb/s, and the workload run must show
@@ -492,10 +560,13 @@ at least 2000 Mb/s.
 Packets are delivered intact and in order while the differential delay between
 any two carriers stays below the lesser of two bounds, and GAP_TIMEOUT exceeds
 it. The scoreboard bound is ``SB_ENTRIES`` x 512 bits over the aggregate
-payload rate (65.5 us at 256 entries and 2 Gb/s). The reorder buffer bound is
-63 x 512 bits over the rate of the fastest carrier (64.5 us at 500 Mb/s per
-carrier, 55.1 us with one carrier at 40 MHz, 585 Mb/s). At 256 entries the
-reorder buffer sets the bound.
+payload rate (81.9 us at 320 entries and 2 Gb/s). The reorder buffer bound is
+60 x 512 bits over the payload rate of the fastest carrier (61.4 us at
+500 Mb/s per carrier, 52.5 us with one carrier at 40 MHz, 585 Mb/s). At 320
+entries the reorder buffer sets the bound. The delay counts from the start of
+each segment on its modulator stream, so when the carriers run at different
+rates, the wait of a segment in its transmit queue of four adds to the delay
+of its channel.
 
 9 Resets
 ========
@@ -528,7 +599,7 @@ does alone is listed below.
      - Clears receiver N and the write side of its descriptor FIFO. A segment
        in progress is lost without counting. The core side flushes carrier N:
        its descriptors are discarded, its scoreboard entries are cleared and
-       then skipped by the usual rules, its slots are all released, and the
+       then skipped by the usual rules, its slots are all freed, and the
        carrier leaves rule 2. The segments of carrier N that were issued
        before the flush are delivered intact. Packets that had segments in
        the cleared entries are truncated with tuser, or their later segments
@@ -539,12 +610,12 @@ does alone is listed below.
 -------------------
 
 Any combination of the five resets, asserted and released in any order and at
-any time, ends with every carrier running. Carrier N carries traffic only once
-both ``rst_core_n`` and ``rst_rxN_n`` have been released and the restart of
-section 9.3 has completed. With ``m_axis_tready`` high, the restart completes
-within 1 us of the later of the two releases. A segment whose header word 0
-arrives after that is received normally, and one that arrives earlier is
-ignored.
+any time, ends with every carrier running, provided each ``clk_rxN`` runs at
+20 MHz or more. Carrier N carries traffic only once both ``rst_core_n`` and
+``rst_rxN_n`` have been released and the restart of section 9.3 has
+completed. With ``m_axis_tready`` high, the restart completes within 1 us of
+the later of the two releases. A segment whose header word 0 arrives after
+that is received normally, and one that arrives earlier is ignored.
 
 9.3 Restart handshake
 ---------------------
@@ -562,19 +633,20 @@ that sees ``core_ack`` low drops ``rx_up``, clears its pointers and starts
 again.
 
 The core side works as follows. After a core reset, and whenever it sees
-``rx_up`` low while ``core_ack`` is high, it flushes the carrier as in
-section 9.1 and waits until the reader holds no issued read of that carrier.
-It then drives ``core_ack`` low and keeps it low for at least 32 ``clk_core``
-cycles (246 ns, longer than the reaction of a receiver at 20 MHz through both
-synchronizers). After that it waits for ``rx_up`` high and then raises
-``core_ack``, and the carrier starts live with a fresh silence timer. The
-receiver accepts no segment, and the core side takes no descriptor, until both
-are up.
+``rx_up`` low while it runs, it flushes the carrier as in section 9.1.
+``core_ack`` stays high during the flush until the reader holds no issued read
+of that carrier, so a running receiver cannot restart before those reads are
+done. The core side then drives ``core_ack`` low and waits until it sees
+``rx_up`` low or until 64 ``clk_core`` cycles (492 ns) have passed, whichever
+comes first. After that it waits for ``rx_up`` high and then raises
+``core_ack``, and the carrier starts live with a fresh silence timer and no
+floor. The receiver accepts no segment, and the core side takes no
+descriptor, until both are up.
 
-The hold time replaces a wait for ``rx_up`` to be seen low. Such a wait would
-not end when a receiver has already raised ``rx_up`` during a long core
-reset, and the hold time still lets a receiver that was running see the
-acknowledgement fall after a short one.
+The 64-cycle limit covers a receiver that raised ``rx_up`` again during a long
+core reset and will not drop it, and it is longer than a running receiver at
+20 MHz needs to see ``core_ack`` fall after a short core reset and drop
+``rx_up``.
 
 9.4 Minimum lengths and the first cycle after a reset
 -----------------------------------------------------
@@ -591,12 +663,12 @@ Reset             Clock at its lowest frequency   Minimum
 ``rst_rxN_n``     20 MHz                          200 ns
 ================  ==============================  ============
 
-In the first cycles after ``rst_core_n`` is released, ``s_axis_tready`` stays
-low until the reset synchronizer has released the core, and a word offered
-then is taken when ``s_axis_tready`` rises. The first egress packet after a
-core reset starts with an SOP segment, and the registers read their reset
-values. A segment that starts on ``demN`` in the first cycle after
-``rst_rxN_n`` is released is ignored, because the restart has not completed.
+After ``rst_core_n`` is released, ``s_axis_tready`` rises at the third or
+fourth rising edge of ``clk_core``, and a word offered earlier is taken when
+it rises. The first egress packet after a core reset starts with an SOP
+segment, and the registers read their reset values. A segment that starts on
+``demN`` in the first cycle after ``rst_rxN_n`` is released is ignored,
+because the restart has not completed.
 
 10 Ordering
 ===========
@@ -615,14 +687,16 @@ either order can occur and both are correct.
      - They write different entries by construction, because each number is
        given to one carrier.
    * - Two carriers write one entry in one cycle (a duplicated number)
-     - The lower carrier index writes. The other descriptor is discarded as
-       late and its slot is released.
+     - The lower carrier index writes. The other descriptor is discarded and
+       counted as late, and its slot is freed.
    * - A carrier writes an entry that is already valid
-     - The write is refused, and the descriptor is discarded as late with its
-       slot released.
+     - The write is refused, and the descriptor is discarded and counted as
+       late with its slot freed.
+   * - A descriptor equal to E arrives in the cycle in which E advances
+     - The descriptor is late, and it is discarded and counted as late.
    * - A skip of E (floors or gap timeout) and a write to entry E
-     - The skip is held off, the write wins, and the entry is issued in the
-       next cycle.
+     - The skip is held off, the write wins, and the entry is issued once the
+       issue queue has room.
    * - A flush of carrier N and the issue of an entry of carrier N
      - The issue happens and the segment is delivered. The flush
        acknowledgement waits for its read.
@@ -633,8 +707,8 @@ either order can occur and both are correct.
      - The arrival of the lower carrier index sets E, and the other is then
        classified against that E.
    * - An ingress write and a transmitter read on one packet buffer bank
-     - The read wins, and the ingress waits a cycle with ``s_axis_tready``
-       low. Transmitters take turns among themselves.
+     - The read wins, and the ingress holds its word for a cycle. Transmitters
+       take turns among themselves.
    * - A reply and a packet at the egress
      - A reply goes out only when no packet is open. A waiting reply goes
        after the tlast of the open packet and before the next packet, and a
@@ -644,9 +718,12 @@ either order can occur and both are correct.
      - The marker carries the number given out in that cycle. That is a
        correct floor whichever carrier the segment goes to, and a higher
        number would not be when the segment goes to the marker's carrier.
-   * - The silence timeout and a delivery at or above E on that carrier
-     - The order is free. The carrier is either not declared lost, or
-       declared lost, counted and rejoined at once.
+   * - A carrier disabled between the choice and the number of a segment
+     - The carrier takes nothing, no number is used, and the segment is
+       given out again.
+   * - The silence timeout and a delivery on that carrier less than
+       ``SB_ENTRIES`` behind E
+     - The delivery wins, and the carrier is not declared lost.
    * - A counter event in the cycle in which the counter is read
      - The order is free. The event is either in the reply or only in the
        next read.
@@ -658,7 +735,7 @@ either order can occur and both are correct.
        Segments already numbered or queued keep their carrier.
    * - A receiver write and a read of one reorder slot
      - They cannot meet, because a slot is read only after its descriptor is
-       pushed and written only after the core has released it.
+       passed on and written again only after the core side has freed it.
 
 11 Test mode
 ============
@@ -666,6 +743,7 @@ either order can occur and both are correct.
 In operation ``test_mode`` and ``scan_en`` must be low. With ``test_mode``
 high the reset synchronizers are bypassed, and each reset acts directly from
 its port. With ``scan_en`` high the clock gates pass their clocks and the
-scan chains shift from ``scan_in`` to ``scan_out``. There are 16 chains,
-twelve on ``clk_core`` and one on each ``clk_rxN``. ``scan_out`` is tied low
-in the RTL, because the chains are stitched in the layout.
+scan chains shift from ``scan_in`` to ``scan_out``. There are 16 chains.
+Chains 0 to 11 run on ``clk_core``, and chains 12 to 15 run on ``clk_rx0`` to
+``clk_rx3`` in that order. ``scan_out`` is tied low in the RTL, because the
+chains are stitched in the layout.

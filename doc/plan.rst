@@ -31,45 +31,70 @@ Sign-off configuration                 ``signoff/mcb.toml`` with ``signoff/mcb.l
 Modes                                  ``func``, ``shift``
 Clocks (SDC name equals port name)     ``clk_core``, ``clk_rx0`` to ``clk_rx3``
 Resets (active low)                    ``rst_core_n``, ``rst_rx0_n`` to ``rst_rx3_n``
-Sizing parameter                       ``SB_ENTRIES``, 64 to 320, planned 256
+Sizing parameter                       ``SB_ENTRIES``, 64 to 320, set to 320
 Throughput line of the workload run    ``FIGURE egress_mbps N`` (at least 2000)
 =====================================  ===========================================
 
 2 Units
 =======
 
-Each unit is one module in one file. The cell counts are estimates made before
-trial synthesis and are listed in the table below.
+Each unit is one module in one file. The units are listed below with the
+registers that each one holds in the trial synthesis at 320 entries, where
+register names are kept, so the counts are exact for that netlist.
 
-=======================  ==========  ==========================================================  ==========
-Unit                     Clock       Function                                                    Cells
-=======================  ==========  ==========================================================  ==========
-``mcb``                  all         Top level, reset synchronizers, the eight reorder macros    0.1k
+=======================  ==========  ==========================================================  =========
+Unit                     Clock       Function                                                    Registers
+=======================  ==========  ==========================================================  =========
+``mcb``                  all         Top level, reset synchronizers, the eight reorder macros    10
 ``mcb_mapper``           core        Groups the mapper units below
-``mcb_ingress``          core        AXI4-Stream slave, EtherType check, drops and cuts          2k
-``mcb_pktbuf``           core        Two 1P 512x64 banks, 128 slots, free-slot bitmap            3k
-``mcb_segmenter``        core        Cuts packets into segments                                  1k
-``mcb_scheduler``        core        Deficit counters, carrier choice, sequence numbers          1.5k
-``mcb_tx`` (x4)          core        Header and CRC, 64-to-16 serializer, markers                1.5k each
-``mcb_rx`` (x4)          rx          Delineation, header CRC, reorder writes, descriptor push    2k each
-``mcb_desc_fifo`` (x4)   rx to core  Descriptor FIFO of 8 entries, Gray pointers                 0.6k each
+``mcb_ingress``          core        AXI4-Stream slave, skid buffer, packet type, drops, cuts    254
+``mcb_pktbuf``           core        Two 1P 512x64 banks, 128 slots, free-slot bitmap            383
+``mcb_segmenter``        core        Cuts packets into segments, segment queue                   96
+``mcb_scheduler``        core        Deficit counters, carrier choice, sequence numbers          106
+``mcb_tx`` (x4)          core        Header and CRC, row prefetch, 64-to-16 serializer, markers  606 each
+``mcb_rx`` (x4)          rx          Delineation, header CRC, reorder writes, descriptor push    294 each
+``mcb_desc_fifo`` (x4)   rx to core  Descriptor FIFO of 8 entries and an output register         323 each
 ``mcb_demapper``         core        Groups the demapper units below
-``mcb_carrier_core`` x4  core        Classification, floor, silence timer, write port, release   1k each
-``mcb_scoreboard``       core        ``SB_ENTRIES`` entries, four write ports, clear ports        35k at 256
-``mcb_resequencer``      core        Expected sequence, skip rules, gap timer, control FSM       2k
-``mcb_reader``           core        Issue queue, reorder reads, capture, select, skid FIFO      3k
-``mcb_egress``           core        Output register, replies merged at packet boundaries        1k
-``mcb_config``           core        Command parser, registers, replies                          3k
-``mcb_counters``         core        Statistics counters                                         6k
+``mcb_carrier_core`` x4  core        Classification, floor, silence timer, write port, release   209 each
+``mcb_scoreboard``       core        ``SB_ENTRIES`` entries, four write ports, clear ports        11,216
+``mcb_resequencer``      core        Expected sequence, skip rules, gap timer, control FSM       459
+``mcb_reader``           core        Issue queue, reorder reads, capture, select, skid FIFO      1,002
+``mcb_egress``           core        Output register, replies merged at packet boundaries        78
+``mcb_config``           core        Command parser, registers, replies                          381
+``mcb_counters``         core        Statistics counters                                         1,308
 Wrappers                 any         ``mcb_sram_1p_512x64``, ``mcb_sram_2p_512x32``,
                                      ``mcb_clock_gate``, ``mcb_sync``, ``mcb_reset_sync``
-=======================  ==========  ==========================================================  ==========
+Total                                                                                            21,021
+=======================  ==========  ==========================================================  =========
 
-The estimate sums to roughly 78,000 cells at 256 entries, against the
-105,000 cells of the requirements. Trial synthesis counts the cells, and
-``SB_ENTRIES`` is then set within 64 to 320 to come nearest 105,000. If 320
-entries still fall short, the planned size is corrected here and nothing is
-padded.
+2.1 Size
+--------
+
+Trial synthesis of the first version of the RTL gives the counts below, with
+the ten macros and the synthesis buffers included. They are synthesis
+estimates, because the layout removes the synthesis buffers, adds its own in
+placement and repair, and swaps every register for a scan flip-flop.
+
+==============  =======  =========  ===========  ============================
+``SB_ENTRIES``  Cells    Registers  Clock gates  Cell area without macros
+==============  =======  =========  ===========  ============================
+256             80,479   18,717     272          1.492 mm2
+320             91,065   21,021     336          1.683 mm2
+==============  =======  =========  ===========  ============================
+
+Trial synthesis of the demapper alone at 256 entries counted 50,625 cells, of
+which the scoreboard took 42,052 (164 cells per entry), and the mapper counts
+about 13,200 cells. These unit figures are estimates from separate runs. The
+block grows by 10,586 cells from 256 to 320 entries, which is 165 cells per
+entry and agrees with the scoreboard figure.
+
+At 165 cells per entry, the 105,000 cells of the requirements would need about
+256 + (105,000 - 80,479) / 165 = 405 entries, which lies beyond the accepted
+range of 64 to 320. ``SB_ENTRIES`` is therefore set to 320, the top of the
+range, and the planned size is corrected to the 91,065 cells that synthesis
+gives at 320. Nothing is added to reach 105,000. At 2 Gb/s the reorder
+buffers still set the differential-delay bound (section 4.2), and the 320
+entries widen the scoreboard window from 65.5 us to 81.9 us.
 
 3 Data flow
 ===========
@@ -78,17 +103,24 @@ padded.
 ----------
 
 The ingress accepts a word per cycle while the packet buffer has a free slot.
-Each 64-byte segment of a data packet is written into any free slot of eight
-rows, with even slots in bank 0 and odd slots in bank 1. The EtherType (bytes
+Its port feeds only registers, and ``s_axis_tready`` comes from a register, so
+a skid register absorbs the word that arrives in a cycle in which the ingress
+cannot pass one on. Each 64-byte segment of a data packet is written into any
+free slot of eight rows, with even slots in bank 0 and odd slots in bank 1.
+One transmitter read is granted per cycle, reads win over ingress writes on a
+bank, and a new slot is taken from the bank that is not being read. A read
+reaches its transmitter five cycles after the request. The EtherType (bytes
 12 and 13, in word 1) is known before the first segment is released, and a
 configuration packet goes to ``mcb_config`` instead of a carrier.
 
 The scheduler gives each segment to the eligible carrier with the largest
 deficit and assigns its sequence number at that moment. The next number to
 be assigned therefore lives in one place. Deficits are refilled by the carrier
-weights only while a segment waits, and they are clamped. Each transmitter
-prefetches payload words so that its stream has no gap inside a segment while
-``modN_ready`` is high, and it releases a slot when it has read the last row.
+weights only while a segment waits, and they stay within -63 to 4095 without a
+clamp, because a segment is taken only from a positive deficit and a weight is
+added only to a deficit at or below zero. Each transmitter prefetches four
+rows so that its stream has no gap inside a segment while ``modN_ready`` is
+high, and a slot is freed when the read of its last row is granted.
 Slots free out of order into a bitmap, and a stalled modulator holds only the
 slots queued for it. A carrier that has been idle for the marker interval sends
 a marker carrying the lowest number not yet given to any carrier.
@@ -109,8 +141,10 @@ a slot is not read and written at one address in the same cycle.
 ``mcb_carrier_core`` pops descriptors, classifies each one against the
 expected number E and writes in-window entries at their ``index`` through its
 own write port. Each entry holds valid, carrier (2 bits), slot (6), length (7),
-SOP, EOP and arrival time (16-bit core cycle count), and the entry fields are
-clock-gated per entry. The expected number is held both as a one-hot vector of
+SOP, EOP, arrival time (16-bit core cycle count) and a 2-bit age, and the
+entry fields are clock-gated per entry. The age counts the 32,768-cycle
+boundaries that the entry has waited through, up to 3, so that a wait of
+65,536 cycles or more is still seen after the arrival time has wrapped. The expected number is held both as a one-hot vector of
 ``SB_ENTRIES`` bits and as binary lap and index. The lookup of entry E is then
 an AND-OR tree. The resequencer rules are given in the Ljutomer-MCB Interface
 Specification, section 8.3.
@@ -118,7 +152,7 @@ Specification, section 8.3.
 The expected-sequence advance, including its lookup, closes in one
 ``clk_core`` cycle. The first-order estimate below assumes the one-hot form,
 comparisons against E prepared one cycle ahead in registers, and slow-corner
-gate delays from the cell Liberty. It is an estimate until trial synthesis.
+gate delays from the cell Liberty, and it was made for 256 entries.
 
 =====================================================  ==========
 Step of the E loop                                     Delay (ns)
@@ -136,7 +170,11 @@ Slack of 7.692 ns                                      3.78
 
 The slack that remains is for the paths into E, in particular a carrier write
 to entry E that holds off a skip in the same cycle, which runs from the
-classification of a popped descriptor through the index decode.
+classification of a popped descriptor through the index decode. Timing of the
+trial synthesis at 256 entries, with ideal clocks and no parasitics, gives the
+E loop an arrival of 3.66 ns and a slack of 3.60 ns, and the path into the
+registered floor decision a slack of 2.79 ns. These are estimates, and 320
+entries add one level to the lookup tree.
 
 3.4 Resequencer control state machine
 -------------------------------------
@@ -146,8 +184,10 @@ for the first arrival to set E. RUN applies the issue and skip rules. DRAIN is
 entered when every carrier is lost, and E steps once round the whole window,
 issuing the valid entries in order and skipping the empty ones. CLOSE queues
 the end of an open packet, which the reader sends with ``m_axis_tuser`` behind
-the segments already issued. In DRAIN and CLOSE the carrier cores hold their
-descriptors, to avoid writes behind a drain in progress.
+the segments already issued. In SYNC, DRAIN and CLOSE each carrier core holds
+the one descriptor that it has taken, to avoid writes behind a drain in
+progress, and in SYNC these descriptors are the candidates that set E. DRAIN
+makes exactly ``SB_ENTRIES`` advances.
 
 The transitions form one ring, as listed below. Each state holds while its exit
 condition is false. The core reset puts the machine in SYNC.
@@ -163,7 +203,7 @@ CLOSE    SYNC     No packet is open, or its end has been queued (k)
 
 No transition from RUN straight to SYNC is provided. The rule that E is set
 again only after the scoreboard has drained and an open packet has been closed
-(the second review, case R2-2) forbids it. The edge would also add a fifth
+(Ljutomer-MCB Design Review Record, row R2-2) forbids it. The edge would also add a fifth
 condition to the next-state logic in the loop and gain nothing.
 
 The codes are chosen by the methods of chapters II and III of *Genetic
@@ -275,10 +315,18 @@ therefore uses mostly long packets. The ingress and egress carry 64 bits at 130 
 
 The differential delay that the demapper absorbs is the lesser of two bounds.
 The scoreboard window holds ``SB_ENTRIES`` segments ahead of E, and one
-segment of 512 bits lasts 0.256 us at 2 Gb/s. The reorder buffer of the early
-carrier fills while another carrier is late. It holds 64 slots, of which one
-may be in the middle of a write. That leaves 63 x 512 bits at the rate of the
-fastest carrier. The bounds are listed below for two carrier rates.
+segment of 512 bits lasts 0.256 us at 2 Gb/s.
+
+The reorder buffer of the early carrier fills while another carrier is late.
+A segment needs a free slot at its first payload word, 31 words before its
+end, so the 64 slots cover the segments that the early carrier has received
+in the last 63.1 of its segment times. Up to one segment time is lost to the
+order in which the scheduler spreads consecutive numbers over the carriers,
+and about half a segment time to the release path (the reads, the in-order
+release and its crossing back to the receiver). That leaves about 61.6
+segment times. The specification states 60 x 512 bits at the rate of the
+fastest carrier, which keeps about 1.6 segment times in hand. The bounds are
+listed below for two carrier rates.
 
 ==================================  ====================  ====================
 Bound                               500 Mb/s per carrier  585 Mb/s per carrier
@@ -287,15 +335,15 @@ Aggregate payload rate              2000 Mb/s             2340.6 Mb/s
 Scoreboard, 64 entries              16.4 us               14.0 us
 Scoreboard, 256 entries             65.5 us               56.0 us
 Scoreboard, 320 entries             81.9 us               70.0 us
-Reorder buffer, 63 x 512 bits       64.5 us               55.1 us
-Absorbed at 256 entries             64.5 us               55.1 us
+Reorder buffer, 60 x 512 bits       61.4 us               52.5 us
+Absorbed at 320 entries             61.4 us               52.5 us
 ==================================  ====================  ====================
 
 The rate of 585 Mb/s is one carrier at 40 MHz with 64-byte segments
-(640 x 32/35 Mb/s). At 256 entries and above, the reorder buffer sets the
-bound. Entries above 256 widen the window but add no tolerance. The
-macro count is fixed by the requirements. The default gap timeout of 8448
-cycles (65.0 us) covers the 64.5 us bound.
+(640 x 32/35 Mb/s). From 256 entries up, the reorder buffer sets the bound,
+so the entries above 256 widen the window but add no tolerance. The macro
+count is fixed by the requirements. The default gap timeout of 8448 cycles
+(65.0 us) covers the 61.4 us bound.
 
 5 Memories
 ==========
@@ -346,6 +394,7 @@ Slack with the offset (0.95 of it)         +0.445            +0.279
 
 The first trial synthesis at 256 entries, with ideal clocks, reports the
 packet buffer capture path at -0.028 ns before any offset, close to this
+estimate, and the synthesis at 320 entries puts it at -0.06 ns by its layout
 estimate. The capture register launches later by its offset, and the next stage
 has the whole cycle for the four-way select or the serializer. The reorder select path
 keeps 5.85 ns for its wire around the keep-out after the offset, the clock to
@@ -375,6 +424,12 @@ with the shrunken offset still covers it. The setup side of these pins is not
 critical, because the address and data setup of the macros is negative and the
 enable setup is 0.45 ns.
 
+The trial placement at 256 entries, timed with these offsets as ideal clock
+latencies, left the write-data pins about 0.13 ns short of hold, because with
+the uncertainty they need 0.92 to 0.98 ns. The clock-tree stage therefore
+either raises the macro-input offset to about +0.65 ns or adds the delay
+cells, and the offset table of the routed run records the choice.
+
 6 Clocks, resets and modes
 ==========================
 
@@ -393,12 +448,14 @@ Clock                 Source, pin side   Functional period  Insertion  Tree    R
 ====================  =================  =================  =========  ======  ===============================================
 
 All clocks are asynchronous to each other. Each crossing leaves a register
-in its source domain and enters a two-stage ``mcb_sync``, as listed below.
+in its source domain and enters an ``mcb_sync`` of two stages, or of four where
+listed below.
 
 ====================================  ============  =====  =========================
 Signal                                Direction     Bits   Form
 ====================================  ============  =====  =========================
-Descriptor FIFO write pointer         rx to core    4      Gray count
+Descriptor FIFO write pointer         rx to core    4      Gray count, four stages
+Descriptor FIFO write-side open flag  rx to core    1      level
 Descriptor FIFO read pointer          core to rx    4      Gray count
 Descriptor FIFO entry data            rx to core    32     qualified by the pointer
 Slot release count                    core to rx    7      Gray count
@@ -409,7 +466,14 @@ CRC error and drop counts             rx to core    8      Gray count
 
 A pointer clear makes a Gray count jump by more than one step. The clears
 happen only while the restart handshake holds both sides of that carrier, and
-the synchronized copies settle before either side runs again.
+the synchronized copies settle before either side runs again. A receiver reset
+clears the write pointer at once, so the write side also sends an open flag.
+The flag crosses in two stages and the pointer in four, so the read side is
+closed before the jump arrives and loads no stale entry. The FIFO output
+register loads an entry only after the synchronized pointer has passed it,
+which adds up to two ``clk_core`` cycles to a descriptor's crossing. The
+counters take only single steps of the receivers' event counts, so the jump
+of those counts at a receiver reset is not counted.
 
 6.2 Resets
 ----------
@@ -430,12 +494,20 @@ ports, and bypasses the reset synchronizers so that the resets come from
 their ports. The clock gates are ``sg13g2_slgcp_1`` with the test enable on
 ``scan_en``, and each gated clock runs in shift.
 
-There are 16 scan chains (``scan_in[15:0]`` and ``scan_out[15:0]``), twelve
-on ``clk_core`` and one on each ``clk_rxN``. No chain crosses a domain or ends
-on the first stage of a synchronizer. The registers of each offset group sit
-together in their chains. With about 14,700 core registers and 530 per
-receiver (estimates), a core chain holds about 1,230 registers and shifts in
-24.6 us at 50 MHz.
+There are 16 scan chains (``scan_in[15:0]`` and ``scan_out[15:0]``). Chains 0
+to 11 run on ``clk_core``, and chains 12 to 15 on ``clk_rx0`` to ``clk_rx3`` in
+that order. No chain crosses a domain or ends on the first stage of a
+synchronizer, and the 145 first stages stay plain flip-flops. Each chain is
+ordered along columns of the placement, and the registers of each offset group
+sit together in it. The scan stage at 320 entries swaps 20,876 registers and
+builds the chains listed below.
+
+==========  ============  ==========  ================
+Chains      Clock         Registers   Shift at 50 MHz
+==========  ============  ==========  ================
+0 to 11     ``clk_core``  1,557 each  31.1 us
+12 to 15    ``clk_rxN``   548 each    11.0 us
+==========  ============  ==========  ================
 
 7 Scheduled skew
 ================
@@ -469,17 +541,19 @@ within 0.6 ns.
 In ``shift`` the offsets become hold violations at the first register of each
 group in a chain. Because the groups sit together, only the hop into each group
 needs a hold buffer, and it is sized at both the slow and the fast corner. The
-hold-buffer budget and the planned use are estimated below against the cell
-area of section 8.1.
+hold-buffer budget and the planned use are estimated below against a cell
+area of about 1.92 mm2 at 320 entries. That is the area of section 8.1 with
+the scan swap, which adds 14.5 um2 to each of 20,876 registers (0.303 mm2),
+and before the repair buffers of placement.
 
 =========================================================  ===============  ===========  ==========
 Use                                                        Cells            Area (um2)   Share
 =========================================================  ===============  ===========  ==========
-Budget, 2% of 1.955 mm2                                                     39,100       2.00%
-Delay cells at the address and data pins of the macros     550 delay cells  8,980        0.46%
-Buffers into macro-input registers with no logic before    600 buffers      4,360        0.22%
+Budget, 2% of 1.92 mm2                                                      38,400       2.00%
+Delay cells at the address and data pins of the macros     550 delay cells  8,980        0.47%
+Buffers into macro-input registers with no logic before    600 buffers      4,360        0.23%
 Delay cells at the hops into offset groups in shift        100 delay cells  1,630        0.08%
-Planned total (estimate)                                                    14,970       0.77%
+Planned total (estimate)                                                    14,970       0.78%
 =========================================================  ===============  ===========  ==========
 
 8 Floorplan
@@ -488,172 +562,228 @@ Planned total (estimate)                                                    14,9
 8.1 Area and outline
 --------------------
 
-The standard-cell area is estimated from 105,000 cells with the mix below,
-which follows from the register count of the units (about 8,700 in the
-scoreboard entries at 256 x 34 bits and about 8,100 elsewhere). The mean cell
-area of 18.6 um2 is an estimate until trial synthesis.
+The outline follows from the synthesized cell area at 320 entries. The
+synthesis buffers are chosen before the cells have places, and placement and
+repair buffer again from real distances, so the floorplan removes them and
+counts the cells without them. Utilization is counted as these cells and the
+macros over the core less the keep-out, the keep-out is a tenth of the die,
+and the core is 30.24 um inside the die on each side. That margin is a whole
+number of both track pitches (63 x 0.48 um and 72 x 0.42 um). With die height
+h, width 1.5 h and margin m, the core less the keep-out is
+(1.5 h - 2 m)(h - 2 m) - 0.15 h², and the height is solved for 62% and then
+rounded to whole rows and sites. The outline is derived below.
 
-===================================================  ===========  ==============  ============
-Cells                                                Count        Area (um2)      Sum (mm2)
-===================================================  ===========  ==============  ============
-Scan flip-flops with reset (``sg13g2_sdfrbpq_1``)    16,800       63.50           1.067
-Clock gates (``sg13g2_slgcp_1``)                     300          30.84           0.009
-Logic, buffers and delay cells (mean)                87,900       10.0            0.879
-Total                                                105,000      18.6 (mean)     1.955
-===================================================  ===========  ==============  ============
+=============================================================  ===========================
+Quantity                                                       Value
+=============================================================  ===========================
+Standard cells at 320 entries, without synthesis buffers       1.618 mm2 (1,618,200 um2)
+Standard cells with the synthesis buffers                      1.684 mm2
+Macros (2 x 0.1501 + 8 x 0.1507)                               1.505 mm2
+Cells and macros                                               3.124 mm2
+Core less keep-out needed at 62%                               5.038 mm2
+Core, 6086 sites of 0.48 um by 510 rows of 3.78 um             2921.28 x 1927.80 um
+Die                                                            2981.76 x 1988.28 um, 5.929 mm2
+Aspect                                                         1.500
+Keep-out, a square of 769.92 um snapped to rows                769.92 x 771.12 um, 0.594 mm2
+Keep-out share of the die                                      10.0%
+Core less keep-out                                             5.038 mm2
+Starting utilization                                           62.0%
+Density of cells on the core less the keep-out and macros      45.8%
+Largest cell area within 7 mm2 at 62%                          2.20 mm2, 36% above
+=============================================================  ===========================
 
-The first trial synthesis at 256 entries, before scan insertion and repair,
-counted 80,316 standard cells with 18,540 registers in 1.483 mm2 (18.5 um2 mean).
-Swapping the registers for scan flip-flops adds 14.5 um2 each and gives
-1.752 mm2. The estimate of 1.955 mm2 therefore stands until ``SB_ENTRIES`` is
-chosen, and the outline is fixed from the synthesis at that size.
-
-Utilization is counted as standard cells and macros over the core less the
-keep-out, and the keep-out is a tenth of the outline. The core is 30 um inside
-the die on each side. The keep-out reaches the north edge of the die, where
-the SoC can route to the monitor from outside the block, and 30 um of its
-height lies outside the core. The outline is derived below.
-
-==========================================================  ===================
-Quantity                                                    Value
-==========================================================  ===================
-Standard cells                                              1.955 mm2
-Macros (2 x 0.1501 + 8 x 0.1507)                            1.505 mm2
-Cells and macros                                            3.460 mm2
-Core less keep-out needed at 62%                            5.581 mm2
-Die for a 3:2 outline, solved                               about 3126 x 2084 um
-Die chosen                                                  3126 x 2084 um, 6.515 mm2
-Core (30 um inside)                                         3066 x 2024 um, 6.206 mm2
-Keep-out (a tenth of the outline)                           807 x 807 um, 0.651 mm2
-Keep-out inside the core                                    807 x 777 um, 0.627 mm2
-Core less keep-out                                          5.579 mm2
-Starting utilization                                        62.0%
-Density of cells on the free core area                      48.0%
-Largest cell area within 7 mm2 at 62%                       2.217 mm2 (21.1 um2 mean)
-==========================================================  ===================
-
-The outline stays within 7 mm2 unless the mean cell area exceeds 21.1 um2,
-which is 13% above the estimate. The die is fixed at RTL freeze from the cell
-area of trial synthesis and then held by the floorplan check.
+The utilization is a starting figure. The scan swap then adds 0.303 mm2
+(section 7), and placement repair adds its own buffers, so the placed design
+is denser than 62%. The outline is fixed at RTL freeze from this derivation
+and then held by the floorplan check. The earlier trial placement at 256
+entries used an 80,326-cell netlist with 1,424,416 um2 of cells without
+synthesis buffers, which the same derivation turned into a die of
+2890.56 x 1927.80 um (5.572 mm2). Its placed setup slack was +0.285 ns at the
+slow corner, timed with ideal clocks, the planned offsets and placement
+parasitics, which is an estimate before the clock tree.
 
 8.2 Placement of the macros
 ---------------------------
 
-Each carrier's two reorder macros face each other across a channel of 140 um,
-the upper one unflipped and the lower one mirrored, so that both pin edges face
-the channel. The channel holds that carrier's write logic, its address
-registers and its capture register. The two packet buffer banks are paired in
-the same way. The four reorder pairs stand in two columns and two rows, apart
-by channels of 80 um, because the macros block Metal1 to Metal4 and Metal5
-carries power straps over them. The sizes of the groups follow.
+Each carrier's two reorder macros face each other across a pair channel, the
+upper one (``_lo``) unflipped and the lower one (``_hi``) mirrored, so that
+both pin edges face the channel. The channel holds that carrier's write logic,
+its address registers and its capture register. The two packet buffer banks
+are paired in the same way, bank 0 on top. The pairs stand apart by group
+channels, because the macros block Metal1 to Metal4 and Metal5 carries power
+straps over them. The macros sit on the row and site grid, so the channels
+come out slightly wider than their settings, as listed below.
 
-===========================  ===================================  ================
-Group                        Arrangement                          Size (um)
-===========================  ===================================  ================
-Reorder pair                 219.77 + 140 + 219.77                685.5 x 579.5
-Reorder block, four pairs    2 x 685.5 + 80, 2 x 579.5 + 80       1451.0 x 1239.1
-Packet buffer pair           191.34 + 140 + 191.34                784.5 x 522.7
-===========================  ===================================  ================
+==========================================  ==========  ==========
+Gap                                         Setting     Built
+==========================================  ==========  ==========
+Pair channel, reorder pairs                 140 um      143.11 um
+Pair channel, packet buffer                 140 um      141.30 um
+Group channel between the two columns       80 um       80.11 um
+Group channel between reorder rows          80 um       82.63 um
+Group channel above the packet buffer       80 um       80.82 um
+Keep-out to the west reorder column         80 um       80.16 um
+East strip for the carrier logic            380 um      380.11 um
+==========================================  ==========  ==========
 
-Pairs 0 and 1 form the east column of the reorder block and pairs 2 and 3 the
-west column, with pairs 0 and 2 to the north. The block sits north-east of the
-centre, the packet buffer pair in the south-east, and the keep-out in the
-north-west between the reorder block and the west egress edge. Across the
-core width of 3066 um this leaves about 300 um of logic west of the keep-out,
-60 um between the keep-out and the reorder block, and 448 um for the carrier
-logic on the east side. The keep-out is off-center and carries a placement
-blockage and routing obstructions on Metal1 to Metal4. Signals may cross it on
-Metal5 only, and the select output detours south of it. The sketch below has
-north at the top and is not to scale.
+Pairs 0 and 1 form the east column and pairs 2 and 3 the west column, with
+pairs 0 and 2 at the north edge of the core. The packet buffer pair sits under
+the east column, aligned with its east side. The macro corners are listed
+below in um from the lower left corner of the die.
+
+====================================  ==================  ======================
+Macros                                Lower left corner   Orientation
+====================================  ==================  ======================
+``u_reorder0_lo``, ``u_reorder0_hi``  1885.92, 1735.02    R0
+                                      1885.92, 1372.14    MX
+``u_reorder1_lo``, ``u_reorder1_hi``  1885.92, 1069.74    R0
+                                      1885.92, 706.86     MX
+``u_reorder2_lo``, ``u_reorder2_hi``  1120.32, 1735.02    R0
+                                      1120.32, 1372.14    MX
+``u_reorder3_lo``, ``u_reorder3_hi``  1120.32, 1069.74    R0
+                                      1120.32, 706.86     MX
+``u_pktbuf.u_bank0``, ``u_bank1``     1786.56, 434.70     R0
+                                      1786.56, 102.06     MX
+====================================  ==================  ======================
+
+The keep-out spans x 270.24 to 1040.16 um and y 1186.92 to 1958.04 um. It is
+flush with the north edge of the core, off center in the north-west, between
+the reorder macros and the west egress edge, and it leaves a strip of 240 um
+for the egress logic west of it. It carries a placement blockage and routing
+obstructions on Metal1 to Metal4, and the rows stop 2 um short of it. Signals
+may cross it on Metal5 only, and the select output detours south of it. The
+sketch below has north at the top and is not to scale.
 
 ::
 
-    +----------------------------------------------------------------------+
-    | m_axis |               | reorder 2      | reorder 0      |  carriers  |
-    | egress |   keep-out    | (pair)         | (pair)         |  0 and 1   |
-    | logic  |   807 x 807   +----------------+----------------+  rx, tx    |
-    |        |   no cells,   | reorder 3      | reorder 1      |  mod, dem  |
-    |        |   no M1-M4    | (pair)         | (pair)         |------------|
-    |--------+---------------+---------+------+----------------+  carriers  |
-    | s_axis | ingress, scoreboard,    | reader | packet buffer |  2 and 3   |
-    | ingress| resequencer, config,    | select | (pair)        |  rx, tx    |
-    |        | counters                |        |               |  mod, dem  |
-    +----------------------------------------------------------------------+
+    +------------------------------------------------------------------------+
+    | m_axis |               |  | reorder 2   | | reorder 0   |  carriers    |
+    | egress |   keep-out    |  | (pair)      | | (pair)      |  0 and 1     |
+    | logic  |   769.92 x    |  +-------------+ +-------------+  rx, tx      |
+    |        |   771.12      |  | reorder 3   | | reorder 1   |  mod, dem    |
+    |        |   no cells,   |  | (pair)      | | (pair)      |--------------|
+    |--------+---------------+  +-------------+ +-------------+  carriers    |
+    | s_axis | ingress, scoreboard, resequencer,  | packet      |  2 and 3     |
+    | ingress| reader, config, counters           | buffer pair |  rx, tx      |
+    +------------------------------------------------------------------------+
       south: clk_core, rst_core_n, scan_en, test_mode, scan_in, scan_out
 
 8.3 Pins
 --------
 
 Pins are placed by script from the port table of the Ljutomer-MCB Interface
-Specification, section 2. The sides and counts are listed below.
+Specification, section 2, at least 4 um apart and 40 um from the corners. The
+sides and ranges are listed below in um along each edge from the south or
+west end.
 
-=======================================================  ======================  =====
-Ports                                                    Side                    Pins
-=======================================================  ======================  =====
-``s_axis_*``                                             west, south half        75
-``m_axis_*``                                             west, north half        76
-``modN_*``, ``demN_*``                                   east, beside carrier N  148
-``clk_rxN``, ``rst_rxN_n``                               east, beside carrier N  8
-``clk_core``, ``rst_core_n``, ``scan_*``, ``test_mode``  south                   36
-Total                                                                            343
-=======================================================  ======================  =====
+=======================================================  =====  ===================  =====
+Ports                                                    Side   Range                Pins
+=======================================================  =====  ===================  =====
+``s_axis_*``                                             west   40.00 to 994.14      75
+``m_axis_*``                                             west   994.14 to 1948.28    76
+``mod0_*``, ``dem0_*``, ``clk_rx0``, ``rst_rx0_n``       east   1496.21 to 1948.28   39
+``mod1_*``, ``dem1_*``, ``clk_rx1``, ``rst_rx1_n``       east   999.14 to 1486.21    39
+``mod2_*``, ``dem2_*``, ``clk_rx2``, ``rst_rx2_n``       east   502.07 to 989.14     39
+``mod3_*``, ``dem3_*``, ``clk_rx3``, ``rst_rx3_n``       east   40.00 to 492.07      39
+``clk_core``, ``rst_core_n``, ``scan_*``, ``test_mode``  south  270.24 to 1786.56    36
+Total                                                                                343
+=======================================================  =====  ===================  =====
 
-Carriers 0 and 1 have their pins on the upper half of the east edge and
-carriers 2 and 3 on the lower half.
+The east bands stop 5 um short of each other, because the pin placer rounds to
+its track grid. The south range runs from the west side of the keep-out to the
+west side of the packet buffer.
 
-8.4 Layers
-----------
+8.4 Layers and grids
+--------------------
 
-Signals route on Metal1 to Metal5. The power grid uses Metal1 rails, Metal5
-straps over the macros, vertical TopMetal1 straps and horizontal TopMetal2
-straps. The signal pins are planned on Metal3 on the west and east edges and
-on Metal2 on the south edge, which are the layers that run across those edges,
-and the power pins are the TopMetal2 straps.
+Signals route on Metal2 to Metal5, and Metal1 serves only for the pins of the
+cells. The signal pins are on Metal3 on the west and east edges and on Metal2
+on the south edge. The routing tracks of Metal1 to Metal5 have a pitch of
+0.48 um across and 0.42 um along the rows, because the platform's own pitches
+miss the pin grid of the cells. These pitches put a vertical track on every
+site and a horizontal one on every pin row. The power grid uses Metal1,
+Metal5, TopMetal1 and TopMetal2 (section 9).
 
 9 Power grid
 ============
 
-The grid has Metal1 rails along each row, Metal5 straps over each macro
-crossing its vertical Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``),
-TopMetal1 straps running north to south, and TopMetal2 straps running east to
-west that end at both edges as the block's power pins. The static IR drop must
-stay within 3% on each rail (VDD and VSS), which is 32.4 mV at 1.08 V. The estimate below
-assumes 150 mW (an estimate between 100 and 200 mW until the workload run gives
-the activity), which is 139 mA at 1.08 V drawn evenly over the core, with
-each rail fed from both ends of its straps. It assumes TopMetal2 straps of
-10 um every 100 um per net and TopMetal1 straps of 5 um every 100 um per net.
-The grid script may choose other values of no greater resistance per unit
-height.
+The grid has the layers listed below. The Metal5 straps cross the vertical
+Metal4 supply pins of each macro (``VDD!``, ``VDDARRAY!``, ``VSS!``), and the
+TopMetal2 straps end at both the east and the west edge as the block's power
+pins.
 
-==================================================  ===================================  ==========
-Part                                                Basis                                Drop (mV)
-==================================================  ===================================  ==========
-TopMetal2 strap, 3126 um, 0.0145 ohm/sq             6.9 mA per strap, IR/8                3.9
-TopMetal1 segment, 100 um, 0.021 ohm/sq             0.22 mA per segment, IR/8             0.01
-Via stack Metal1 to TopMetal1                       8.4 uA through about 42 ohm           0.35
-Metal1 rail segment, 100 um, 0.135 ohm/sq           8.4 uA per segment, IR/8              0.03
-Even load                                                                                 4.3
-Local hot spot at three times the mean density                                            13
-Limit                                                                                     32.4
-==================================================  ===================================  ==========
+==========  ================================================  =======  ===============
+Layer       Use                                               Width    Pitch per net
+==========  ================================================  =======  ===============
+Metal1      Rails along every row                             0.44 um  one row
+Metal5      Horizontal straps over the macros                 2.0 um   20 um
+TopMetal1   Vertical straps over the whole core               4.0 um   50 um
+TopMetal2   Horizontal straps, the block's power pins         6.0 um   100 um
+==========  ================================================  =======  ===============
 
-The figures are estimates from sheet resistances in the technology LEF, not a
-run. The sign-off analysis on the routed database decides. In the SoC the
-block's drop adds to the drop of the grid above it, and the 3% is the block's
-share from its TopMetal2 pins.
+The static IR drop must stay within 3% on each rail (VDD and VSS), which is
+32.4 mV at 1.08 V. The estimate below assumes 150 mW (an estimate between
+100 and 200 mW until the workload run gives the activity), which is 139 mA at
+1.08 V drawn evenly over the core, with each strap fed from both ends. The
+sheet resistances are those of the technology LEF.
+
+==================================================  =====================================  ==========
+Part                                                Basis                                  Drop (mV)
+==================================================  =====================================  ==========
+TopMetal2 strap, 2982 um, 0.0145 ohm/sq (7.2 ohm)   19 straps per net, 7.3 mA each, IR/8   6.6
+TopMetal1 segment, 100 um, 0.021 ohm/sq             0.12 mA per segment, IR/8              0.01
+Via stack Metal1 to TopMetal1                       4.6 uA through about 42 ohm            0.19
+Metal1 rail segment, 50 um, 0.135 ohm/sq            4.6 uA per segment, IR/8               0.01
+Even load                                                                                  6.8
+Local hot spot at three times the mean density                                             20
+Limit                                                                                      32.4
+==================================================  =====================================  ==========
+
+These figures are a calculation, not a run. The power-grid analysis of the
+trial placement at 256 entries, at the typical corner with an activity of 0.1
+and no clock tree, gave 128 mW and a worst drop of 0.54% on VDD and 0.27% on
+VSS, which is also an estimate. The sign-off analysis on the routed database
+decides. In the SoC the block's drop adds to the drop of the grid above it,
+and the 3% is the block's share from its TopMetal2 pins.
 
 10 Verification
 ===============
 
 A transaction-level reference model in SystemVerilog comes before the RTL. The
-resequencer's ordering rules are a link protocol's. Two small Murphi models
-(the segment messages over the carriers, and the resequencer pipeline cycle by
-cycle) are therefore checked before its RTL, and each counterexample becomes a
-testbench case. The self-checking testbench is written from the interface specification
-by someone other than the RTL's author, and its runs are named in the
-Ljutomer-MCB Design Review Record. Its workload run sends all four carriers at
-40 MHz and prints ``FIGURE egress_mbps``. Project scripts cover the scan shift
-simulation through all chains, a four-state simulation after reset, and the
-targets that the sign-off command does not measure (skew, insertion delay,
+resequencer's ordering rules are a link protocol's, so two small Murphi models
+cover them, one of the segment messages over the carriers and one of the
+resequencer pipeline cycle by cycle. Their results and the cases drawn from
+them are recorded in the Ljutomer-MCB Design Review Record, rows PM1 and PM2,
+which are still to be completed. The self-checking testbench is written from
+the interface specification by someone other than the RTL's author. The
+sign-off bench runs it ten times, as listed below, and the Design Review
+Record names the run that covers each finding.
+
+=============================  ================================================================
+Run                            Content
+=============================  ================================================================
+``+test=workload``             Sustained load on all four carriers at 40 MHz, prints
+                               ``FIGURE egress_mbps``
+``+test=loss``                 Lost, corrupted and cut segments, core reset in mid-packet,
+                               gap timeout against a late write
+``+test=reorder``              Back-to-back delivery, differential delay at the stated bound,
+                               late copies, numbering jumps at the window edges
+``+test=carrier``              Carrier silence, loss and rejoin, far-end renumbering
+``+test=backpressure``         Every port throttled, receiver reset under a stalled egress,
+                               egress stall past 65,536 cycles
+``+test=mapper``               Stuck modulator, disabled carriers, weights, full timeout,
+                               single packets swept across the marker interval
+``+test=config``               Registers, counters, bad commands, replies among data packets,
+                               port latency
+``+test=resets``               Each reset alone and together at minimum length, resets swept
+                               across a crossing
+``+test=resets +seed=2``       The same with another seed
+``+test=models``               Directed cases for the protocol models' counterexamples
+=============================  ================================================================
+
+The testbench also has a run ``+test=wrap`` (index and lap wrap, other entry
+counts), which is not in the sign-off list. Project scripts cover the scan
+shift simulation through all chains, a four-state simulation after reset, and
+the targets that the sign-off command does not measure (skew, insertion delay,
 hold-buffer share, utilization, keep-out, pin sides, macro orientation, chains
 and routing layers).
