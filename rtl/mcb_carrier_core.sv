@@ -125,6 +125,8 @@ module mcb_carrier_core #(
   logic        rejoin;
   logic        declare_lost;
   logic        silence_count;
+  logic        alive;
+  logic        moved_q;
 
   logic [63:0] done_q;
   logic [63:0] done_set;
@@ -369,11 +371,14 @@ module mcb_carrier_core #(
   // Silence timer and lost flag
   // ---------------------------------------------------------------------------
 
-  // Anything less than SB_ENTRIES behind E restarts the timer, because the
-  // markers of a slow idle carrier arrive a few numbers late. Only a far-end
-  // restart of the numbering is farther behind.
-  assign silence_restart = check_active && in_reach;
-  assign rejoin          = check_active && lost_q && in_reach;
+  // A delivery behind E counts as a sign of life only if E has moved since
+  // the last one. The markers of a slow idle carrier arrive a few numbers late
+  // while E moves, but after a far-end restart of the numbering the new
+  // numbers can land less than SB_ENTRIES behind a stuck E, and they must not
+  // keep the carrier alive, or rule 4 never sets E again.
+  assign alive           = at_or_above || (near_late && moved_q);
+  assign silence_restart = check_active && alive;
+  assign rejoin          = check_active && lost_q && alive;
   assign silence_count   = sequence_run && link_run && !lost_q && !queue_full && !slots_full_sync;
   assign declare_lost    = silence_count && !silence_restart && silence_q >= silence_timeout;
 
@@ -391,9 +396,17 @@ module mcb_carrier_core #(
       silence_q    <= '0;
       lost_q       <= 1'b0;
       lost_event_q <= 1'b0;
+      moved_q      <= 1'b0;
     end else begin
       lost_q       <= lost_next;
       lost_event_q <= declare_lost && !jump;
+      if (jump || !link_run) begin
+        moved_q <= 1'b0;
+      end else if (advance) begin
+        moved_q <= 1'b1;
+      end else if (check_active && near_late) begin
+        moved_q <= 1'b0;
+      end
       if (jump || !link_run || silence_restart || rejoin) begin
         silence_q <= '0;
       end else if (silence_count && silence_q != 20'hFFFFF) begin
