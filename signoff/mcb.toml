@@ -100,3 +100,13 @@ modes     = ["shift"]
 input_ns  = [0.0, 11.2]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
+
+# ---------------------------------------------------------------------------
+# Inserted logic
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan chains are swapped and stitched by location in the layout, after synthesis"
