@@ -110,3 +110,30 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the scan chains are swapped and stitched by location in the layout, after synthesis"
+
+# ---------------------------------------------------------------------------
+# Clock-domain crossings
+# ---------------------------------------------------------------------------
+
+# Gray pointers, the restart handshake, the release count, the full flag and
+# the event counters each cross into a two-stage mcb_sync
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_demapper.g_carrier[*].u_carrier_core.core_ack_q", "u_demapper.g_carrier[*].u_carrier_core.release_gray_q", "u_fifo*.rd_gray_q", "u_fifo*.wr_gray_q", "u_fifo*.wr_open_q", "u_rx*.crc_gray_q", "u_rx*.drop_gray_q", "u_rx*.rx_up_q", "u_rx*.slots_full_q"]
+reason = "Gray-coded counts and pointers or single-bit levels, each into its own two-stage synchronizer"
+
+# Descriptor FIFO words are read in the core domain only once the
+# synchronized write pointer covers them
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fifo*.entry_q"]
+to     = ["u_fifo*.rd_data_q"]
+reason = "FIFO entries written before the write pointer that enables their load has crossed"
+
+# Resets are asserted asynchronously and released through mcb_reset_sync
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_rx*_n"]
+to     = ["u_reset_core.stage*_q", "u_reset_rx*.stage*_q"]
+modes  = ["func"]
+reason = "each reset port reaches only its own domain's reset synchronizer"
