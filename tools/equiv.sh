@@ -8,7 +8,7 @@ set -euo pipefail
 netlist=$(realpath "$1")
 stages=$2
 work=$3
-entries=${4:-256}
+entries=${4:?equiv: the scoreboard entries are not given}
 threads=${EQUIV_THREADS:-8}
 root=$(pwd)
 

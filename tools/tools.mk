@@ -39,5 +39,5 @@ sim_run = poppy sim -f $(1) --top $(2) --seed $(3)
 EQUIV_THREADS ?= 8
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 
-# Words: netlist, synthesis stages or none, work folder
-equiv_run = tools/equiv.sh $(1) $(2) $(3)
+# Words: netlist, synthesis stages or none, work folder, scoreboard entries
+equiv_run = tools/equiv.sh $(1) $(2) $(3) $(4)
