@@ -145,6 +145,9 @@ proc scan_q_net {inst} {
 
 # The tied-low scan output comes from a tie cell, directly or through port
 # buffers. The stage next to the tie is moved onto the chain's last flop.
+# After buffer removal the tie net can keep the port's name while it still
+# feeds constant register inputs, and a netlist writer would then join those
+# inputs to the port again, so that net is renamed.
 proc scan_connect_output {port q_net} {
   set bterm [[ord::get_db_block] findBTerm $port]
   set net [scan_port_net $port]
@@ -159,6 +162,9 @@ proc scan_connect_output {port q_net} {
     if {[string match sg13g2_tie* $master]} {
       if {$input eq ""} {
         $bterm connect $q_net
+        if {[$net getName] eq $port} {
+          $net rename "${port}_tie"
+        }
       } else {
         $input disconnect
         $input connect $q_net
