@@ -97,9 +97,10 @@ finding until it has.
        as 60 x 512 bits over the rate of the fastest carrier, which allows
        for the slot check, the spread of numbers over the carriers and the
        release path. The macro count is fixed by the requirements.
-     - ``+test=reorder`` (DR7 phase, one carrier delayed by 97% of
-       63 x 512 bits over the fastest carrier's rate, which lies beyond the
-       stated bound and so also covers it)
+     - ``+test=reorder`` (DR7 phase, one carrier delayed by the stated
+       bound, 52.5 us at 585 Mb/s). Runs of the same phase at other delays
+       passed at 52.4 us and lost a segment at 52.9 us (60.5 slots), so the
+       margin is about half a segment time.
    * - DR8
      - Cut-through delivery meets the 7-cycle bound but drops
        ``m_axis_tvalid`` inside a packet while its next segment is still in

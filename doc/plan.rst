@@ -321,12 +321,14 @@ The reorder buffer of the early carrier fills while another carrier is late.
 A segment needs a free slot at its first payload word, 31 words before its
 end, so the 64 slots cover the segments that the early carrier has received
 in the last 63.1 of its segment times. Up to one segment time is lost to the
-order in which the scheduler spreads consecutive numbers over the carriers,
-and about half a segment time to the release path (the reads, the in-order
-release and its crossing back to the receiver). That leaves about 61.6
-segment times. The specification states 60 x 512 bits at the rate of the
-fastest carrier, which keeps about 1.6 segment times in hand. The bounds are
-listed below for two carrier rates.
+order in which the scheduler spreads consecutive numbers over the carriers.
+The late carrier's segment is received in full and its CRC checked before E
+can pass it, which costs one more segment time, and about half a segment time
+goes to the release path (the reads, the in-order release and its crossing
+back to the receiver). That leaves about 60.6 segment times. The
+specification states 60 x 512 bits at the rate of the fastest carrier, which
+keeps about half a segment time in hand. The bounds are listed below for two
+carrier rates.
 
 ==================================  ====================  ====================
 Bound                               500 Mb/s per carrier  585 Mb/s per carrier

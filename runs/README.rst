@@ -10,11 +10,12 @@ Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 230 ps setup
 uncertainty. Placed figures use ideal clocks with the planned offsets as
 ideal latencies and placement parasitics, so they are estimates.
 
-===== ============================ ========= ========= ========= ======== ======== ====== ============ ====================
+===== ============================ ========= ========= ========= ======== ======== ====== ============ ======================
 Run   Stage reached                WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC      Cells  Area (um2)   Record
-===== ============================ ========= ========= ========= ======== ======== ====== ============ ====================
+===== ============================ ========= ========= ========= ======== ======== ====== ============ ======================
 R01   synthesis, 192/256/320       n/a       n/a       n/a       n/a      n/a      90,796 3,185,063    r01_sizing.rst
 R02   placement, 256 entries       +0.285    0.000     -0.276    n/a      n/a      96,282 n/a          r02_place.rst
 R03   placement, 320 entries       +0.346    0.000     n/a       n/a      n/a      n/a    3,604,059    r02_place.rst
 R05   routed, ECO, GDS             +0.360    0.000     +0.080    0        0        n/a    3,693,855    r05_route.rst
-===== ============================ ========= ========= ========= ======== ======== ====== ============ ====================
+R06   bench, DR7 phase             n/a       n/a       n/a       n/a      n/a      n/a    n/a          r06_reorder_bound.rst
+===== ============================ ========= ========= ========= ======== ======== ====== ============ ======================

@@ -52,7 +52,7 @@ module mcb_tb;
   // Trace bits of +verbose: 1 modulator words, 4 egress words, 8 ingress
   // words, 32 egress stalls, 64 commands and replies
   int          verbose = 0;
-  int          dr7_percent = 97;
+  int          dr7_percent = 100;
   bit          settings_done = 0;
 
   initial begin
@@ -68,7 +68,7 @@ module mcb_tb;
     if (!$value$plusargs("verbose=%d", verbose))
       verbose = 0;
     if (!$value$plusargs("dr7_percent=%d", dr7_percent))
-      dr7_percent = 97;
+      dr7_percent = 100;
     rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
     settings_done = 1;
   end
@@ -2041,7 +2041,7 @@ module mcb_tb;
         error($sformatf("DR8: %0d idle cycles on m_axis between segments that were present", bubble_count));
       check_phase("DR8 no bubble");
 
-      // DR7: differential delay just under the stated bound, with no loss
+      // DR7: differential delay at the stated bound, with no loss
       bound_us = real'(dr7_percent) / 100.0 * reorder_bound_us();
       set_delays_us(2.0, 2.0, 2.0, 2.0 + bound_us);
       quick_link();
@@ -2081,7 +2081,7 @@ module mcb_tb;
     endtask
 
     // Stated delay bound: the lesser of the scoreboard window over the
-    // aggregate payload rate and 63 reorder slots over the fastest carrier
+    // aggregate payload rate and 60 reorder slots over the fastest carrier
     function real reorder_bound_us();
       real fastest_mbps;
       real total_mbps;
@@ -2097,7 +2097,7 @@ module mcb_tb;
           fastest_mbps = carrier_mbps;
       end
       window_us = real'(sb_entries) * 512.0 / total_mbps;
-      slots_us = 63.0 * 512.0 / fastest_mbps;
+      slots_us = 60.0 * 512.0 / fastest_mbps;
       return (window_us < slots_us) ? window_us : slots_us;
     endfunction
 
@@ -2613,7 +2613,7 @@ module mcb_tb;
       renumber_jump("first number past the window", sb_entries, 0);
 
       // Differential delay that puts one carrier close to a window behind
-      set_delays_us(2.0, 2.0, 2.0, 2.0 + 0.9 * reorder_bound_us());
+      set_delays_us(2.0, 2.0, 2.0, 2.0 + 0.945 * reorder_bound_us());
       quick_link();
       begin_phase(1);
       queue_packets(20, 900);
