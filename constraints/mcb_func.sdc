@@ -89,7 +89,16 @@ set_false_path -hold -from [get_ports {rst_rx0_n rst_rx1_n rst_rx2_n rst_rx3_n}]
 
 # Scan data is static in this mode, since scan_en holds every flop on its
 # functional input. The bound of one core period keeps the chain ends from
-# growing long wires.
+# growing long wires. An input delay on each chain's own clock gives the
+# bound a start point, so that the first flop of each chain is timed.
+for {set chain 0} {$chain < 16} {incr chain} {
+    if {$chain < 12} {
+        set chain_clock clk_core
+    } else {
+        set chain_clock clk_rx[expr {$chain - 12}]
+    }
+    set_input_delay 0.0 -clock $chain_clock [get_ports "scan_in\[$chain\]"]
+}
 set_max_delay -ignore_clock_latency 7.692 -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
 set_max_delay -ignore_clock_latency 7.692 -to [get_ports scan_out*]
