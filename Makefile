@@ -28,7 +28,7 @@ PLACED_DEF   ?= $(FLOW_BUILD)/3_place.def
 ROUTED_NET   ?= $(FLOW_BUILD)/5_route.v
 SIGNOFF_CONF := signoff/mcb.toml
 
-.PHONY: all synth $(STAGES) equiv equiv-synth bench sizes xcheck scan-shift check-floorplan check-timing picture early ci signoff clean FORCE
+.PHONY: all synth $(STAGES) equiv equiv-synth bench function sizes xcheck scan-shift check-floorplan check-route check-timing picture early ci signoff clean FORCE
 
 all: finish
 
@@ -119,6 +119,12 @@ equiv: route
 bench:
 	signoff run $(SIGNOFF_CONF) --only lock,design,bench
 
+# The bench with its coverage and mutants, as CI runs it
+CI_CORES ?= 8
+
+function:
+	signoff run $(SIGNOFF_CONF) --only lock,design,bench,coverage,mutants -j $(CI_CORES)
+
 sizes:
 	bash tests/sizes.sh
 
@@ -166,29 +172,43 @@ check-timing: finish
 	    done; \
 	done
 
+# Gates of the routed design, then once on each damaged copy, each of which
+# must fail on the item that it names.
+ROUTE_CASES := $(sort $(wildcard tests/cases/route_*.tcl))
+
+check-route: route
+	$(call pnr_run,scripts/check_route.tcl)
+	@set -e; for case in $(ROUTE_CASES); do \
+	    item=$$(sed -n 's/^# expect: //p' $$case); \
+	    [ -n "$$item" ] || { echo "$$case: names no expected item"; exit 1; }; \
+	    if CHECK_CASE=$$case $(call pnr_run,scripts/check_route.tcl) > $(FLOW_BUILD)/case.log 2>&1; then \
+	        echo "$$case: passed, a failure of $$item was expected"; exit 1; \
+	    fi; \
+	    grep -q "^FAIL  $$item " $(FLOW_BUILD)/case.log \
+	        || { echo "$$case: did not fail on $$item"; tail -5 $(FLOW_BUILD)/case.log; exit 1; }; \
+	    echo "$$case: fails on $$item as expected"; \
+	done
+
 picture: finish
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
 early: place
 	signoff run $(SIGNOFF_CONF) --early $(PLACED_DEF)
 
-# CI runs the flow through routing, or as far as the stage scripts reach
-# until routing has one, and proves the last netlist of that run.
-CI_STAGES := $(foreach stage,floorplan pdn place cts route,$(if $(wildcard flow/$(stage).tcl),$(stage)))
-# The proof of the routed netlist did not finish within 25 minutes, so CI
-# proves the synthesized netlist and the routed one stays an open item.
-CI_EQUIV  := equiv-synth
+# CI runs the flow through routing and proves the routed netlist.
+CI_STAGES := floorplan pdn place cts route
+CI_EQUIV  := equiv
 
 # A check that fails does not stop the others, but the flow's checks need the
 # flow. The closing line counts the checks.
 ci:
 	@passed=0; failed=0; \
 	count() { if $(MAKE) $$1; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$1 failed"; return 1; fi; }; \
-	count bench; \
+	count function; \
 	if count $(lastword $(CI_STAGES)); then \
-	    for check in early check-floorplan $(CI_EQUIV); do count $$check; done; \
+	    for check in early check-floorplan check-route $(CI_EQUIV); do count $$check; done; \
 	else \
-	    failed=$$((failed + 3)); echo "ci: the checks of the flow did not run"; \
+	    failed=$$((failed + 4)); echo "ci: the checks of the flow did not run"; \
 	fi; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
@@ -199,7 +219,7 @@ signoff: clean
 	$(MAKE) finish
 	status=0; \
 	signoff run $(SIGNOFF_CONF) || status=1; \
-	for check in sizes xcheck scan-shift check-floorplan check-timing; do \
+	for check in sizes xcheck scan-shift check-floorplan check-route check-timing; do \
 	    $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status

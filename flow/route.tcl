@@ -71,6 +71,7 @@ set violations [router_violations $drc_report]
 puts "route: $violations router violations left"
 
 extract_parasitics -for_timing -ext_model_file $rcx_rules
+write_spef $build_dir/5_route.spef
 puts "route: routed, extracted parasitics"
 report_scenes route
 report_design_area
