@@ -237,14 +237,35 @@ finding until it has.
        clock-tree stage makes the choice.
      - routed hold timing, hold-buffer share script (not yet run)
    * - PM1
-     - Protocol model finding. Entry added after the model run (to be
-       completed).
-     - to be completed
-     - to be completed
-     - to be completed
+     - A carrier with little traffic sends markers that arrive a few numbers
+       behind E, because the faster carriers have already delivered those
+       numbers. When late markers do not restart the silence timer, the
+       carrier is declared lost every SILENCE_TIMEOUT, and a segment that it
+       has in flight is skipped on a lossless link.
+     - serious
+     - Any segment or marker less than ``SB_ENTRIES`` behind E restarts the
+       silence timer. Only numbers ``SB_ENTRIES`` or more behind E, which only
+       a far-end restart of the numbering sends, leave it running. The rule
+       holds while the differential delay times the aggregate rate stays
+       below ``SB_ENTRIES`` numbers (Ljutomer-MCB Interface Specification,
+       section 8.3).
+     - ``make model`` (segments model, with a broken variant in
+       ``make model-bad``), ``+test=carrier``. A directed bench case with
+       late markers only on one carrier is not written yet.
    * - PM2
-     - Protocol model finding. Entry added after the model run (to be
-       completed).
-     - to be completed
-     - to be completed
-     - to be completed
+     - An entry at E that belongs to a carrier in flush after its receiver
+       reset can be issued in the cycle in which the in-flight check reads
+       the registers from before the issue. The carrier's acknowledge then
+       falls, the receiver restarts and writes slot 0 again, and the reader
+       reads a slot that holds another segment.
+     - serious
+     - The flush clears the carrier's entries in every cycle that it lasts,
+       and its first cycle never lowers the acknowledge. An entry issued in
+       that cycle is then counted as a read in flight before the
+       acknowledge can fall, so the receiver restarts only after that read.
+       The model's own rule (an entry in flush is never issued) is the
+       stricter choice, and both keep the slot owned until it is read.
+     - ``make model`` (pipeline model), ``+test=backpressure`` (DR5 phase
+       with slot 0 of carrier 1 issued, at one offset). The sweep of the
+       egress release over offsets 0 to 8 cycles after the reset is not
+       written yet.
