@@ -343,12 +343,18 @@ scoreboard write to its issue, and MAX_WAIT holds the largest one, limited to
 a small value, however long it is.
 
 The CRC and drop counts of each receiver reach the core as 8-bit Gray counts.
-A move of exactly one step is counted, and any other change, which only a
-receiver reset causes, is taken as the new reference without counting. Moves
-are not counted in the first four ``clk_core`` cycles after a core reset. A
-receiver reset therefore leaves the counters of its carrier unchanged. Every
+A move of exactly one step is counted while the core side sees ``rx_up`` of
+that receiver high (section 9.3), and any other change is taken as the new
+reference without counting. Moves are not counted while the core side sees
+``rx_up`` low, nor in the first four ``clk_core`` cycles after a core reset.
+A receiver reset clears both counts, and a count of 255 then falls to 0 in
+what looks like one step. Because the reset lowers ``rx_up`` in the same
+instant, the move is not counted, and a receiver reset leaves the counters of
+its carrier unchanged. A receiver makes no new event until it runs again, so
+no event is lost to its reset. Note that a drop which a running receiver
+counts as it stops for the restart after a core reset can go uncounted. Every
 event reaches its counter within eight ``clk_core`` cycles, and two drops in
-one ``clk_rxN`` cycle reach it in consecutive cycles.
+one ``clk_rxN`` cycle reach it in consecutive ``clk_rxN`` cycles.
 
 7 Mapper
 ========
@@ -461,6 +467,12 @@ number equals E in a cycle in which E advances. A waiting segment stops that
 carrier's descriptors until E has moved close enough for it to enter the
 window. A marker never waits.
 
+A descriptor with an index of ``SB_ENTRIES`` or more has no scoreboard entry.
+It is taken and dropped in every state of the demapper, while E is unset as
+well as in operation, so a segment with such an index is counted as late with
+its slot freed, and a marker with one is ignored. Such a descriptor never sets
+E (section 8.4), never moves a floor and never restarts a silence timer.
+
 Each carrier has a floor, the lowest number it can still deliver. The floor is
 set to one more than the number of each segment less than ``SB_ENTRIES``
 behind E, whether that segment is written, refused as a duplicate or
@@ -507,13 +519,16 @@ skipping the empty ones without waiting for floors or the gap timer. Each skip
 counts in SKIPS. Every advance needs room in the issue queue, and a skip is
 held off by a write to entry E as in rule 2. A packet that is then still open
 is ended with tuser. Only then is E set again, by the first descriptor or
-marker of any carrier that is up, which sets E to its own number, the lowest
-carrier index winning when several arrive together. All carriers then rejoin
-as live with a fresh silence timer and with no floor. After a core reset the
-demapper starts at this last step. From the start of the drain until E is set,
-the core side takes no descriptor beyond the one it holds for each carrier.
-Descriptors that arrive meanwhile wait in their receivers, which keep storing
-segments and drop them when full.
+marker with an index below ``SB_ENTRIES`` of any carrier that is up, which sets
+E to its own number, the lowest carrier index winning when several arrive
+together. All carriers then rejoin as live with a fresh silence timer and
+with no floor. After a core reset the demapper starts at this last step.
+
+From the start of the drain until E is set, the core side takes no descriptor
+beyond the one it holds for each carrier, except that one with an index of
+``SB_ENTRIES`` or more is dropped as in section 8.2 and the next one is taken
+in its place. Descriptors that arrive meanwhile wait in their receivers, which
+keep storing segments and drop them when full.
 
 8.5 Packet rebuild
 ------------------

@@ -187,6 +187,19 @@ package mcb_model;
     return SEQ_LATE;
   endfunction
 
+  // An index of entries or more has no scoreboard entry, so such a number
+  // never sets E. A segment with one is late and a marker with one is ignored.
+  function automatic bit seq_index_legal(logic [15:0] seq, int entries);
+    return int'(seq[8:0]) < entries;
+  endfunction
+
+  function automatic seq_class_t seq_classify_received(logic [15:0] seq, logic [15:0] expected,
+                                                       int entries);
+    if (!seq_index_legal(seq, entries))
+      return SEQ_LATE;
+    return seq_classify(seq, expected);
+  endfunction
+
   // -------------------------------------------------------------------------
   // Segment format
   // -------------------------------------------------------------------------
@@ -245,6 +258,27 @@ package mcb_model;
 
   function automatic int segment_count(int length);
     return (length + SEGMENT_BYTES - 1) / SEGMENT_BYTES;
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Receiver event counts
+  // -------------------------------------------------------------------------
+
+  function automatic logic [7:0] gray_to_binary(logic [7:0] gray);
+    logic [7:0] value;
+    value[7] = gray[7];
+    for (int bit_index = 6; bit_index >= 0; bit_index--)
+      value[bit_index] = value[bit_index + 1] ^ gray[bit_index];
+    return value;
+  endfunction
+
+  // Events counted for one change of a receiver's Gray count. A change while
+  // the receiver is not up, such as its reset from 255 to 0, counts nothing.
+  function automatic int gray_count_events(logic [7:0] previous, logic [7:0] current,
+                                           bit receiver_up);
+    logic [7:0] step;
+    step = gray_to_binary(current) - gray_to_binary(previous);
+    return (receiver_up && step == 8'd1) ? 1 : 0;
   endfunction
 
   // -------------------------------------------------------------------------

@@ -141,6 +141,7 @@ module mcb #(
   logic [3:0]   slots_full;
   logic [3:0]   core_ack;
   logic [27:0]  release_gray;
+  logic [3:0]   receiver_up;
   logic [31:0]  crc_error_gray;
   logic [31:0]  drop_gray;
 
@@ -500,6 +501,7 @@ module mcb #(
     .slots_full      (slots_full),
     .core_ack        (core_ack),
     .release_gray    (release_gray),
+    .receiver_up     (receiver_up),
     .ram_rd_en       (ram_rd_en),
     .ram_rd_addr     (ram_rd_addr),
     .ram_rd_data     (ram_rd_data),
@@ -574,6 +576,7 @@ module mcb #(
     .wait_cycles    (wait_cycles),
     .crc_error_gray (crc_error_gray),
     .drop_gray      (drop_gray),
+    .receiver_up    (receiver_up),
     .counter_read   (counter_read),
     .counter_addr   (counter_addr),
     .counter_data   (counter_data)

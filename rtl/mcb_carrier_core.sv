@@ -17,6 +17,7 @@ module mcb_carrier_core #(
   input  logic        slots_full,
   output logic        core_ack,
   output logic [6:0]  release_gray,
+  output logic        receiver_up,
 
   input  logic [19:0] silence_timeout,
 
@@ -78,6 +79,7 @@ module mcb_carrier_core #(
 
   logic        check_valid_q;
   logic [31:0] check_desc_q;
+  logic        check_legal_q;
   logic        check_marker;
   logic [15:0] check_seq;
   logic [6:0]  check_lap;
@@ -223,10 +225,11 @@ module mcb_carrier_core #(
     end
   end
 
-  assign link_run   = link_state_q == LINK_RUN;
-  assign core_ack   = core_ack_q;
-  assign fifo_clear = !link_run;
-  assign flush      = !link_run;
+  assign link_run    = link_state_q == LINK_RUN;
+  assign core_ack    = core_ack_q;
+  assign fifo_clear  = !link_run;
+  assign flush       = !link_run;
+  assign receiver_up = rx_up_sync;
 
   // ---------------------------------------------------------------------------
   // Check stage
@@ -254,19 +257,25 @@ module mcb_carrier_core #(
   assign in_reach    = at_or_above || near_late;
 
   // A segment far ahead stays here and stalls the FIFO. A marker never waits.
-  assign check_active = check_valid_q && link_run && sequence_run;
+  // An index past the scoreboard leaves in every control state, as a late
+  // segment or an ignored marker, because E set from it would point at no
+  // entry and the window would never issue again. Its flag is registered at
+  // the pop, so the floor and skip terms behind check_active get no deeper.
+  assign check_active = check_valid_q && link_run && (sequence_run || !check_legal_q);
   assign check_moves  = check_active && (check_marker || !waiting);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_valid_q <= 1'b0;
       check_desc_q  <= '0;
+      check_legal_q <= 1'b0;
     end else begin
       if (!link_run) begin
         check_valid_q <= 1'b0;
       end else if (fifo_pop) begin
         check_valid_q <= 1'b1;
         check_desc_q  <= fifo_data;
+        check_legal_q <= fifo_data[8:0] <= LAST_INDEX;
       end else if (check_moves) begin
         check_valid_q <= 1'b0;
       end
@@ -417,7 +426,7 @@ module mcb_carrier_core #(
 
   assign excluded_next = (link_state_next != LINK_RUN) || lost_next;
 
-  assign candidate_valid = check_valid_q && link_run;
+  assign candidate_valid = check_valid_q && link_run && check_legal_q;
   assign candidate_seq   = check_seq;
   assign segment_pending = check_valid_q && !check_marker;
 

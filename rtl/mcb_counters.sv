@@ -24,6 +24,7 @@ module mcb_counters (
 
   input  logic [31:0] crc_error_gray,
   input  logic [31:0] drop_gray,
+  input  logic [3:0]  receiver_up,
 
   input  logic        counter_read,
   input  logic [7:0]  counter_addr,
@@ -61,6 +62,8 @@ module mcb_counters (
   logic [7:0]  drop_value_q [4];
   logic [7:0]  crc_last_q [4];
   logic [7:0]  drop_last_q [4];
+  logic [3:0]  crc_move_q;
+  logic [3:0]  drop_move_q;
   logic [3:0]  crc_step_q;
   logic [3:0]  drop_step_q;
   logic [3:0]  warmup_q;
@@ -83,10 +86,10 @@ module mcb_counters (
   // Receiver event counts
   // ---------------------------------------------------------------------------
 
-  // A Gray count that moves by exactly one step is an event. Any other jump
-  // comes from a receiver reset and is taken as the new reference uncounted.
-  // Steps are ignored until the synchronizers and both value stages hold
-  // real samples, so a core reset never counts the receivers' old totals.
+  // A Gray count that moves by exactly one step is an event, and any other
+  // jump is taken as the new reference uncounted. Steps are ignored until the
+  // synchronizers and both value stages hold real samples, so a core reset
+  // never counts the receivers' old totals.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       warmup_q <= '0;
@@ -112,12 +115,24 @@ module mcb_counters (
       .q     (drop_sync[c])
     );
 
+    // A receiver reset clears its counts, and a count of 255 then falls to 0
+    // in what looks like one step, so a move counts only while the carrier
+    // core sees the receiver up. The same reset clears rx_up in the same
+    // instant, and each crosses in its own two-stage synchronizer, so
+    // receiver_up falls at most one cycle after the count's synchronizer shows
+    // the change. The move meets receiver_up two cycles after that, behind the
+    // value stage and the move register, so neither the jump nor a partly
+    // cleared Gray value seen on the way is counted, with a cycle to spare.
+    // A receiver makes its next event only after it has raised rx_up again
+    // and seen the acknowledgement, long after its counts have settled at 0.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         crc_value_q[c]  <= '0;
         drop_value_q[c] <= '0;
         crc_last_q[c]   <= '0;
         drop_last_q[c]  <= '0;
+        crc_move_q[c]   <= 1'b0;
+        drop_move_q[c]  <= 1'b0;
         crc_step_q[c]   <= 1'b0;
         drop_step_q[c]  <= 1'b0;
       end else begin
@@ -125,8 +140,10 @@ module mcb_counters (
         drop_value_q[c] <= gray_to_bin8(drop_sync[c]);
         crc_last_q[c]   <= crc_value_q[c];
         drop_last_q[c]  <= drop_value_q[c];
-        crc_step_q[c]   <= primed & (crc_value_q[c] - crc_last_q[c] == 8'd1);
-        drop_step_q[c]  <= primed & (drop_value_q[c] - drop_last_q[c] == 8'd1);
+        crc_move_q[c]   <= primed & (crc_value_q[c] - crc_last_q[c] == 8'd1);
+        drop_move_q[c]  <= primed & (drop_value_q[c] - drop_last_q[c] == 8'd1);
+        crc_step_q[c]   <= crc_move_q[c] & receiver_up[c];
+        drop_step_q[c]  <= drop_move_q[c] & receiver_up[c];
       end
     end
   end

@@ -18,6 +18,7 @@ module mcb_demapper #(
   input  logic [3:0]   slots_full,
   output logic [3:0]   core_ack,
   output logic [27:0]  release_gray,
+  output logic [3:0]   receiver_up,
 
   output logic [3:0]   ram_rd_en,
   output logic [35:0]  ram_rd_addr,
@@ -135,6 +136,7 @@ module mcb_demapper #(
       .slots_full          (slots_full[carrier]),
       .core_ack            (core_ack[carrier]),
       .release_gray        (release_gray[7*carrier +: 7]),
+      .receiver_up         (receiver_up[carrier]),
       .silence_timeout     (silence_timeout),
       .expected_seq        (expected_seq),
       .expected_next       (expected_next),
