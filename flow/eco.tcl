@@ -36,11 +36,17 @@ proc worst_slack {side} {
   return $worst
 }
 
+# Slew, capacitance and fanout limits broken over all scenes
+proc limit_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+}
+
 set setup_before [worst_slack max]
 set hold_before  [worst_slack min]
-puts [format "eco: routed worst setup %.3f ns, hold %.3f ns" $setup_before $hold_before]
+set limits_before [limit_violations]
+puts [format "eco: routed worst setup %.3f ns, hold %.3f ns, %d limit violations" $setup_before $hold_before $limits_before]
 
-if {$setup_before >= $setup_margin && $hold_before >= $hold_margin} {
+if {$setup_before >= $setup_margin && $hold_before >= $hold_margin && $limits_before == 0} {
   puts "eco: margins met, the routed database is kept as it is"
   write_stage 6_1_eco
   write_verilog -remove_cells $fill_cells $build_dir/6_1_eco.v
@@ -78,6 +84,7 @@ foreach net [$block getNets] {
 
 remove_fillers
 global_route -start_incremental
+repair_design -cap_margin $design_margin -slew_margin $design_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -148,8 +155,8 @@ set violations [router_violations $drc_report]
 puts "eco: $violations router violations left"
 
 extract_parasitics -for_timing -ext_model_file $rcx_rules
-puts [format "eco: worst setup %.3f ns, hold %.3f ns, before %.3f and %.3f" \
-  [worst_slack max] [worst_slack min] $setup_before $hold_before]
+puts [format "eco: worst setup %.3f ns, hold %.3f ns, %d limit violations, before %.3f, %.3f and %d" \
+  [worst_slack max] [worst_slack min] [limit_violations] $setup_before $hold_before $limits_before]
 report_scenes eco
 report_design_area
 

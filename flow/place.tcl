@@ -46,7 +46,20 @@ write_stage 3_2_timing_driven
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+
+# Timing repair after the tree removed the buffer of rst_rx0_n and hung the
+# port straight onto the synchronizer, so the nets at the ports are kept as
+# buffered from here on. The clock ports stay free for the tree builder.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && ![$net isSpecial] && ![string match clk_* [$bterm getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+
+# Placement parasitics read low against the routed ones (a 0.34 pF net that
+# was 0.30 pF here), so the limits keep a margin.
+repair_design -cap_margin $design_margin -slew_margin $design_margin
 write_stage 3_3_repair_design
 
 # ---------------------------------------------------------------------------

@@ -162,6 +162,8 @@ set place_density   0.62
 # Clock gates come only from the RTL's wrapper, and repair picks no bus keeper
 set dont_use_cells  {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 set setup_margin    0.0
+# Percent of the capacitance and slew limits kept in hand by design repair
+set design_margin   15
 
 # ---------------------------------------------------------------------------
 # Clock trees
