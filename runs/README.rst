@@ -18,4 +18,5 @@ R02   placement, 256 entries       +0.285    0.000     -0.276    n/a      n/a   
 R03   placement, 320 entries       +0.346    0.000     n/a       n/a      n/a      n/a    3,604,059    r02_place.rst
 R05   routed, ECO, GDS             +0.360    0.000     +0.080    0        0        n/a    3,693,855    r05_route.rst
 R06   bench, DR7 phase             n/a       n/a       n/a       n/a      n/a      n/a    n/a          r06_reorder_bound.rst
+R07   routed, ECO, GDS             +0.275    0.000     +0.070    0        0        91,036 3,709,000    r07_signoff_s2.rst
 ===== ============================ ========= ========= ========= ======== ======== ====== ============ ======================
