@@ -516,7 +516,10 @@ is up (section 9.3) and not lost.
 When every carrier is lost or down, the demapper drains and resynchronizes.
 E makes exactly ``SB_ENTRIES`` advances, issuing the valid entries in order and
 skipping the empty ones without waiting for floors or the gap timer. Each skip
-counts in SKIPS. Every advance needs room in the issue queue, and a skip is
+counts in SKIPS. Note that in the cycle in which the last live carrier is
+declared lost, rule 2 already holds with no live carrier left, so an empty
+entry E is skipped once more before the drain, and SKIPS then moves by
+``SB_ENTRIES`` + 1. Every advance needs room in the issue queue, and a skip is
 held off by a write to entry E as in rule 2. A packet that is then still open
 is ended with tuser. Only then is E set again, by the first descriptor or
 marker with an index below ``SB_ENTRIES`` of any carrier that is up, which sets

@@ -140,6 +140,7 @@ module mcb_tb;
 
   // Reset state as the checks see it
   bit core_reset_seen = 0;
+  longint core_release_ps = 0;
   int core_reset_cycles = 0;
   int core_epoch = 0;
 
@@ -466,6 +467,7 @@ module mcb_tb;
   int            replies_owed = 0;
   bit            diagnostic_read = 0;
   logic [31:0]   last_reply_value = '0;
+  logic [31:0]   diagnostic_values[$];
 
   // Mapper and channel bookkeeping
   segment_record seg_by_pos [longint];
@@ -512,6 +514,10 @@ module mcb_tb;
   // =========================================================================
   // Bench procedures
   // =========================================================================
+
+  typedef logic [15:0] address_queue_t[$];
+  typedef logic [31:0] value_queue_t[$];
+  typedef longint      count_queue_t[$];
 
   // Procedures sit in a class so that the simulator compiles each of them
   // once instead of expanding it at every call.
@@ -822,7 +828,14 @@ module mcb_tb;
     end
     if (reply.counter_read && reply.address == ADDR_MAX_WAIT && value > 32'd65535)
         error($sformatf("MAX_WAIT reads %0d, above its 16-bit range", value));
+      // No segment can have waited longer than the time since the core reset
+      if (reply.counter_read && reply.address == ADDR_MAX_WAIT
+          && real'(value) > real'(now_ps() - core_release_ps) / (1000.0 * core_period))
+        error($sformatf("MAX_WAIT reads %0d, longer than the %0.0f cycles since the core reset", value,
+                        real'(now_ps() - core_release_ps) / (1000.0 * core_period)));
       last_reply_value = value;
+      if (diagnostic_read)
+        diagnostic_values.push_back(value);
     endfunction
 
     function void check_replies_done();
@@ -1235,6 +1248,69 @@ module mcb_tb;
       bump_counter(carrier_counter_address(c, COUNTER_RECEIVED));
       return 1;
     endfunction
+
+    // =======================================================================
+    // Frames injected at a demodulator port
+    // =======================================================================
+
+    // Words that no modulator sent go to the end of the channel, due at once
+    function void inject_frame(int c, word_queue_t frame);
+      for (int index = 0; index < frame.size(); index++) begin
+        line_word item;
+        item = new();
+        item.data = frame[index];
+        item.start = (index == 0);
+        item.due_ps = now_ps();
+        item.last = (index == frame.size() - 1);
+        item.record = null;
+        item.has_record = 0;
+        carrier[c].line.push_back(item);
+      end
+    endfunction
+
+    // Header of a full-length segment with one CRC bit inverted
+    function word_queue_t crc_error_frame(logic [15:0] seq);
+      word_queue_t frame;
+      logic [15:0] flags;
+      flags = flags_word(1, 1, 0, SEGMENT_BYTES);
+      frame.push_back(seq);
+      frame.push_back(flags);
+      frame.push_back(crc16(seq, flags) ^ 16'h0001);
+      return frame;
+    endfunction
+
+    // First two header words only, so the next start cuts the segment
+    function word_queue_t cut_frame(logic [15:0] seq);
+      word_queue_t frame;
+      frame.push_back(seq);
+      frame.push_back(flags_word(1, 1, 0, SEGMENT_BYTES));
+      return frame;
+    endfunction
+
+    // Cut frames first and CRC errors after them, because a cut frame
+    // counts only when the next start arrives
+    function void inject_errors(int c, int cuts, int crc_errors);
+      for (int index = 0; index < cuts; index++)
+        inject_frame(c, cut_frame(16'(random32())));
+      for (int index = 0; index < crc_errors; index++)
+        inject_frame(c, crc_error_frame(16'(random32())));
+      bump_counter(carrier_counter_address(c, COUNTER_DROP), cuts);
+      bump_counter(carrier_counter_address(c, COUNTER_CRC_ERROR), crc_errors);
+    endfunction
+
+    function bit injected_pending(int c);
+      foreach (carrier[c].line[index])
+        if (!carrier[c].line[index].has_record)
+          return 1;
+      return 0;
+    endfunction
+
+    // The last injected word has left the port and its event has crossed
+    task wait_injected(int c);
+      while (injected_pending(c))
+        wait_core(16);
+      wait_us(1.0);
+    endtask
 
     // =======================================================================
     // Demodulator side of each carrier
@@ -1733,6 +1809,7 @@ module mcb_tb;
       #(length_ns);
       rst_core_drive = 1'b1;
       -> reset_update;
+      core_release_ps = now_ps();
       new_epoch();
       registers.reset();
       clear_counters();
@@ -1765,6 +1842,7 @@ module mcb_tb;
       #(3.0 * core_period);
       rst_core_drive = 1'b1;
       -> reset_update;
+      core_release_ps = now_ps();
       new_epoch();
       registers.reset();
       clear_counters();
@@ -1885,6 +1963,94 @@ module mcb_tb;
     endtask
 
     // =======================================================================
+    // Counter snapshots
+    // =======================================================================
+
+    // SENT, CONFIG_PACKETS and MAX_WAIT are left out, because idle markers,
+    // the reads themselves and the design's timing move them.
+    function address_queue_t checked_counters();
+      address_queue_t addresses;
+      for (int c = 0; c < CARRIERS; c++)
+        for (int kind = COUNTER_RECEIVED; kind <= COUNTER_LOST; kind++)
+          addresses.push_back(carrier_counter_address(c, kind));
+      for (int address = ADDR_PACKETS_IN; address <= ADDR_NOSOP_DISCARDS; address++)
+        if (address != ADDR_CONFIG_PACKETS && address != ADDR_MAX_WAIT)
+          addresses.push_back(16'(address));
+      return addresses;
+    endfunction
+
+    // The design's counters and the bench's expected counts at one moment
+    task counter_snapshot(output value_queue_t measured, output count_queue_t expected);
+      address_queue_t addresses;
+      addresses = checked_counters();
+      diagnostic_values.delete();
+      diagnostic_read = 1;
+      foreach (addresses[k])
+        config_read(addresses[k]);
+      wait_replies(100.0);
+      diagnostic_read = 0;
+      measured = diagnostic_values;
+      expected.delete();
+      foreach (addresses[k])
+        expected.push_back(expected_counter[addresses[k]]);
+    endtask
+
+    // Every counter moved by what the bench expects between two snapshots
+    function void check_counter_moves(string label, value_queue_t measured_before,
+                                      count_queue_t expected_before, value_queue_t measured_after,
+                                      count_queue_t expected_after);
+      address_queue_t addresses;
+      int errors_before;
+      addresses = checked_counters();
+      if (measured_before.size() != addresses.size() || measured_after.size() != addresses.size()) begin
+        error($sformatf("%s: %0d and %0d of %0d counters were read", label, measured_before.size(),
+                        measured_after.size(), addresses.size()));
+        return;
+      end
+      errors_before = error_count;
+      foreach (addresses[k]) begin
+        int moved;
+        longint due;
+        moved = int'(measured_after[k] - measured_before[k]);
+        due = expected_after[k] - expected_before[k];
+        if (longint'(moved) != due)
+          error($sformatf("%s: counter %h moved by %0d (%0d to %0d), expected %0d", label,
+                          addresses[k], moved, measured_before[k], measured_after[k], due));
+      end
+      if (error_count == errors_before)
+        note($sformatf("%s: counters moved as expected", label));
+    endfunction
+
+    function int counter_index(logic [15:0] address);
+      address_queue_t addresses;
+      addresses = checked_counters();
+      foreach (addresses[k])
+        if (addresses[k] == address)
+          return k;
+      return 0;
+    endfunction
+
+    function logic [31:0] snapshot_value(value_queue_t measured, logic [15:0] address);
+      if (counter_index(address) >= measured.size())
+        return 32'hFFFF_FFFF;
+      return measured[counter_index(address)];
+    endfunction
+
+    function real longest_delay_us();
+      longint longest;
+      longest = 0;
+      for (int c = 0; c < CARRIERS; c++)
+        if (carrier[c].delay_ps > longest)
+          longest = carrier[c].delay_ps;
+      return real'(longest) / 1.0e6;
+    endfunction
+
+    function void all_silent(bit silent);
+      for (int c = 0; c < CARRIERS; c++)
+        carrier[c].silent = silent;
+    endfunction
+
+    // =======================================================================
     // Tests
     // =======================================================================
 
@@ -1913,6 +2079,33 @@ module mcb_tb;
         error($sformatf("egress throughput %0.1f Mb/s is below 2000 Mb/s", mbps));
       drain(2.0);
       check_phase("workload");
+      backlog_sweep();
+    endtask
+
+    // Backlogs of about 128 segments build up while m_axis_tready is low,
+    // round after round, until they have covered every scoreboard entry. An
+    // entry's fields must then never reach the egress while another entry
+    // is issued.
+    task backlog_sweep();
+      longint sweep_start;
+      int     round;
+      sweep_start = far_next_pos;
+      round = 0;
+      while (far_next_pos - sweep_start < sb_entries + 128) begin
+        longint round_start;
+        begin_phase(1);
+        m_ready_mode = M_READY_LOW;
+        round_start = far_next_pos;
+        while (far_next_pos - round_start < 128) begin
+          if (ingress_queue.size() == 0 && !ingress_busy)
+            queue_packets(1, 900);
+          wait_core(32);
+        end
+        wait_us(longest_delay_us() + 1.0);
+        drain(2.0);
+        check_phase($sformatf("backlog round %0d", round));
+        round++;
+      end
     endtask
 
     // DR1, DR2, header CRC errors, truncated segments, DR3
@@ -2158,6 +2351,182 @@ module mcb_tb;
       check_phase("DR6 far end numbering restarts");
       clean_phase("after DR6", 6, 500);
       read_counters("carrier counters");
+      silence_floor();
+      descriptor_fifo_full(2);
+      descriptor_fifo_full(0);
+      resync_past_window();
+    endtask
+
+    // The silence timeout acts no earlier than SILENCE_TIMEOUT cycles, so
+    // carriers silent for 70% of it are not declared lost.
+    task silence_floor();
+      value_queue_t measured_before;
+      value_queue_t measured_after;
+      count_queue_t expected_before;
+      count_queue_t expected_after;
+      real          silence_us;
+      silence_us = real'(silence_cycles) * core_period / 1000.0;
+      counter_snapshot(measured_before, expected_before);
+      all_silent(1);
+      wait_us(0.7 * silence_us - 1.0);
+      all_silent(0);
+      wait_us(longest_delay_us() + real'(marker_cycles) * core_period / 1000.0 + 2.0);
+      counter_snapshot(measured_after, expected_after);
+      check_counter_moves("every carrier silent for 70% of SILENCE_TIMEOUT", measured_before,
+                          expected_before, measured_after, expected_after);
+    endtask
+
+    // A receiver keeps nine descriptors that the core side has
+    // not taken and drops the rest. A segment two laps ahead of E holds the
+    // core side of carriers first and first + 1 right after their receiver
+    // resets, and the markers behind it fill the descriptor FIFO from a known
+    // pointer. Then a one-word frame is cut in the cycle in which a marker is
+    // refused, so that two drops meet in one receiver cycle.
+    task descriptor_fifo_full(int first);
+      value_queue_t measured_before;
+      value_queue_t measured_after;
+      count_queue_t expected_before;
+      count_queue_t expected_after;
+      byte_queue_t  no_payload;
+      word_queue_t  one_word;
+      logic [15:0]  next_seq;
+      logic [15:0]  ahead_seq;
+      for (int c = first; c < first + 2; c++)
+        carrier[c].silent = 1;
+      wait_us(longest_delay_us() + 1.0);
+      rx_reset(first, 200.0);
+      rx_reset(first + 1, 200.0);
+      wait_us(2.0);
+      counter_snapshot(measured_before, expected_before);
+
+      next_seq = seq_from_linear(far_next_pos, sb_entries);
+      ahead_seq = seq_from_linear(far_next_pos + 2 * sb_entries, sb_entries);
+      one_word.push_back(next_seq);
+      for (int c = first; c < first + 2; c++) begin
+        for (int index = 0; index < 4; index++)
+          inject_frame(c, segment_words(next_seq, 0, 0, 1, no_payload));
+        inject_frame(c, segment_words(ahead_seq, 1, 1, 0, data_packet(next_packet_id++, SEGMENT_BYTES)));
+        for (int index = 0; index < 14; index++)
+          inject_frame(c, segment_words(next_seq, 0, 0, 1, no_payload));
+        inject_frame(c, segment_words(next_seq, 0, 0, 1, no_payload));
+        inject_frame(c, one_word);
+        inject_frame(c, segment_words(next_seq, 0, 0, 1, no_payload));
+        bump_counter(carrier_counter_address(c, COUNTER_RECEIVED));
+        bump_counter(carrier_counter_address(c, COUNTER_DROP), 14 - 9 + 3);
+      end
+      wait_injected(first);
+      wait_injected(first + 1);
+
+      // The receiver resets flush the waiting segment before the gap timer
+      // can skip E on its account.
+      rx_reset(first, 200.0);
+      rx_reset(first + 1, 200.0);
+      for (int c = first; c < first + 2; c++)
+        carrier[c].silent = 0;
+      wait_us(2.0);
+      counter_snapshot(measured_after, expected_after);
+      check_counter_moves($sformatf("descriptor FIFOs of carriers %0d and %0d full", first, first + 1),
+                          measured_before, expected_before, measured_after, expected_after);
+    endtask
+
+    // While E is unset, a descriptor whose index is SB_ENTRIES
+    // or more must not set E. The segment is discarded and counted as late,
+    // and the next valid number sets E. E is unset once every carrier has
+    // been lost and the drain has run, and after a core reset.
+    task resync_past_window();
+      value_queue_t measured_before;
+      value_queue_t measured_after;
+      count_queue_t expected_before;
+      count_queue_t expected_after;
+      byte_queue_t  no_payload;
+      logic [15:0]  bad_seq;
+      real          silence_us;
+      real          settle_us;
+      real          marker_us;
+      silence_us = real'(silence_cycles) * core_period / 1000.0;
+      settle_us = longest_delay_us() + 2.0;
+      marker_us = real'(marker_cycles) * core_period / 1000.0;
+      counter_snapshot(measured_before, expected_before);
+
+      // Every carrier silent, so each is declared lost once and the drain
+      // skips the whole window
+      all_silent(1);
+      wait_us(settle_us + silence_us + 4.0);
+      for (int c = 0; c < CARRIERS; c++)
+        bump_counter(carrier_counter_address(c, COUNTER_LOST));
+      bump_counter(ADDR_SKIPS, sb_entries);
+      counter_snapshot(measured_after, expected_after);
+      // Rule 2 has no live carrier left to hold E in the cycle after the
+      // last carrier is declared lost, so one skip may come before the drain.
+      if (snapshot_value(measured_after, ADDR_SKIPS) - snapshot_value(measured_before, ADDR_SKIPS)
+          == 32'(sb_entries + 1)) begin
+        note("resync: one skip by rule 2 before the drain");
+        bump_counter(ADDR_SKIPS);
+        expected_after[counter_index(ADDR_SKIPS)] += 1;
+      end
+      check_counter_moves("every carrier lost and drained", measured_before, expected_before,
+                          measured_after, expected_after);
+      measured_before = measured_after;
+      expected_before = expected_after;
+
+      // First arrival: a segment in the current lap with an index past the window
+      bad_seq = seq_from_linear(far_next_pos, sb_entries);
+      bad_seq[8:0] = 9'(random_range(sb_entries, 511));
+      note($sformatf("resync: segment %h (lap %0d index %0d) on carrier 0 while E is unset", bad_seq,
+                     bad_seq[15:9], bad_seq[8:0]));
+      inject_frame(0, segment_words(bad_seq, 1, 1, 0, data_packet(next_packet_id++, SEGMENT_BYTES)));
+      bump_counter(carrier_counter_address(0, COUNTER_RECEIVED));
+      bump_counter(carrier_counter_address(0, COUNTER_LATE));
+      wait_injected(0);
+      counter_snapshot(measured_after, expected_after);
+      check_counter_moves("segment past the window while E is unset", measured_before,
+                          expected_before, measured_after, expected_after);
+      measured_before = measured_after;
+      expected_before = expected_after;
+
+      // The markers set E, and traffic then goes out whole and in order. The
+      // far end first jumps to index 147, so that E is set in the middle of
+      // the window with index bits 7, 4, 1 and 0 set.
+      renumber_offset += (147 % sb_entries - far_next_pos % sb_entries + sb_entries) % sb_entries;
+      all_silent(0);
+      wait_us(settle_us + marker_us);
+      begin_phase(1);
+      queue_packets(6, 500);
+      drain(2.0);
+      check_phase("resynchronized after a segment past the window");
+      counter_snapshot(measured_after, expected_after);
+      check_counter_moves("traffic after the resynchronization", measured_before, expected_before,
+                          measured_after, expected_after);
+
+      // After a core reset: a marker and then a segment with an index past
+      // the window arrive before any valid number
+      all_silent(1);
+      wait_us(settle_us);
+      begin_phase(1);
+      core_reset(31.0);
+      quick_link(4.0);
+      wait_us(2.0);
+      counter_snapshot(measured_before, expected_before);
+      bad_seq = {7'd0, 9'(random_range(sb_entries, 511))};
+      note($sformatf("resync: marker %h on carrier 3 after a core reset", bad_seq));
+      inject_frame(3, segment_words(bad_seq, 0, 0, 1, no_payload));
+      wait_injected(3);
+      bad_seq = {7'd0, 9'(random_range(sb_entries, 511))};
+      note($sformatf("resync: segment %h on carrier 1 after a core reset", bad_seq));
+      inject_frame(1, segment_words(bad_seq, 1, 1, 0, data_packet(next_packet_id++, SEGMENT_BYTES)));
+      bump_counter(carrier_counter_address(1, COUNTER_RECEIVED));
+      bump_counter(carrier_counter_address(1, COUNTER_LATE));
+      wait_injected(1);
+      counter_snapshot(measured_after, expected_after);
+      check_counter_moves("marker and segment past the window after a core reset", measured_before,
+                          expected_before, measured_after, expected_after);
+      all_silent(0);
+      wait_us(settle_us + marker_us);
+      begin_phase(1);
+      queue_packets(6, 500);
+      drain(2.0);
+      check_phase("resynchronized after a core reset");
+      read_counters("resynchronization counters");
     endtask
 
     // Backpressure on every port, DR5, DR15, R2-2
@@ -2193,6 +2562,21 @@ module mcb_tb;
       check_phase("DR5 receiver reset with m_axis_tready low");
       clean_phase("after DR5", 3, 500);
 
+      // DR5 again, once receiver 1 has restarted from slot 0, so that the
+      // reset meets an issued read of that slot
+      rx_reset(1, 200.0);
+      wait_us(2.0);
+      begin_phase(0);
+      m_ready_mode = M_READY_LOW;
+      queue_packets(3, 1000);
+      wait_ingress_idle();
+      wait_us(4.0);
+      rx_reset(1, 200.0);
+      wait_us(3.0);
+      drain(2.0);
+      check_phase("DR5 receiver reset with slot 0 of carrier 1 issued");
+      clean_phase("after the second DR5", 3, 500);
+
       // DR15 and R2-2: egress stalled past the 16-bit arrival count
       begin_phase(1);
       m_ready_mode = M_READY_LOW;
@@ -2214,6 +2598,11 @@ module mcb_tb;
 
     // DR4, DR12, R2-3, R2-4
     task test_mapper();
+      value_queue_t measured_before;
+      value_queue_t measured_after;
+      count_queue_t expected_before;
+      count_queue_t expected_after;
+      int           segments_before [CARRIERS];
       set_delays_us(2.0, 2.3, 2.6, 2.9);
       quick_link();
 
@@ -2241,20 +2630,37 @@ module mcb_tb;
       wait_us(2.0);
       clean_phase("DR4 carrier 3 enabled again", 6, 500);
 
-      // DR4: every carrier disabled; data is dropped, configuration still works
+      // DR4: every carrier disabled; data is dropped, configuration still works.
+      // A disabled carrier sends no markers, so the silence timeout is raised
+      // meanwhile to keep the lost counts still.
+      set_timeouts(gap_cycles, 100000, marker_cycles);
+      counter_snapshot(measured_before, expected_before);
       begin_phase(1);
       config_write(ADDR_ENABLE, 32'h0);
       wait_replies();
       for (int index = 0; index < 4; index++)
         void'(queue_data(packet_length(300), 1));
+      void'(queue_data(5, 1));
+      void'(queue_data(12, 1));
       config_read(ADDR_ENABLE);
       wait_replies();
       config_write(ADDR_ENABLE, 32'hF);
       wait_replies();
       wait_us(2.0);
+      for (int c = 0; c < CARRIERS; c++)
+        segments_before[c] = carrier[c].data_segments;
       queue_packets(4, 300);
+      void'(queue_data(16 * SEGMENT_BYTES));
       drain(2.0);
       check_phase("DR4 all carriers disabled, then enabled");
+      for (int c = 0; c < CARRIERS; c++)
+        if (carrier[c].data_segments == segments_before[c])
+          error($sformatf("DR4: carrier %0d sent no data segment after ENABLE was set again", c));
+      counter_snapshot(measured_after, expected_after);
+      check_counter_moves("DR4 all carriers disabled", measured_before, expected_before, measured_after,
+                          expected_after);
+      measured_before = measured_after;
+      expected_before = expected_after;
 
       // Every weight zero acts as no carrier enabled
       begin_phase(1);
@@ -2270,6 +2676,10 @@ module mcb_tb;
       queue_packets(3, 300);
       drain(2.0);
       check_phase("all weights zero");
+      counter_snapshot(measured_after, expected_after);
+      check_counter_moves("all weights zero", measured_before, expected_before, measured_after,
+                          expected_after);
+      quick_link();
       read_counters("mapper counters");
 
       dr12_split();
@@ -2292,6 +2702,65 @@ module mcb_tb;
       clean_phase("after R2-3", 6, 500);
 
       r24_sweep(4);
+      full_timeout_floor();
+      weight_bits();
+    endtask
+
+    // The full timeout acts no earlier than FULL_TIMEOUT cycles, so an
+    // ingress stall of a fifth of it discards nothing.
+    task full_timeout_floor();
+      set_timeouts(gap_cycles, 100000, marker_cycles);
+      config_write(ADDR_FULL_TIMEOUT, 10000);
+      wait_replies();
+      begin_phase(1);
+      all_mod_ready(MOD_READY_STUCK);
+      queue_packets(10, 1000);
+      wait_core(3000);
+      all_mod_ready(MOD_READY_RATE);
+      drain(2.0);
+      check_phase("ingress stall shorter than FULL_TIMEOUT");
+      config_write(ADDR_FULL_TIMEOUT, 65535);
+      wait_replies();
+      quick_link();
+    endtask
+
+    // Every weight bit takes part in the split. All four weights hold the
+    // same single bit, so each carrier must get a share of the segments. A
+    // round carries enough segments to outlast the deficit left by the
+    // previous round, which holds at most the previous weight.
+    task weight_bits();
+      int segments_before [CARRIERS];
+      int total;
+      begin_phase(1);
+      for (int bit_index = 0; bit_index < 12; bit_index++) begin
+        int round_segments;
+        longint deadline;
+        round_segments = 16 + (1 << bit_index) / 16;
+        for (int c = 0; c < CARRIERS; c++)
+          config_write(ADDR_WEIGHT0 + 16'(c), 32'(1) << bit_index);
+        wait_replies();
+        for (int c = 0; c < CARRIERS; c++)
+          segments_before[c] = carrier[c].data_segments;
+        for (int index = 0; index < round_segments / 16; index++)
+          void'(queue_data(16 * SEGMENT_BYTES));
+        deadline = now_ps() + longint'(200.0e6);
+        total = 0;
+        while (total < (round_segments / 16) * 16 && now_ps() < deadline) begin
+          wait_core(16);
+          total = 0;
+          for (int c = 0; c < CARRIERS; c++)
+            total += carrier[c].data_segments - segments_before[c];
+        end
+        for (int c = 0; c < CARRIERS; c++)
+          if (carrier[c].data_segments - segments_before[c] < round_segments / 8)
+            error($sformatf("weights of %0d: carrier %0d got %0d of %0d segments", 1 << bit_index, c,
+                            carrier[c].data_segments - segments_before[c], total));
+      end
+      for (int c = 0; c < CARRIERS; c++)
+        config_write(ADDR_WEIGHT0 + 16'(c), 64);
+      wait_replies();
+      drain(2.0);
+      check_phase("one weight bit on every carrier");
     endtask
 
     // DR12: a burst with every carrier ineligible, then uneven weights.
@@ -2427,6 +2896,75 @@ module mcb_tb;
       quick_link();
       latency_check();
       read_counters("config counters at the end");
+      counter_reset_check();
+    endtask
+
+    // A receiver reset leaves its carrier's counters unchanged.
+    // Receiver 2 is reset with CRC and drop counts of 37 and 20, and then
+    // with both at 255, where the Gray count falls back to 0 by one step.
+    task counter_reset_check();
+      value_queue_t measured_before;
+      value_queue_t measured_after;
+      count_queue_t expected_before;
+      count_queue_t expected_after;
+      int c;
+      c = 2;
+      // The injected frames hold back the carrier's markers for tens of
+      // microseconds, so the silence timeout is raised meanwhile.
+      set_timeouts(gap_cycles, 1000000, marker_cycles);
+      counter_snapshot(measured_before, expected_before);
+
+      // Counts of 37 and 20, then a reset
+      inject_errors(c, 20, 37);
+      wait_injected(c);
+      counter_snapshot(measured_after, expected_after);
+      check_counter_moves("37 CRC errors and 20 drops on receiver 2", measured_before, expected_before,
+                          measured_after, expected_after);
+      measured_before = measured_after;
+      expected_before = expected_after;
+      rx_reset(c, 200.0);
+      wait_us(3.0);
+      counter_snapshot(measured_after, expected_after);
+      note($sformatf("receiver 2 reset: CRC %0d to %0d, drops %0d to %0d",
+                     snapshot_value(measured_before, carrier_counter_address(c, COUNTER_CRC_ERROR)),
+                     snapshot_value(measured_after, carrier_counter_address(c, COUNTER_CRC_ERROR)),
+                     snapshot_value(measured_before, carrier_counter_address(c, COUNTER_DROP)),
+                     snapshot_value(measured_after, carrier_counter_address(c, COUNTER_DROP))));
+      check_counter_moves("receiver 2 reset at counts of 37 and 20", measured_before, expected_before,
+                          measured_after, expected_after);
+      measured_before = measured_after;
+      expected_before = expected_after;
+
+      // Counts of exactly 255 since that reset, then a reset
+      inject_errors(c, 255, 255);
+      wait_injected(c);
+      counter_snapshot(measured_after, expected_after);
+      check_counter_moves("255 CRC errors and 255 drops on receiver 2", measured_before,
+                          expected_before, measured_after, expected_after);
+      measured_before = measured_after;
+      expected_before = expected_after;
+      rx_reset(c, 200.0);
+      wait_us(3.0);
+      counter_snapshot(measured_after, expected_after);
+      note($sformatf("receiver 2 reset: CRC %0d to %0d, drops %0d to %0d",
+                     snapshot_value(measured_before, carrier_counter_address(c, COUNTER_CRC_ERROR)),
+                     snapshot_value(measured_after, carrier_counter_address(c, COUNTER_CRC_ERROR)),
+                     snapshot_value(measured_before, carrier_counter_address(c, COUNTER_DROP)),
+                     snapshot_value(measured_after, carrier_counter_address(c, COUNTER_DROP))));
+      check_counter_moves("receiver 2 reset at counts of 255", measured_before, expected_before,
+                          measured_after, expected_after);
+      measured_before = measured_after;
+      expected_before = expected_after;
+
+      // The next event of each kind counts as one
+      inject_errors(c, 1, 1);
+      wait_injected(c);
+      counter_snapshot(measured_after, expected_after);
+      check_counter_moves("first CRC error and drop after the reset", measured_before, expected_before,
+                          measured_after, expected_after);
+
+      quick_link();
+      clean_phase("after the receiver 2 resets", 4);
     endtask
 
     // End-to-end latency of single segments on an idle egress, from the
@@ -2676,7 +3214,7 @@ module mcb_tb;
 
   initial begin
     wait (settings_done);
-    run_limit_us = (test_name == "backpressure") ? 900.0 : 500.0;
+    run_limit_us = (test_name == "backpressure" || test_name == "carrier" || test_name == "mapper") ? 900.0 : 500.0;
     if (test_name == "wrap")
       run_limit_us = 20000.0;
     limit_set = 1;
