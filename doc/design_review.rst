@@ -58,7 +58,7 @@ finding until it has.
      - A skip is held off in any cycle in which a carrier writes entry E,
        and skips take one cycle.
      - ``+test=loss`` and ``+test=models`` (arrival swept across the gap
-       timeout), pipeline model (not yet run)
+       timeout), pipeline model (``make model``, with its broken variant)
    * - DR4
      - With slots written in order behind a release pointer, ``mod3_ready``
        stuck low stalls the ingress within 127 slots, and the configuration
@@ -128,7 +128,8 @@ finding until it has.
      - serious
      - All offsets are late, and the tree latency plus the largest offset
        stays within 3.0 ns.
-     - insertion-delay script on the routed run, offset table (not yet run)
+     - insertion-delay script and offset table of run R07 (clk_core
+       2.611 ns at most with offsets)
    * - DR11
      - About 600 macro address and data inputs need about 0.85 ns of hold at
        the slow corner, about two delay cells each, which is half the
@@ -136,7 +137,7 @@ finding until it has.
      - serious
      - The bit masks and BIST inputs are tied constant, and the registers
        that drive the macro inputs take a late offset (see S2).
-     - hold-buffer share script on the routed run (not yet run)
+     - hold-buffer share script of run R07 (0.318% of the cell area)
    * - DR12
      - During an ingress burst the weights are added in each cycle. The
        deficits saturate or wrap, and the split is wrong afterwards.
@@ -158,7 +159,8 @@ finding until it has.
      - minor
      - Hold buffers are placed at the entry hop of each group and sized at
        both corners.
-     - shift-mode timing at both corners on the routed run (not yet run)
+     - shift-mode slack at both corners in sign-off run S2 and in the
+       route check of run R07
    * - DR15
      - The arrival time wraps after 504 us, and the maximum-wait counter
        aliases under long backpressure.
@@ -203,7 +205,7 @@ finding until it has.
        carrier, and a marker carries the lowest number not yet given to any
        carrier.
      - ``+test=mapper`` and ``+test=models`` (single packets swept across
-       the marker interval), segment model (not yet run)
+       the marker interval), segment model (``make model``)
    * - R2-5
      - A core reset shorter than a receiver clock period is not seen by the
        receivers, which keep their pointers while the core side restarts
@@ -234,8 +236,9 @@ finding until it has.
        of the cell area) closes the rest, or the macro-input offset is raised
        to about +0.65 ns. The trial placement at 256 entries confirmed the
        shortfall on the write-data pins (about 0.13 ns at +0.5 ns), and the
-       clock-tree stage makes the choice.
-     - routed hold timing, hold-buffer share script (not yet run)
+       clock-tree stage makes the choice. The offset was raised to +0.7 ns.
+     - routed hold timing and the hold-buffer share script of run R07
+       (0.318% of the cell area)
    * - PM1
      - A carrier with little traffic sends markers that arrive a few numbers
        behind E, because the faster carriers have already delivered those

@@ -416,7 +416,8 @@ Write data, 2P             0.980       0.84                     -0.32
 MEN, WEN, REN              0.408       0.24                     +0.25
 =========================  ==========  =======================  ======================
 
-The registers that drive the macro inputs take a late offset of +0.5 ns, and
+The registers that drive the macro inputs take a late offset of +0.5 ns in
+this budget (+0.7 ns as built, below), and
 one ``sg13g2_dlygate4sd3_1`` (0.61 ns at the slow corner, 0.28 ns at the fast
 corner) at each address and data pin closes the rest. A larger offset would
 move the same delay cells to the inputs of those registers, where there is
@@ -428,9 +429,10 @@ enable setup is 0.45 ns.
 
 The trial placement at 256 entries, timed with these offsets as ideal clock
 latencies, left the write-data pins about 0.13 ns short of hold, because with
-the uncertainty they need 0.92 to 0.98 ns. The clock-tree stage therefore
-either raises the macro-input offset to about +0.65 ns or adds the delay
-cells, and the offset table of the routed run records the choice.
+the uncertainty they need 0.92 to 0.98 ns. The macro-input offset was
+therefore raised to +0.7 ns (section 7), and hold repair adds delay cells only
+where the routed hold slack still falls short. The offset table of the routed
+run lists the built values.
 
 6 Clocks, resets and modes
 ==========================
@@ -528,7 +530,7 @@ Reorder capture         each carrier's 64-bit capture register in       +0.4 ns 
                         ``mcb_reader``, at its macro pins                                                              5.85 ns
 Packet buffer capture   capture register after the bank select in       +0.3 ns  0.29 ns setup on macro to capture     0.32 ns on the path into the serializers
                         ``mcb_pktbuf``
-Macro inputs            address, data and enable registers at the       +0.5 ns  0.48 ns hold at the macro pins        hold on the paths into them, and 0.5 ns
+Macro inputs            address, data and enable registers at the       +0.7 ns  0.68 ns hold at the macro pins        hold on the paths into them, and 0.7 ns
                         pins of all ten macros (core and rx)                                                           setup on paths with over 5 ns spare
 Expected sequence       E register, then the issue register             none     set from placed timing if the paths   the loop of E takes no offset
                                                                                  into or out of E miss
@@ -755,8 +757,8 @@ A transaction-level reference model in SystemVerilog comes before the RTL. The
 resequencer's ordering rules are a link protocol's, so two small Murphi models
 cover them, one of the segment messages over the carriers and one of the
 resequencer pipeline cycle by cycle. Their results and the cases drawn from
-them are recorded in the Ljutomer-MCB Design Review Record, rows PM1 and PM2,
-which are still to be completed. The self-checking testbench is written from
+them are recorded in the Ljutomer-MCB Design Review Record, rows PM1 and PM2.
+The self-checking testbench is written from
 the interface specification by someone other than the RTL's author. The
 sign-off bench runs it ten times, as listed below, and the Design Review
 Record names the run that covers each finding.
