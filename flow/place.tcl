@@ -48,11 +48,17 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
 # Timing repair after the tree removed the buffer of rst_rx0_n and hung the
-# port straight onto the synchronizer, so the nets at the ports are kept as
-# buffered from here on. The clock ports stay free for the tree builder.
+# port straight onto the synchronizer, so each net from a port to its lone
+# port buffer is kept from here on. Ports without a buffer (the clocks, and
+# scan_en and test_mode under case analysis) stay free, because their nets
+# still need a tree.
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
-  if {$net ne "NULL" && ![$net isSpecial] && ![string match clk_* [$bterm getName]]} {
+  if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set master [[[lindex [$net getITerms] 0] getInst] getMaster]
+  if {[string match sg13g2_buf_* [$master getName]]} {
     $net setDoNotTouch 1
   }
 }
