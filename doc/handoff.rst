@@ -99,10 +99,14 @@ zero. The chip's own drivers and source latency then apply at the chip.
 5 Checks
 ========
 
-The views were built and checked once on the routed database of a
+The views were first built and checked on the routed database of a
 development run of the flow (die 2890.56 x 1927.80 um), before the first
-full build by make. The figures of this section come from that run. A
-second build by make gave byte-identical files.
+full build by make, and the table below comes from that run. A second build
+by make gave byte-identical files. ``make handoff`` on run R08 (commit
+1f27eb9, die 2981.76 x 1988.28 um) was read back for the abstract and the
+Liberty views only. The abstract measures 2981.76 x 1988.28 um with 343
+signal pins besides ``VDD`` and ``VSS``, and each Liberty view has 343 pins.
+The other rows were not repeated on R08.
 
 The views were read back in OpenROAD, separately from the router that wrote
 them, with the results below.
