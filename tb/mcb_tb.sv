@@ -364,6 +364,8 @@ module mcb_tb;
     int              late_injected;
     int              delivered_data;
     int              delivered_markers;
+    longint          dem_pos;
+    bit              dem_has_pos;
 
     function new();
       ready_mode = MOD_READY_RATE;
@@ -395,6 +397,8 @@ module mcb_tb;
       late_injected = 0;
       delivered_data = 0;
       delivered_markers = 0;
+      dem_pos = 0;
+      dem_has_pos = 0;
     endfunction
   endclass
 
@@ -510,6 +514,7 @@ module mcb_tb;
   // Carriers switched off by ENABLE, as the bench has commanded them
   logic [3:0] cut_allowed = 4'h0;
   logic [3:0] carrier_off = 4'h0;
+  logic [3:0] enable_seen = 4'hF;
 
   // =========================================================================
   // Bench procedures
@@ -580,7 +585,8 @@ module mcb_tb;
     function void command_seen(ingress_packet packet);
       if (packet.data[14] == OPCODE_WRITE && {packet.data[16], packet.data[17]} == ADDR_ENABLE) begin
         cut_allowed = cut_allowed | ~packet.data[21][3:0];
-        carrier_off = carrier_off & packet.data[21][3:0];
+        carrier_off = carrier_off & ~packet.data[21][3:0];
+        enable_seen = packet.data[21][3:0];
       end
       if (!packet.has_reply)
         return;
@@ -823,10 +829,11 @@ module mcb_tb;
                           reply.address, value, reply.low, high));
       end
       if (reply.address == ADDR_ENABLE && reply.bytes[14] == (OPCODE_WRITE | 8'h80)) begin
-      carrier_off = ~reply.bytes[21][3:0];
-      cut_allowed = ~reply.bytes[21][3:0];
-    end
-    if (reply.counter_read && reply.address == ADDR_MAX_WAIT && value > 32'd65535)
+        // A later command may already have set the bit again
+        carrier_off = ~reply.bytes[21][3:0] & ~enable_seen;
+        cut_allowed = ~reply.bytes[21][3:0];
+      end
+      if (reply.counter_read && reply.address == ADDR_MAX_WAIT && value > 32'd65535)
         error($sformatf("MAX_WAIT reads %0d, above its 16-bit range", value));
       // No segment can have waited longer than the time since the core reset
       if (reply.counter_read && reply.address == ADDR_MAX_WAIT
@@ -1326,8 +1333,13 @@ module mcb_tb;
         dem_data_drive[c]  = item.data;
         dem_start_drive[c] = item.start;
         state.last_dem_ps = now_ps();
-        if (item.last && item.has_record)
+        if (item.last && item.has_record) begin
           item.record.dem_ps = now_ps();
+          if (!item.record.marker) begin
+            state.dem_pos = item.record.pos + renumber_offset;
+            state.dem_has_pos = 1;
+          end
+        end
       end else begin
         dem_valid_drive[c] = 1'b0;
         dem_data_drive[c]  = 16'(random32());
@@ -3100,9 +3112,43 @@ module mcb_tb;
       check_phase("all resets together");
       clean_phase("after all resets", 4);
 
+      long_core_reset();
+
       // Resets in the cycles of a crossing; the two seeds take turns
       for (int step = seed % 2; step < 8; step += 4)
         reset_in_crossing(step, step >= 4);
+    endtask
+
+    // A core reset of 1 us outlasts a receiver's restart, so every receiver
+    // raises rx_up again during it and keeps it high. Each core side then
+    // waits 64 cycles with core_ack low before it acknowledges, and a
+    // segment that starts on dem0 56 cycles after the release must be
+    // ignored without a count.
+    task long_core_reset();
+      value_queue_t measured;
+      count_queue_t expected;
+      value_queue_t measured_zero;
+      count_queue_t expected_zero;
+      all_silent(1);
+      wait_us(longest_delay_us() + 1.0);
+      begin_phase(1);
+      core_reset(1000.0);
+      #(56.0 * core_period);
+      inject_frame(0, segment_words(seq_from_linear(0, sb_entries), 1, 1, 0,
+                                    data_packet(next_packet_id++, SEGMENT_BYTES)));
+      wait_injected(0);
+      all_silent(0);
+      quick_link();
+      counter_snapshot(measured, expected);
+      foreach (measured[k]) begin
+        measured_zero.push_back(32'd0);
+        expected_zero.push_back(0);
+      end
+      check_counter_moves("segment on dem0 during the restart after a long core reset", measured_zero,
+                          expected_zero, measured, expected);
+      drain(2.0);
+      check_phase("segment on dem0 during the restart after a long core reset");
+      clean_phase("after the long core reset", 4);
     endtask
 
     // Directed cases from the protocol models' counterexamples
@@ -3112,6 +3158,154 @@ module mcb_tb;
       dr3_sweep(14, 1);
       clean_phase("after DR3 sweep", 12, 900);
       r24_sweep(10);
+      pm1_late_markers();
+      pm2_flush_sweep();
+      upper_slot_bits();
+    endtask
+
+    task set_weights(int w0, int w1, int w2, int w3);
+      config_write(ADDR_WEIGHT0, w0);
+      config_write(ADDR_WEIGHT0 + 16'd1, w1);
+      config_write(ADDR_WEIGHT0 + 16'd2, w2);
+      config_write(ADDR_WEIGHT0 + 16'd3, w3);
+      wait_replies();
+    endtask
+
+    // PM1: carrier 0 carries no data, and all it delivers for three silence
+    // timeouts are markers one to three numbers behind the last segment seen
+    // on dem1, so each one is late on arrival. Carrier 0 must stay live. It
+    // then carries data again 1.5 us behind carrier 1, whose segments
+    // overtake its own, and those must be waited for, not skipped.
+    task pm1_late_markers();
+      value_queue_t measured_before;
+      value_queue_t measured_after;
+      count_queue_t expected_before;
+      count_queue_t expected_after;
+      byte_queue_t  no_payload;
+      real          silence_us;
+      longint       start_ps;
+      longint       marker_ps;
+      int           markers;
+      int           queued;
+      int           carried_before;
+      set_delays_us(2.0, 2.0, 2.0, 2.0);
+      set_timeouts(1000, 2000, 64);
+      silence_us = real'(silence_cycles) * core_period / 1000.0;
+      set_weights(0, 64, 0, 0);
+      wait_us(longest_delay_us() + 1.0);
+      counter_snapshot(measured_before, expected_before);
+
+      // Late markers only on carrier 0
+      begin_phase(1);
+      carrier[0].silent = 1;
+      start_ps = now_ps();
+      marker_ps = start_ps;
+      markers = 0;
+      queued = 0;
+      carried_before = carrier[1].delivered_data;
+      while (now_ps() - start_ps < longint'(3.2 * silence_us * 1.0e6)) begin
+        // Eight segments of backlog at most, so that the load ends with the loop
+        if (queued - (carrier[1].delivered_data - carried_before) < 8 && ingress_queue.size() == 0) begin
+          void'(queue_data(8 * SEGMENT_BYTES));
+          queued += 8;
+        end
+        if (carrier[1].dem_has_pos && now_ps() - marker_ps > longint'(1.5e6)) begin
+          inject_frame(0, segment_words(seq_from_linear(carrier[1].dem_pos - 1 - markers % 3, sb_entries),
+                                        0, 0, 1, no_payload));
+          marker_ps = now_ps();
+          markers++;
+        end
+        wait_core(8);
+      end
+
+      // Carrier 0 back with data on a longer delay
+      set_delay(0, 3.5);
+      carrier[0].silent = 0;
+      config_write(ADDR_WEIGHT0, 64);
+      for (int index = 0; index < 4; index++)
+        void'(queue_data(4 * SEGMENT_BYTES + random_range(-40, 40)));
+      drain(2.0);
+      check_phase($sformatf("PM1 carrier 0 live on %0d late markers", markers));
+      counter_snapshot(measured_after, expected_after);
+      check_counter_moves("PM1 late markers and overtaken segments", measured_before, expected_before,
+                          measured_after, expected_after);
+      set_weights(64, 64, 64, 64);
+      set_delays_us(2.0, 2.0, 2.0, 2.0);
+      quick_link();
+    endtask
+
+    // PM2: with the egress stalled, a packet of four segments on carrier 0
+    // fills the issue queue, and the first segment of the next packet, the
+    // first that receiver 1 has stored since its restart (slot 0), waits at
+    // E. Receiver 1 is then reset and the egress takes four words 0 to 8
+    // core cycles after the reset edge, which moves the issue of that entry
+    // across the first cycles of the flush. The egress stalls again while
+    // the rest of the packet reaches receiver 1. The old segment must come
+    // out with its own payload or be cut off with tuser, never with new data
+    // from slot 0. Carriers 2 and 3 carry markers only.
+    task pm2_flush_sweep();
+      longint first_pos;
+      longint deadline;
+      int     sent_before;
+      set_weights(64, 64, 0, 0);
+      for (int offset = 0; offset <= 8; offset++) begin
+        config_write(ADDR_ENABLE, 32'hD);
+        wait_replies();
+        rx_reset(1, 200.0);
+        wait_us(2.0);
+        begin_phase(0);
+        m_ready_mode = M_READY_LOW;
+        first_pos = far_next_pos;
+        sent_before = carrier[0].data_segments;
+        void'(queue_data(4 * SEGMENT_BYTES));
+        deadline = now_ps() + longint'(40.0e6);
+        while (carrier[0].data_segments < sent_before + 4 && now_ps() < deadline)
+          wait_core(4);
+
+        // Its reply waits behind the stalled packet
+        config_write(ADDR_ENABLE, 32'hE);
+        void'(queue_data(6 * SEGMENT_BYTES));
+        while (!(carrier[1].dem_has_pos && carrier[1].dem_pos >= first_pos + 4) && now_ps() < deadline)
+          wait_core(4);
+        if (now_ps() >= deadline)
+          error("PM2: the first segment on carrier 1 did not arrive within 40 us");
+        wait_us(0.5);
+
+        fork
+          rx_reset(1, 200.0);
+          begin
+            #(real'(offset) * core_period);
+            m_ready_mode = M_READY_ALWAYS;
+            wait_core(4);
+            m_ready_mode = M_READY_LOW;
+          end
+        join
+        wait_us(5.0);
+        config_write(ADDR_ENABLE, 32'hF);
+        drain(2.0);
+        check_phase($sformatf("PM2 egress released %0d cycles after the receiver 1 reset", offset));
+      end
+      set_weights(64, 64, 64, 64);
+      clean_phase("after PM2", 4, 500);
+    endtask
+
+    // Receiver 0 restarts from slot 0, and carrier 0 alone then carries 48
+    // segments from index 252. Entries 284 to 299 thus hold slots 32 to 47,
+    // so the upper slot bit is stored and read back in the upper entries.
+    task upper_slot_bits();
+      longint jump;
+      set_weights(64, 0, 0, 0);
+      wait_us(longest_delay_us() + 1.0);
+      rx_reset(0, 200.0);
+      wait_us(2.0);
+      begin_phase(1);
+      jump = (252 - (far_next_pos % sb_entries) + sb_entries) % sb_entries;
+      renumber_offset += jump;
+      for (int index = 0; index < 3; index++)
+        void'(queue_data(16 * SEGMENT_BYTES));
+      drain(2.0);
+      check_phase("carrier 0 alone from index 252 after its receiver reset");
+      set_weights(64, 64, 64, 64);
     endtask
 
     // Index and lap wrap and window edges, for builds at other entry counts
@@ -3214,7 +3408,8 @@ module mcb_tb;
 
   initial begin
     wait (settings_done);
-    run_limit_us = (test_name == "backpressure" || test_name == "carrier" || test_name == "mapper") ? 900.0 : 500.0;
+    run_limit_us = (test_name == "backpressure" || test_name == "carrier" || test_name == "mapper"
+                    || test_name == "models") ? 900.0 : 500.0;
     if (test_name == "wrap")
       run_limit_us = 20000.0;
     limit_set = 1;
