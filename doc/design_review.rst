@@ -253,8 +253,9 @@ finding until it has.
        below ``SB_ENTRIES`` numbers (Ljutomer-MCB Interface Specification,
        section 8.3).
      - ``make model`` (segments model, with a broken variant in
-       ``make model-bad``), ``+test=carrier``. A directed bench case with
-       late markers only on one carrier is not written yet.
+       ``make model-bad``), ``+test=models`` (phases PM1, one carrier live
+       on late markers for 3.2 silence timeouts, then its segments
+       overtaken), ``+test=carrier``
    * - PM2
      - An entry at E that belongs to a carrier in flush after its receiver
        reset can be issued in the cycle in which the in-flight check reads
@@ -268,7 +269,6 @@ finding until it has.
        acknowledge can fall, so the receiver restarts only after that read.
        The model's own rule (an entry in flush is never issued) is the
        stricter choice, and both keep the slot owned until it is read.
-     - ``make model`` (pipeline model), ``+test=backpressure`` (DR5 phase
-       with slot 0 of carrier 1 issued, at one offset). The sweep of the
-       egress release over offsets 0 to 8 cycles after the reset is not
-       written yet.
+     - ``make model`` (pipeline model), ``+test=models`` (phase PM2, the
+       egress released 0 to 8 cycles after the receiver 1 reset with its
+       slot 0 entry at E), ``+test=backpressure`` (DR5 phases)
