@@ -150,8 +150,9 @@ TopMetal2 straps, which end at both the east and the west edge, and the SoC
 must connect both ends of each strap. The static IR drop inside the block is
 held to 3% of the supply from those pins. The SoC grid adds its drop above that,
 and the SoC must share out its IR budget with the block's 3% counted.
-The estimated power is 150 mW (an estimate between 100 and 200 mW until the
-workload run gives the activity), and the derivation is in the Ljutomer-MCB
+Sign-off's power check gives 78.4 mW with the workload run's activity at the
+typical corner (run S4), an estimate because the SRAM power comes from their
+Liberty views. The grid was sized for 150 mW, as derived in the Ljutomer-MCB
 Block Specification, section 9.
 
 7 Test

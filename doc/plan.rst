@@ -746,8 +746,11 @@ Limit                                                                           
 These figures are a calculation, not a run. The power-grid analysis of the
 trial placement at 256 entries, at the typical corner with an activity of 0.1
 and no clock tree, gave 128 mW and a worst drop of 0.54% on VDD and 0.27% on
-VSS, which is also an estimate. The sign-off analysis on the routed database
-decides. In the SoC the block's drop adds to the drop of the grid above it,
+VSS, which is also an estimate. On the routed database of run R08, sign-off
+gave 78.4 mW with the workload run's activity at the typical corner and a
+static drop of 0.07% on VDD and 0.08% on VSS (run S4, fed from the block's
+TopMetal2 pins). These are estimates too, because the SRAM power comes from
+their Liberty views. In the SoC the block's drop adds to the drop of the grid above it,
 and the 3% is the block's share from its TopMetal2 pins.
 
 10 Verification

@@ -19,4 +19,5 @@ R03   placement, 320 entries       +0.346    0.000     n/a       n/a      n/a   
 R05   routed, ECO, GDS             +0.360    0.000     +0.080    0        0        n/a    3,693,855    r05_route.rst
 R06   bench, DR7 phase             n/a       n/a       n/a       n/a      n/a      n/a    n/a          r06_reorder_bound.rst
 R07   routed, ECO, GDS             +0.275    0.000     +0.070    0        0        91,036 3,709,000    r07_signoff_s2.rst
+R08   routed, ECO, GDS; S4, S5     +0.270    0.000     +0.080    0        0        91,036 3,705,504    r08_final.rst
 ===== ============================ ========= ========= ========= ======== ======== ====== ============ ======================
