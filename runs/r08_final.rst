@@ -60,3 +60,20 @@ gate-level simulation, crossings, LVS and IR drop (0.07% on VDD, 0.08% on
 VSS). Mutants were open at 25 of 30 caught. S4 was stopped during DRC, once
 the bench of 9385a53 caught 26 of 30 mutants, so that S5 could judge the final
 bench.
+
+S5 passed all 29 checks that apply, with none open, and ends in SIGNOFF
+PASS. Its main lines are below.
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 361 s
+   PASS  electrical   19 of 19 items passed, 336 s
+   PASS  mutants      2 of 2 items passed, 1492 s
+   PASS  drc          3 of 3 items passed, 3948 s
+   figures: ... power_mw=78.413 period_ns=7.692 setup_slack_ns=0.20503
+   hold_slack_ns=0.045518 ...
+   SIGNOFF PASS mcb: 29 passed; not applicable: frozen, rebuilt, levels,
+   faults, record
+
+Its figures are in ``runs/signoff.csv``. The mutant survivors 11, 15, 16, 25
+and 98 stay without a test from the ports.
