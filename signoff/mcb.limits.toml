@@ -71,3 +71,9 @@ load_ff  = 10
 [[goal]]
 figure = "bench_egress_mbps"
 min    = 2000
+
+# Outline fixed at RTL freeze: 2981.76 x 1988.28 um (aspect 1.50), from 62%
+# starting utilization with the keep-out excluded, SRAMs included
+[[goal]]
+figure = "die_area_um2"
+max    = 5929000
