@@ -28,7 +28,7 @@ PLACED_DEF   ?= $(FLOW_BUILD)/3_place.def
 ROUTED_NET   ?= $(FLOW_BUILD)/5_route.v
 SIGNOFF_CONF := signoff/mcb.toml
 
-.PHONY: all synth $(STAGES) equiv equiv-synth bench function sizes xcheck scan-shift check-floorplan check-route check-timing picture early ci signoff clean FORCE
+.PHONY: all synth $(STAGES) equiv equiv-synth bench function sizes xcheck scan-shift check-floorplan check-route check-timing power-sources check-power-sources picture early ci signoff clean FORCE
 
 all: finish
 
@@ -189,6 +189,27 @@ check-route: route
 	    echo "$$case: fails on $$item as expected"; \
 	done
 
+# Feed points of the supply for sign-off's IR check, from the power grid.
+# The check compares the committed file with the grid, then each damaged copy
+# that tests/cases describes, each of which must fail.
+POWER_SOURCES_CASES := $(sort $(wildcard tests/cases/power_sources_*.sed))
+
+power-sources: pdn
+	$(call pnr_run,scripts/power_sources.tcl)
+
+check-power-sources: pdn
+	POWER_SOURCES_COMPARE=signoff/mcb_power.toml $(call pnr_run,scripts/power_sources.tcl)
+	@set -e; for case in $(POWER_SOURCES_CASES); do \
+	    item=$$(sed -n 's/^# expect: //p' $$case); \
+	    sed -f $$case signoff/mcb_power.toml > $(FLOW_BUILD)/case_power.toml; \
+	    if POWER_SOURCES_COMPARE=$(FLOW_BUILD)/case_power.toml $(call pnr_run,scripts/power_sources.tcl) > $(FLOW_BUILD)/case.log 2>&1; then \
+	        echo "$$case: passed, a failure of $$item was expected"; exit 1; \
+	    fi; \
+	    grep -q "FAIL.*$$item" $(FLOW_BUILD)/case.log \
+	        || { echo "$$case: did not fail on $$item"; tail -5 $(FLOW_BUILD)/case.log; exit 1; }; \
+	    echo "$$case: fails on $$item as expected"; \
+	done
+
 picture: finish
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
@@ -215,11 +236,14 @@ ci:
 
 # Sign-off rebuilds every stage from nothing, then runs the sign-off command
 # and the project's own checks. A failed check does not stop the others.
+SIGNOFF_ARGS   ?= -j 8
+SIGNOFF_CHECKS := sizes xcheck scan-shift check-floorplan check-route check-timing check-power-sources
+
 signoff: clean
 	$(MAKE) finish
 	status=0; \
-	signoff run $(SIGNOFF_CONF) || status=1; \
-	for check in sizes xcheck scan-shift check-floorplan check-route check-timing; do \
+	signoff run $(SIGNOFF_CONF) $(SIGNOFF_ARGS) || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status

@@ -2,7 +2,9 @@
 # mcb.toml : sign-off configuration of the mcb level
 # ---------------------------------------------------------------------------
 
-include  = "signoff/mcb.limits.toml"
+# The supply is fed at both ends of each TopMetal2 strap, as the chip joins
+# it, and not over the whole length of the straps.
+include  = ["signoff/mcb.limits.toml", "signoff/mcb_power.toml"]
 design   = "design.json"
 patience = 3.0
 
