@@ -28,7 +28,7 @@ PLACED_DEF   ?= $(FLOW_BUILD)/3_place.def
 ROUTED_NET   ?= $(FLOW_BUILD)/5_route.v
 SIGNOFF_CONF := signoff/mcb.toml
 
-.PHONY: all synth $(STAGES) equiv equiv-synth bench function sizes xcheck scan-shift check-floorplan check-route check-timing power-sources check-power-sources picture early ci signoff clean FORCE
+.PHONY: all synth $(STAGES) equiv equiv-synth bench function sizes xcheck scan-shift check-floorplan check-route check-timing power-sources check-power-sources offset-table timing-record picture early ci signoff clean FORCE
 
 all: finish
 
@@ -159,7 +159,7 @@ TIMING_CHECKS := clock_report hold_share offset_table
 
 check-timing: finish
 	@set -e; for check in $(TIMING_CHECKS); do \
-	    $(call pnr_run,scripts/$$check.tcl); \
+	    OFFSET_TABLE=$(FLOW_BUILD)/offsets_router.rst $(call pnr_run,scripts/$$check.tcl); \
 	    for case in tests/cases/$${check}_*.tcl; do \
 	        item=$$(sed -n 's/^# expect: //p' $$case); \
 	        [ -n "$$item" ] || { echo "$$case: names no expected item"; exit 1; }; \
@@ -210,6 +210,29 @@ check-power-sources: pdn
 	    echo "$$case: fails on $$item as expected"; \
 	done
 
+# The offset table of the hand-off, timed with the sign-off run's parasitics
+offset-table: finish
+	@test -d $(SIGNOFF_OUT)/parasitics || { echo "offset-table: no sign-off parasitics in $(SIGNOFF_OUT)"; exit 1; }
+	CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics $(call pnr_run,scripts/offset_table.tcl)
+
+# Final timing record from the sign-off run's reports and the routed
+# database, then once on each damaged copy, each of which must fail.
+SIGNOFF_OUT ?= build/signoff/mcb
+TIMING_WORK ?= build/timing_record
+
+timing-record: finish
+	CHECK_SIGNOFF_DIR=$(SIGNOFF_OUT) TIMING_WORK=$(TIMING_WORK) $(call pnr_run,scripts/timing_record.tcl)
+	@set -e; for case in $(sort $(wildcard tests/cases/timing_record_*.tcl)); do \
+	    item=$$(sed -n 's/^# expect: //p' $$case); \
+	    [ -n "$$item" ] || { echo "$$case: names no expected item"; exit 1; }; \
+	    if CHECK_CASE=$$case CHECK_SIGNOFF_DIR=$(SIGNOFF_OUT) TIMING_WORK=$(TIMING_WORK)/case $(call pnr_run,scripts/timing_record.tcl) > $(TIMING_WORK)/case.log 2>&1; then \
+	        echo "$$case: passed, a failure of $$item was expected"; exit 1; \
+	    fi; \
+	    grep -q "FAIL.*$$item" $(TIMING_WORK)/case.log \
+	        || { echo "$$case: did not fail on $$item"; tail -5 $(TIMING_WORK)/case.log; exit 1; }; \
+	    echo "$$case: fails on $$item as expected"; \
+	done
+
 picture: finish
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
@@ -227,9 +250,9 @@ ci:
 	count() { if $(MAKE) $$1; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$1 failed"; return 1; fi; }; \
 	count function; \
 	if count $(lastword $(CI_STAGES)); then \
-	    for check in early check-floorplan check-route $(CI_EQUIV); do count $$check; done; \
+	    for check in early check-floorplan check-route check-power-sources $(CI_EQUIV); do count $$check; done; \
 	else \
-	    failed=$$((failed + 4)); echo "ci: the checks of the flow did not run"; \
+	    failed=$$((failed + 5)); echo "ci: the checks of the flow did not run"; \
 	fi; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
@@ -237,7 +260,7 @@ ci:
 # Sign-off rebuilds every stage from nothing, then runs the sign-off command
 # and the project's own checks. A failed check does not stop the others.
 SIGNOFF_ARGS   ?= -j 8
-SIGNOFF_CHECKS := sizes xcheck scan-shift check-floorplan check-route check-timing check-power-sources
+SIGNOFF_CHECKS := sizes xcheck scan-shift check-floorplan check-route check-timing check-power-sources offset-table timing-record
 
 signoff: clean
 	$(MAKE) finish
@@ -249,6 +272,6 @@ signoff: clean
 	exit $$status
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_BUILD) build/equiv build/handoff
+	rm -rf $(SYNTH_DIR) $(FLOW_BUILD) build/equiv build/handoff $(TIMING_WORK)
 
 FORCE:

@@ -5,7 +5,10 @@
 # FLOW_BUILD names the layout folder, CHECK_STAGE the database (6_final by
 # default) and OFFSET_TABLE the file written. CHECK_CASE names a script from
 # tests/cases that damages the loaded design, to show that the script fails,
-# and its table then goes to the layout folder.
+# and its table then goes to the layout folder. CHECK_SPEF_DIR may name a
+# folder of SPEF files, one for each corner named CORNER_*.spef, such as
+# sign-off's parasitics, which are then read in place of the router's own
+# extraction.
 
 proc stop {text} {
   puts "offset_table: FAIL, $text"
@@ -64,12 +67,36 @@ foreach net [$block getNets] {
   }
 }
 # The modes come first, since a scene defined later gets no parasitics.
+# With CHECK_SPEF_DIR the SPEF files of that folder (CORNER_*.spef, such as
+# sign-off's) are read instead of the router's extraction. The functional
+# scenes take them by corner, and the shift scenes by name, since a file read
+# for a corner does not reach a scene of the second mode.
+set spef_dir [env_or CHECK_SPEF_DIR ""]
 if {[catch {
-  read_modes
-  if {$routed} {
-    extract_parasitics -for_timing -ext_model_file $rcx_rules
+  if {$spef_dir ne ""} {
+    set ::clock_tree_built 1
+    read_sdc -mode func $sdc_file
+    dict for {corner libs} $corner_libs {
+      set spef [glob -nocomplain -directory $spef_dir ${corner}_*.spef]
+      if {[llength $spef] != 1} {
+        error "$spef_dir holds [llength $spef] files ${corner}_*.spef, not one"
+      }
+      read_spef -corner $corner [lindex $spef 0]
+      read_spef -name rc_$corner [lindex $spef 0]
+    }
+    set_mode shift
+    dict for {corner libs} $corner_libs {
+      define_scene shift_$corner -mode shift -liberty $libs -spef rc_$corner
+    }
+    read_sdc -mode shift $shift_sdc_file
+    set_mode func
   } else {
-    estimate_parasitics -placement
+    read_modes
+    if {$routed} {
+      extract_parasitics -for_timing -ext_model_file $rcx_rules
+    } else {
+      estimate_parasitics -placement
+    }
   }
 } message]} {
   stop "timing setup failed: $message"
@@ -253,7 +280,78 @@ dict for {group members} $offset_groups {
   puts [format "offset_table: %-18s %4d registers, built %+.3f to %+.3f ns, %d cells" \
     $group [llength $members] [lindex $built 0] [lindex $built end] $cells]
   if {[lindex $built 0] < $value - $shortfall_limit} {
-    lappend short $group
+    lappend short [list $group [expr {$value - [lindex $built 0]}]]
+  }
+}
+
+# The tolerance bounds how far routing moves a built offset, so it is judged
+# on the router's own extraction. With other SPEF files the table lists the
+# groups below it but does not fail on them, and the run on the router's
+# extraction must pass as well.
+set short_listed {}
+if {$spef_dir ne ""} {
+  set short_listed $short
+  set short {}
+  foreach item $short_listed {
+    puts [format "offset_table: note, %s falls %.3f ns below its plan with these parasitics" {*}$item]
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Expected sequence
+# ---------------------------------------------------------------------------
+
+# E is held one-hot and as a binary number, with the next number beside it.
+# Its paths take no offset, and a path here with negative setup slack fails
+# the script, after the table is written, since its reason would not hold.
+set expected_pattern {^u_demapper\.u_resequencer\.(onehot_q|seq_q|next_q)\M}
+set expected_paths {
+  expected_loop {expected expected "An offset on E would delay its launch and its capture alike, so its own loop can gain nothing from one."}
+  expected_in   {other expected "The scoreboard lookup, the carrier write hold-off and the advance decision close within the period on the balanced tree, so E takes no late offset."}
+  expected_out  {expected other "The scoreboard lookup of entry E into the issue and wait registers and the clear of the issued entry close within the period on the balanced tree, so E takes no early offset."}
+}
+
+# Registers and macros whose names match, or with -other those that don't
+proc registers_matching {pattern {other ""}} {
+  set found {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [$pin instance]
+    if {[regexp $pattern [get_full_name $cell]] != ($other eq "-other")} {
+      lappend found $cell
+    }
+  }
+  if {[llength $found] == 0} {
+    stop "no register matches $pattern"
+  }
+  return [lsort -unique $found]
+}
+
+set expected_cells(expected) [registers_matching $expected_pattern]
+set expected_cells(other) [registers_matching $expected_pattern -other]
+set expected_bases [dict create]
+foreach cell $expected_cells(expected) {
+  set base [string map {\\ ""} [get_full_name $cell]]
+  regsub {\$_[A-Za-z0-9_]+$} $base "" base
+  regsub {\[[0-9]+\]$} $base {[*]} base
+  dict incr expected_bases $base
+}
+
+set expected_rows {}
+set missed {}
+dict for {name path} $expected_paths {
+  lassign $path from to reason
+  set ends [find_timing_paths -path_delay max -from $expected_cells($from) -to $expected_cells($to) \
+    -scenes $all_scenes -group_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    stop "no setup path for $name"
+  }
+  set end [lindex $ends 0]
+  set slack [get_property $end slack]
+  lappend expected_rows [dict create name $name from $from to $to reason $reason slack $slack \
+    start [get_full_name [get_property $end startpoint]] end [get_full_name [get_property $end endpoint]]]
+  puts [format "offset_table: %-18s setup slack %+.3f ns, no offset" $name $slack]
+  if {$slack < 0.0} {
+    lappend missed $name
   }
 }
 
@@ -265,7 +363,11 @@ proc ns {value} {
   return [format "%+.3f" $value]
 }
 
-set parasitics [expr {$routed ? "extracted from the routed wires" : "estimated from the placement"}]
+if {$spef_dir ne ""} {
+  set parasitics "read from the SPEF files of the sign-off run"
+} else {
+  set parasitics [expr {$routed ? "extracted from the routed wires" : "estimated from the placement"}]
+}
 set text {}
 lappend text ".. Generated by scripts/offset_table.tcl from the layout run. Do not edit."
 lappend text ""
@@ -283,8 +385,21 @@ lappend text "between the early and the late arrival at the slow corner. The fig
 lappend text "come from the database ``$stage`` with parasitics $parasitics. The"
 lappend text "cells column counts the buffers and delay cells added on the leaf clock"
 lappend text "nets, and a group without cells took its offset from the tree itself."
-lappend text "The table is not written as passing when a built offset falls more than"
-lappend text "[format %.2f $shortfall_limit] ns below its plan."
+if {$spef_dir eq ""} {
+  lappend text "The table is not written as passing when a built offset falls more than"
+  lappend text "[format %.2f $shortfall_limit] ns below its plan."
+} else {
+  lappend text "The tolerance of [format %.2f $shortfall_limit] ns on a built offset below its plan bounds how far"
+  lappend text "routing moves the offsets, and it is judged on the router's own extraction"
+  lappend text "of the same database by ``make check-timing``. With the parasitics of this"
+  if {[llength $short_listed] == 0} {
+    lappend text "table every group also lies within it."
+  } else {
+    lappend text "table these groups fall further below their plan than the tolerance:"
+    lappend text "[join [lmap item $short_listed { format "%s by %.3f ns" {*}$item }] ", "]."
+    lappend text "Their setup slack in the table below is the measure that timing uses."
+  }
+}
 lappend text ""
 lappend text "The offset groups and their registers are listed below."
 lappend text ""
@@ -337,7 +452,36 @@ foreach row $rows {
   lappend text "     - [ns [dict get $row lost_slack]]"
 }
 lappend text ""
-lappend text "3 Reasons"
+lappend text "3 Expected sequence"
+lappend text "==================="
+lappend text ""
+lappend text "The expected-sequence register E holds no offset. It is formed by the"
+set names {}
+dict for {base count} $expected_bases {
+  lappend names "``$base`` ($count)"
+}
+lappend text "registers [join $names ", "] of the resequencer. Paths into"
+lappend text "and out of E run through the scoreboard lookup, and their other end is any"
+lappend text "register or macro outside E. The setup slack below is the worst of the same"
+lappend text "run over every scene of both modes."
+lappend text ""
+lappend text ".. list-table::"
+lappend text "   :header-rows: 1"
+lappend text ""
+lappend text "   * - Path"
+lappend text "     - From"
+lappend text "     - To"
+lappend text "     - Setup slack (ns)"
+lappend text "     - Reason for no offset"
+foreach row $expected_rows {
+  lappend text "   * - [string map {_ " "} [dict get $row name]]"
+  lappend text "     - [string map {expected E other "other registers"} [dict get $row from]]"
+  lappend text "     - [string map {expected E other "other registers"} [dict get $row to]]"
+  lappend text "     - [ns [dict get $row slack]]"
+  lappend text "     - [dict get $row reason]"
+}
+lappend text ""
+lappend text "4 Reasons"
 lappend text "========="
 lappend text ""
 lappend text "The reason for each kind of offset is given below."
@@ -362,7 +506,10 @@ if {[catch {
 } message]} {
   stop "$output not written: $message"
 }
+if {[llength $missed] > 0} {
+  stop "$output written, but [join $missed ", "] [expr {[llength $missed] > 1 ? "miss" : "misses"}] setup without an offset"
+}
 if {[llength $short] > 0} {
-  stop "$output written, but the offsets of [join $short ", "] fall more than $shortfall_limit ns short of the plan"
+  stop "$output written, but the offsets of [join [lmap item $short {lindex $item 0}] ", "] fall more than $shortfall_limit ns short of the plan"
 }
 puts "offset_table: PASS, $output written from $stage"

@@ -34,7 +34,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # The chip joins every TopMetal2 strap at its east and its west end, as the
 # Ljutomer-MCB Integration Notes, section 6, state. Each end is fed at the
-# centre of the square of strap width that closes it.
+# center of the square of strap width that closes it.
 set pin_layer TopMetal2
 set lines {}
 

@@ -1,3 +1,3 @@
 # expect: differs
-# One feed point moved 1 um north, off the centre of its strap
+# One feed point moved 1 um north, off the center of its strap
 0,/50\.240\]/s//51.240]/
