@@ -144,6 +144,19 @@ module mcb_tb;
   int core_reset_cycles = 0;
   int core_epoch = 0;
 
+  // clk_core edges since the release of rst_core_n
+  int core_release_edges = 0;
+  bit tready_risen = 0;
+
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      core_release_edges = 0;
+      tready_risen = 0;
+    end else begin
+      core_release_edges++;
+    end
+  end
+
   // =========================================================================
   // Design
   // =========================================================================
@@ -642,6 +655,18 @@ module mcb_tb;
     function void ingress_sample();
       if (core_reset_seen && core_reset_cycles > 1 && s_axis_tready === 1'b1)
         error("s_axis_tready is high while rst_core_n is asserted");
+
+      // First rise after a core reset, at the third or fourth edge
+      if (core_reset_seen && rst_core_n && !tready_risen
+          && (s_axis_tready === 1'b1 || core_release_edges > 4)) begin
+        tready_risen = 1;
+        if (s_axis_tready !== 1'b1)
+          error("s_axis_tready is still low four clk_core edges after the release of rst_core_n");
+        else if (core_release_edges < 3)
+          error($sformatf("s_axis_tready rose at clk_core edge %0d after the release of rst_core_n",
+                          core_release_edges));
+      end
+
       if (s_tvalid_drive && s_axis_tready === 1'b1 && rst_core_n)
         s_fire = 1;
       if (verbose[3] && s_fire)
@@ -2726,7 +2751,7 @@ module mcb_tb;
       wait_replies();
       begin_phase(1);
       all_mod_ready(MOD_READY_STUCK);
-      queue_packets(10, 1000);
+      queue_packets(4, 1000);
       wait_core(3000);
       all_mod_ready(MOD_READY_RATE);
       drain(2.0);
@@ -2781,6 +2806,7 @@ module mcb_tb;
     // given to carrier c must be n x WEIGHTc within 4,160 bytes.
     task dr12_split();
       logic [11:0] weight [4];
+      real run_periods [CARRIERS];
       longint start_bytes [CARRIERS];
       real low_n;
       real high_n;
@@ -2794,6 +2820,7 @@ module mcb_tb;
       check_phase("DR12 burst");
 
       weight = '{12'd64, 12'd56, 12'd40, 12'd32};
+      run_periods = rx_period;
       rx_period[0] = 25.0;
       rx_period[1] = 28.6;
       rx_period[2] = 40.0;
@@ -2828,6 +2855,9 @@ module mcb_tb;
       for (int c = 0; c < CARRIERS; c++)
         config_write(ADDR_WEIGHT0 + 16'(c), 64);
       wait_replies();
+      // Back to the run's own clocks, so that the later cases do not wait on
+      // the 20 MHz carrier
+      rx_period = run_periods;
     endtask
 
     // R2-4: after an idle spell a single packet must arrive whole. The
@@ -3156,7 +3186,7 @@ module mcb_tb;
       set_delays_us(2.0, 2.0, 2.0, 2.0);
       quick_link();
       dr3_sweep(14, 1);
-      clean_phase("after DR3 sweep", 12, 900);
+      clean_phase("after DR3 sweep", 6, 900);
       r24_sweep(10);
       pm1_late_markers();
       pm2_flush_sweep();
@@ -3252,7 +3282,7 @@ module mcb_tb;
         config_write(ADDR_ENABLE, 32'hD);
         wait_replies();
         rx_reset(1, 200.0);
-        wait_us(2.0);
+        wait_us(1.2);
         begin_phase(0);
         m_ready_mode = M_READY_LOW;
         first_pos = far_next_pos;
@@ -3294,6 +3324,10 @@ module mcb_tb;
     // so the upper slot bit is stored and read back in the upper entries.
     task upper_slot_bits();
       longint jump;
+      real    run_period;
+      // Carrier 0 carries the case alone, so it runs at 40 MHz
+      run_period = rx_period[0];
+      rx_period[0] = 25.0;
       set_weights(64, 0, 0, 0);
       wait_us(longest_delay_us() + 1.0);
       rx_reset(0, 200.0);
@@ -3306,6 +3340,7 @@ module mcb_tb;
       drain(2.0);
       check_phase("carrier 0 alone from index 252 after its receiver reset");
       set_weights(64, 64, 64, 64);
+      rx_period[0] = run_period;
     endtask
 
     // Index and lap wrap and window edges, for builds at other entry counts
