@@ -75,9 +75,10 @@ One session of the router reads the final database and writes the netlist,
 the three SPEF files, both SDC files and the abstract. The netlist writer
 renames a net that bears the name of a port it does not reach, and the
 session renames it the same way before extraction, so that the netlist and
-the SPEF name every net alike. The only such net is the tie net that scan
-stitching leaves behind ``scan_out[0]``, which becomes ``net_scan_out_0_``.
-The written netlist is then identical to the final stage's netlist.
+the SPEF name every net alike. In run R10 no net needed it, because the tie
+net that scan stitching leaves behind ``scan_out[0]`` is named
+``scan_out[0]_tie``. The written netlist is identical to the final stage's
+netlist.
 
 The committed constraints measure their port budgets from the mean clock
 arrival at the registers through the sign-off helper. The written SDC files
@@ -99,74 +100,190 @@ zero. The chip's own drivers and source latency then apply at the chip.
 5 Checks
 ========
 
-The views were first built and checked on the routed database of a
-development run of the flow (die 2890.56 x 1927.80 um), before the first
-full build by make, and the table below comes from that run. A second build
-by make gave byte-identical files. ``make handoff`` on run R08 (commit
-1f27eb9, die 2981.76 x 1988.28 um) was read back for the abstract and the
-Liberty views only. The abstract measures 2981.76 x 1988.28 um with 343
-signal pins besides ``VDD`` and ``VSS``, and each Liberty view has 343 pins.
-The other rows were not repeated on R08.
-
-The views were read back in OpenROAD, separately from the router that wrote
-them, with the results below.
+The views of run R10 (commit 674aec9, die 2981.76 x 1988.28 um) were built by
+``make handoff`` from the final routed database and read back by ``make
+check-handoff`` against the final stage's DEF and netlist. The GDS is read
+in KLayout and the other views in OpenROAD, apart from the router that wrote
+them. Each corner is read in a session of its own with only that corner's
+libraries loaded. The read-back gave the results below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 55 45
 
    * - Check
-     - Result
-   * - Ports of the netlist, linked against the kit's libraries
-     - 343
+     - Result on R10
+   * - Top cell of the GDS
+     - ``mcb`` alone, 398 cells
+   * - GDS outline (layer 189/4 of the top cell) against the DIEAREA of the
+       final DEF
+     - 2981.76 x 1988.28 um, equal, every shape inside it
+   * - SRAM cells of the GDS against the kit's GDS of each macro
+     - both present and placed 2 and 8 times, shapes on all 27 layers of
+       the kit's cell, every subcell equal to the kit's in shapes per layer
+   * - Cells of the GDS against the masters of the final DEF
+     - 63 masters present, 250,435 instances as placed, no empty cell but
+       the 16 that the kit's SRAM GDS holds empty
+   * - Pin labels of the GDS
+     - all 343 signal pins
+   * - Ports of the netlist, linked against the kit's libraries of each
+       corner
+     - 343, equal to the DEF by name and direction
+   * - Netlist against the final stage's netlist
+     - identical
    * - Signal pins of the abstract, equal by name to the ports
-     - 343, ``VDD`` and ``VSS`` besides
+     - 343, ``VDD`` and ``VSS`` besides, each with the DEF's direction, use
+       and shapes
    * - Size of the abstract against the die of the final DEF
-     - 2890.56 x 1927.80 um, equal
+     - 2981.76 x 1988.28 um, equal
+   * - Obstructions of the abstract
+     - Metal1 to Metal4 cover 89.6% of the outline and nothing of the
+       keep-out or the strip north of it, Metal5, TopMetal1 and TopMetal2
+       cover it in full
+   * - Antenna gate and diffusion area of each abstract pin against the
+       cells on its net in the final DEF
+     - equal on all 343 signal pins (179 with gate area, 164 with diffusion
+       area)
    * - Pins of each Liberty view, equal by name to the ports
-     - 343 at each corner
-   * - Unannotated drivers after the slow SPEF is read on the netlist
-     - 256, all unused read outputs of the reorder macros' write ports
+     - 343 at each corner, with the netlist's directions
+   * - Library name and operating point of each Liberty view
+     - ``mcb_slow`` 1.08 V 125 C, ``mcb_typ`` 1.2 V 25 C, ``mcb_fast``
+       1.32 V -40 C, each that of the corner's cell library
+   * - Unannotated drivers after each SPEF is read on the netlist
+     - 256 at each corner, all unused read outputs of the reorder macros'
+       write ports
    * - SPEF nets missing from the netlist
-     - none
+     - none at any corner
+   * - Total capacitance and resistance of the slow and fast SPEF against
+       the typical one (1365.3 pF)
+     - C x 1.120 and x 0.880, R x 1.077 and x 0.923, since vias are not
+       scaled
    * - ``mcb_func.sdc`` and ``mcb_shift.sdc`` read on the netlist
-     - both read without a warning
-   * - Clock-to-output of ``m_axis_tvalid`` at the least load
-     - 4.79 ns slow, 2.84 ns typical, 1.77 ns fast
+     - both read without a message at each corner
+   * - Clock-to-output of ``m_axis_tvalid`` at the least load, as written
+     - 4.23 ns slow, 2.53 ns typical, 1.59 ns fast (rise)
+   * - Liberty arcs against flat timing
+     - setup and hold within 7.3 ps, clock-to-output off by up to 52 ps at
+       the slow corner (below)
 
-The keep-out opening of the abstract was measured on its obstructions. On
-Metal1 to Metal4 the obstructions cover 89.6% of the outline and nothing of
-the keep-out or the strip north of it, and Metal5, TopMetal1 and TopMetal2
-are covered in full. The total capacitance of the slow and fast SPEF files is
-1.12 and 0.88 times that of the typical one, and their total wire and via
-resistance 1.08 and 0.92 times, since vias are not scaled.
+Each Liberty view is compared with flat timing of the hand-off netlist with
+the same corner's SPEF and ``mcb_func.sdc`` on a sample of ports, on each
+edge. The inputs are the west ingress ports ``s_axis_tvalid``,
+``s_axis_tlast``, ``s_axis_tdata[0]``, ``s_axis_tdata[63]`` and
+``s_axis_tkeep[7]`` with ``m_axis_tready``, the east demodulator inputs
+``dem0_data[0]``, ``dem1_data[15]``, ``dem2_valid`` and ``dem3_start``, and
+the modulator ready inputs ``mod0_ready`` and ``mod3_ready``. The outputs
+are ``m_axis_tvalid``, ``m_axis_tdata[0]``, ``m_axis_tdata[63]``,
+``m_axis_tlast``, ``s_axis_tready``, ``mod0_valid``, ``mod1_data[15]`` and
+``mod3_start``.
 
-The read-back was seen to fail on a damaged copy of the views (one pin taken
-out of the abstract, the slow view renamed as the fast one). The checks inside
-the hand-off scripts were seen to fail on a SPEF without one loaded net, on a
-database with a second hard placement blockage, on one with a keep-out
-obstruction missing, on empty extraction rules and on an unknown corner name.
+Both sides see an ideal edge at the ports and no source latency, and clock
+uncertainty is left out. The flat timing keeps the 5% OCV derates of the
+constraints. Each arc is compared with the worst case over the registers or
+paths that its port reaches:
 
-The sizes and run times on four threads are listed below.
+=================  ============================================================
+Arc                Flat figure
+=================  ============================================================
+Setup              input-to-register data arrival + setup time − clock
+                   arrival at the capture register
+Hold               clock arrival at the capture register + hold time −
+                   earliest input-to-register data arrival
+Clock-to-output    clock arrival at the launching register + clock-to-Q +
+                   path to the port, latest and earliest
+=================  ============================================================
+
+The setup and hold arcs of the views already hold the OCV derates, and a
+timer derates no check arc, so they are compared at zero transition as
+written. The clock-to-output arcs hold no derate, and a timer derates them
+and looks them up at the chip's load plus the pin's own capacitance. They
+are read the same way, scaled by 1.05 (latest) or 0.95 (earliest), at
+external loads of 0, 10, 50 and 200 fF. The tolerance is 25 ps, half the
+specification's hold uncertainty, so that a chip timed with the views keeps
+at least half of it. The differences, view less flat, are listed below
+(``build/handoff/check/liberty_flat_CORNER.rpt`` has every arc).
+
+=========  ============  ============  ==================  ==================  ==================
+Corner     Setup         Hold          Output, 0 fF        Output, 10 fF       Output, 50/200 fF
+=========  ============  ============  ==================  ==================  ==================
+``slow``   +1.4 ps       +7.3 ps       −52.4 to −38.2 ps   −1.5 to +5.6 ps     +10.1 to +27.8 ps
+``typ``    −0.7 ps       +3.5 ps       −33.9 to −23.5 ps   −1.5 to +2.6 ps     +5.2 to +17.0 ps
+``fast``   −0.6 ps       +1.8 ps       −21.1 to −15.7 ps   −0.6 to +1.9 ps     +3.0 to +9.6 ps
+=========  ============  ============  ==================  ==================  ==================
+
+The setup and hold arcs hold within the tolerance at every corner, with 24
+arcs of each kind per corner. The 128 clock-to-output arcs of each corner
+miss it at the slow and typical corners, so ``check-handoff`` fails on them.
+Beyond their first point, the tables hold the delay at an external load equal
+to the table's index, while a timer looks them up at the external load plus
+the pin's own capacitance (4.6 fF on ``m_axis_tvalid``). The view is
+therefore late by up to 28 ps at 50 fF and more. The first point of each
+table, at the pin's own capacitance, lies under the flat delay without
+external load, so the view is early by up to 52 ps there. Flat timing gives
+the same delay for every external load under 10 fF, the load that the
+constraints assume, and at 10 fF the views agree within 6 ps.
+
+Each check of the read-back was seen to fail on a damaged copy of the views,
+made in a folder of its own by the cases below from ``tests/cases``.
+
+=======================================  ===========================================  ===============
+Case                                     Damage                                       Fails on
+=======================================  ===========================================  ===============
+``handoff_gds_second_top``               stray cell beside the top cell               ``gds_top``
+``handoff_gds_outline_moved``            die outline shifted east by 1 um             ``gds_die``
+``handoff_gds_sram_removed``             packet buffer SRAM cell deleted              ``gds_sram``
+``handoff_gds_empty_cell``               shapes of ``sg13g2_inv_1`` cleared           ``gds_cells``
+``handoff_gds_label_removed``            label of ``m_axis_tvalid`` deleted           ``gds_labels``
+``handoff_lef_missing``                  abstract left out                            ``inputs``
+``handoff_abstract_size``                abstract 1 um narrower than the die          ``abs_size``
+``handoff_abstract_pin_removed``         ``m_axis_tvalid`` taken out of the LEF       ``abs_pins``
+``handoff_abstract_keepout_closed``      Metal2 obstruction inside the keep-out       ``abs_opening``
+``handoff_antenna_gate_area``            gate area of ``s_axis_tvalid`` doubled       ``abs_antenna``
+``handoff_netlist_edited``               one ``sg13g2_buf_1`` made ``sg13g2_buf_2``   ``netlist_final``
+``handoff_spef_unscaled``                typical SPEF handed off as the slow one      ``spef_scale``
+``handoff_netlist_port_renamed``         ``test_mode`` renamed in the netlist         ``netlist``
+``handoff_spef_net_renamed``             one net of the fast SPEF renamed             ``spef_names``
+``handoff_spef_net_removed``             parasitics of one loaded net left out        ``spef_annot``
+``handoff_sdc_unmatched``                shift constraint on a missing port           ``sdc``
+``handoff_liberty_wrong_corner``         slow view handed off as the fast one         ``lib_corner``
+``handoff_liberty_pin_renamed``          ``mod2_ready`` renamed in the typical view   ``lib_pins``
+``handoff_liberty_setup_shifted``        setup of ``s_axis_tvalid`` raised by 40 ps   ``lib_setup``
+``handoff_liberty_hold_shifted``         hold of ``dem2_valid`` lowered by 40 ps      ``lib_hold``
+``handoff_liberty_output_shifted``       outputs of ``mod0_valid`` raised by 40 ps    ``lib_output``
+``handoff_liberty_hold_arc_removed``     hold arc of ``dem3_start`` made falling      ``lib_arcs``
+``handoff_liberty_output_unclocked``     ``m_axis_tvalid`` arcs made falling          ``lib_tvalid``
+=======================================  ===========================================  ===============
+
+The checks inside the hand-off scripts were seen to fail, in the development
+run, on a SPEF without one loaded net, on a database with a second hard
+placement blockage, on one with a keep-out obstruction missing, on empty
+extraction rules and on an unknown corner name. They were not repeated on
+R10.
+
+The sizes and run times of R10 on four threads are listed below. A second
+run of the block session and of the slow view session gave byte-identical
+files.
 
 =====================  ==============  ========================================
 File                   Size            Made by
 =====================  ==============  ========================================
-``mcb.gds``            135 MB          copy
-``mcb.v``              15.2 MB         block session, 53 s, 3.1 GB peak
-``mcb_*.spef``         175 to 190 MB   block session
-``mcb_func.sdc``       146 kB          block session
-``mcb_shift.sdc``      159 kB          block session
-``mcb.lef``            154 kB          block session
-``mcb_*.lib``          1.1 MB          one session a corner, 7 to 8 s, 1.0 GB
+``mcb.gds``            157 MB          copy
+``mcb.v``              17.3 MB         block session, 79 s, 3.1 GB peak
+``mcb_*.spef``         205 to 223 MB   block session
+``mcb_func.sdc``       143 kB          block session
+``mcb_shift.sdc``      158 kB          block session
+``mcb.lef``            157 kB          block session
+``mcb_*.lib``          1.1 MB          one session a corner, 8 to 9 s, 1.0 GB
 =====================  ==============  ========================================
 
-The whole target took 75 s in that run.
+The whole target took 117 s. ``check-handoff`` took 16 min 42 s, of which
+the read-back of the views took 3 min 27 s and the 23 damaged cases the
+rest.
 
 6 Limits of the views
 =====================
 
-The following was not made or not checked:
+The following is not made or not checked:
 
 - No timing view is made for the scan shift mode. Shift is timed flat on the
   netlist with ``mcb_shift.sdc`` and the SPEF files.
@@ -174,10 +291,27 @@ The following was not made or not checked:
   ``-through``. These are the crossing bounds between clocks and the bound on
   the ``scan_out`` ports, so the model is tighter than the block on those
   paths.
+- The clock-to-output tables are off flat timing by up to 52 ps at the slow
+  corner and 34 ps at the typical corner, beyond the tolerance of 25 ps, as
+  section 5 gives. Paths that start at the block's outputs should carry that
+  much margin at the chip, or be timed flat.
+- The models carry clock tree path arcs (1.56 ns least and 2.54 ns most on
+  ``clk_core`` at the slow corner), with which a timer takes the block's
+  insertion delay out of the clock-to-output arcs while the chip's clock is
+  ideal. These arcs, the tables' transition axes and the ports outside the
+  sample were not compared with flat timing.
 - The models carry no power data.
-- The Liberty views were not compared with flat timing of the netlist and
-  SPEF inside a chip, and sign-off does not compare them either.
-- The antenna data of the abstract was not compared with the GDS.
+- Of the antenna data of the abstract, only the gate and diffusion areas are
+  compared. The partial metal and cut areas and the ratio limits follow the
+  router's own antenna model layer by layer, and reproducing them would take
+  an antenna checker of the project's own. Sign-off checks the antennas of
+  the block itself.
+- The read-back runs no DRC or LVS on the GDS. Sign-off runs both on the
+  layout.
+- The SPEF names the tie net behind ``scan_out[0]`` as ``scan_out[0]_tie``
+  without escapes. OpenROAD reads it without a message, but the router's own
+  reader warns that it finds the net only by its pins, and a reader that
+  takes the brackets for a bus bit would not find it.
 - The slack printed by the view sessions is that of the router's own timer
   on the hand-off SPEF. Sign-off extracts and times the layout itself, and
   only its result counts.
