@@ -146,14 +146,26 @@ the TopMetal1 and TopMetal2 power straps of the block pass over it.
 
 The block has one supply, VDD at 1.2 V nominal with VSS, and the macro array
 supply is tied to VDD inside the block. The power pins are the horizontal
-TopMetal2 straps, which end at both the east and the west edge, and the SoC
-must connect both ends of each strap. The static IR drop inside the block is
-held to 3% of the supply from those pins. The SoC grid adds its drop above that,
-and the SoC must share out its IR budget with the block's 3% counted.
-Sign-off's power check gives 78.4 mW with the workload run's activity at the
-typical corner (run S4), an estimate because the SRAM power comes from their
-Liberty views. The grid was sized for 150 mW, as derived in the Ljutomer-MCB
-Block Specification, section 9.
+TopMetal2 straps listed below, 6.0 um wide, which run from x 30.24 um to
+2951.52 um. The chip must join every strap at both its west and its east
+end, and it must hold the drop of its own grid to 2% of the supply at those
+ends. The block holds its own static drop to 1% from the strap ends, so the
+two levels together stay within the specification's 3% per rail.
+
+=======  ======  =====================================  ======================
+Net      Straps  Center lines (y from the die origin)    Feed points
+=======  ======  =====================================  ======================
+``VDD``  20      50.24 um and every 100 um to 1950.24    40, one at each end
+``VSS``  19      100.24 um and every 100 um to 1900.24   38, one at each end
+=======  ======  =====================================  ======================
+
+Sign-off's IR check feeds the straps at exactly these points, which
+``signoff/mcb_power.toml`` lists (written by ``scripts/power_sources.tcl``
+from the power grid). In run T1 the routed block drops 0.19% (2.2 mV) on VDD and 0.21% (2.6 mV) on VSS at the
+workload run's activity and the typical corner, an estimate because the SRAM
+power comes from their Liberty views. The block's power in that run is
+78.4 mW. The grid was sized for 150 mW, as derived in the Ljutomer-MCB Block
+Specification, section 9.
 
 7 Test
 ======
@@ -162,52 +174,102 @@ The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
 numbered as listed below. In scan shift the SoC drives ``test_mode`` and
 ``scan_en`` high and all five clocks at 50 MHz from their ports. The reset
 synchronizers are then bypassed, and the resets act directly from their
-ports. The SRAM macros are not on the chains, and their BIST inputs are tied
-inactive.
+ports. The lengths below are those of the scan stage of the final layout
+run, and ``make scan-shift`` shifts a pattern through every chain of its
+netlist.
 
-==========  ============  ==========================
-Chain       Clock         Registers at 320 entries
-==========  ============  ==========================
-0 to 11     ``clk_core``  1,557 each
-12          ``clk_rx0``   548
-13          ``clk_rx1``   548
-14          ``clk_rx2``   548
-15          ``clk_rx3``   548
-==========  ============  ==========================
+==========================  ============  ==========================
+Chain                       Clock         Registers
+==========================  ============  ==========================
+0, 3, 6, 9                  ``clk_core``  1,558 each
+1, 2, 4, 5, 7, 8, 10, 11    ``clk_core``  1,559 each
+12                          ``clk_rx0``   548
+13                          ``clk_rx1``   548
+14                          ``clk_rx2``   548
+15                          ``clk_rx3``   548
+==========================  ============  ==========================
 
-The lengths are those of the scan stage at 320 entries, and the scan report of
-the final run gives the ones to use.
+The ten SRAM macros are not on the chains. Their BIST ports are tied
+inactive inside the block and are not brought out, so the chip can not run
+a memory BIST on them. Scan covers the logic around the macros only in part,
+as listed below.
+
+=========================================  ==========================================================
+Logic                                      Covered by scan
+=========================================  ==========================================================
+Registers that drive the macro pins        Yes. They are scan registers, and their own inputs are
+(address, data, enables)                   tested like any other register's.
+Wires from those registers to the macro    No. The macros do not capture their pins into a chain, so
+pins                                       a fault there is not observed.
+Macro read data into the capture           No. The macro outputs are unknown in capture, so the read
+registers, and the carrier select          data, the bank and carrier selects on it and the macros
+                                           themselves are not tested by scan.
+Macro arrays                               No.
+=========================================  ==========================================================
+
+The macros can be tested in production only through the block's function.
+Packet traffic at the ingress passes through the two packet-buffer macros,
+and segments at the demodulator inputs pass through the eight reorder
+macros, so a pattern test at the ports writes and reads words of every
+macro and compares them at the egress. Such a test is not a march test: it
+does not reach every address with every data background in a known order,
+and it is not generated by this project. A chip that needs a memory BIST of
+these macros needs a later revision of the block with the BIST ports brought
+out or a BIST controller inside it.
 
 8 Hand-off views
 ================
 
-The views below are built from the final routed database by the Makefile of
-the repository.
+The views below are built from the final routed database by ``make
+handoff`` and read back by ``make check-handoff``, as described in the
+Ljutomer-MCB Hand-off Views.
 
 =====================  ========================================================
 View                   Content
 =====================  ========================================================
 GDS                    Layout of the block with the macros merged
 LEF                    Abstract with pins, the keep-out and obstructions
-Liberty                Timing model of the block at the slow and fast corners
+Liberty                Timing model of the block at the slow, typical and fast
+                       corners, in functional mode
 Netlist                Verilog netlist of the routed block
-SPEF                   Parasitics of the routed block
+SPEF                   Parasitics of the routed block at three corners
 SDC                    Constraints for each mode (``func`` and ``shift``)
 Offset table           Each scheduled clock offset with its registers, value,
                        setup slack gained, hold slack lost and reason
 =====================  ========================================================
 
-The offset table matters at SoC level, because the offsets are built inside
-the block's clock tree and appear in the insertion delay of ``clk_core``
-(3.0 ns at most) and of each ``clk_rxN`` (2.7 ns at most).
+The offsets are built inside the block's clock tree as delay on leaf clock
+nets, and they appear in the insertion delay of each clock. The reorder
+capture registers take about +0.4 ns, the packet-buffer capture register
++0.3 ns and the registers at the pins of all ten macros about +0.7 ns, and
+the expected-sequence register takes none. The Ljutomer-MCB clock offsets
+table lists each group with its registers and figures, timed with the
+parasitics of the sign-off run. The clocks of the signed-off run have the
+insertion delay and skew listed below, with the sign-off run's parasitics,
+midway between the early and the late arrival. Skew counts the registers
+without an offset.
+
+==========  ========================  ========================  ==========
+Clock       Insertion, slow (fast)    Skew, slow (fast)         Limit
+==========  ========================  ========================  ==========
+clk_core    2.769 (1.199) ns          0.289 (0.187) ns          3.0 ns
+clk_rx0     1.785 (0.748) ns          0.048 (0.028) ns          2.7 ns
+clk_rx1     1.378 (0.601) ns          0.045 (0.027) ns          2.7 ns
+clk_rx2     1.957 (0.839) ns          0.040 (0.039) ns          2.7 ns
+clk_rx3     1.566 (0.691) ns          0.083 (0.047) ns          2.7 ns
+==========  ========================  ========================  ==========
+
+The limits are the specification's: insertion delay 3.0 ns on ``clk_core``
+and 2.7 ns on each ``clk_rxN``, and skew 0.6 ns. The block's Liberty views
+include the insertion delay in their arcs, so the chip balances its tree to
+the block's clock ports and needs no latency of its own for the block.
 
 9 Status
 ========
 
-The block is not yet signed off. The outline and the chain lengths in these
-notes come from the synthesis and the floorplan and scan stages at 320
-entries, and the budgets are derived from the kit's LEF and Liberty views.
-None of them is a result of the routed run. The current state
-of each target against its result is in the repository's README, and until
-sign-off passes the views of the best routed database are handed over with the
-misses listed there.
+The block is signed off. The sign-off command gives SIGNOFF PASS on the
+routed database that the Makefile builds from a clean checkout, and the
+project's own checks pass. The repository's README lists each target against
+its result, with the run and commit of each figure, what is still open and
+the release that these notes belong to. The chain lengths, clock figures,
+offsets and supply feed in these notes come from the final routed run.

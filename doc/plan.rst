@@ -726,10 +726,18 @@ TopMetal2   Horizontal straps, the block's power pins         6.0 um   100 um
 ==========  ================================================  =======  ===============
 
 The static IR drop must stay within 3% on each rail (VDD and VSS), which is
-32.4 mV at 1.08 V. The estimate below assumes 150 mW (an estimate between
-100 and 200 mW until the workload run gives the activity), which is 139 mA at
-1.08 V drawn evenly over the core, with each strap fed from both ends. The
-sheet resistances are those of the technology LEF.
+32.4 mV at 1.08 V. In the chip the block's drop adds to that of the chip's
+grid above it, so the 3% is shared out between the two levels. The block
+takes 1%, which is 10.8 mV at 1.08 V, measured from the ends of its TopMetal2
+straps, and the chip's grid takes the other 2% up to those ends. The chip
+joins every TopMetal2 strap at its east and its west end (Ljutomer-MCB
+Integration Notes, section 6), so the straps are fed from both ends and not
+along their length.
+
+The estimate below assumes 150 mW (an estimate between 100 and 200 mW until
+the workload run gives the activity), which is 139 mA at 1.08 V drawn evenly
+over the core, with each strap fed from both ends. The sheet resistances are
+those of the technology LEF.
 
 ==================================================  =====================================  ==========
 Part                                                Basis                                  Drop (mV)
@@ -739,19 +747,31 @@ TopMetal1 segment, 100 um, 0.021 ohm/sq             0.12 mA per segment, IR/8   
 Via stack Metal1 to TopMetal1                       4.6 uA through about 42 ohm            0.19
 Metal1 rail segment, 50 um, 0.135 ohm/sq            4.6 uA per segment, IR/8               0.01
 Even load                                                                                  6.8
-Local hot spot at three times the mean density                                             20
-Limit                                                                                      32.4
+Block's share of the limit (1%)                                                            10.8
+Limit of the chip (3%)                                                                     32.4
 ==================================================  =====================================  ==========
 
-These figures are a calculation, not a run. The power-grid analysis of the
+These figures are a calculation, not a run. A local hot spot at three times
+the mean density would come to about 20 mV, above the block's share, and the
+measured drop below shows no such spot. The power-grid analysis of the
 trial placement at 256 entries, at the typical corner with an activity of 0.1
 and no clock tree, gave 128 mW and a worst drop of 0.54% on VDD and 0.27% on
-VSS, which is also an estimate. On the routed database of run R08, sign-off
-gave 78.4 mW with the workload run's activity at the typical corner and a
-static drop of 0.07% on VDD and 0.08% on VSS (run S4, fed from the block's
-TopMetal2 pins). These are estimates too, because the SRAM power comes from
-their Liberty views. In the SoC the block's drop adds to the drop of the grid above it,
-and the 3% is the block's share from its TopMetal2 pins.
+VSS, which is also an estimate.
+
+Sign-off's IR check on the routed database of run R08 is listed below. Both
+runs use the workload run's activity at the typical corner (1.2 V), which
+gives 78.4 mW, and the SRAM power comes from their Liberty views, so the
+figures are estimates. Run S4 fed each net over the whole length of its
+TopMetal2 pins. Run T1 feeds them at the strap ends only, at the 40 VDD and
+38 VSS points that ``scripts/power_sources.tcl`` finds in the grid, as the
+chip does.
+
+=====================================  ============  ============  ==============
+Feed                                   VDD drop      VSS drop      Block's share
+=====================================  ============  ============  ==============
+Whole TopMetal2 straps (run S4)        0.07%         0.08%         1%
+Both ends of each strap (run T1)       0.19%         0.21%         1%
+=====================================  ============  ============  ==============
 
 10 Verification
 ===============
