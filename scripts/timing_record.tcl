@@ -701,9 +701,9 @@ foreach {mode corner} $scenes {
 }
 lappend text {*}[table {Scene Check "Flow log (ns)" "Router RC (ns)" "Sign-off RC (ns)" "Sign-off (ns)" "Gap (ns)"} $rows]
 lappend text ""
-lappend text "Sign-off's parasitics count capacitance in units of"
-lappend text "[dict get $capacitance_units slow] pF at the slow corner and [dict get $capacitance_units fast] pF at the fast corner, where"
-lappend text "the router's own extraction uses the nominal rules."
+lappend text "Sign-off's SPEF files scale every capacitance of the nominal rules by"
+lappend text "[dict get $capacitance_units slow] at the slow corner and by [dict get $capacitance_units fast] at the fast corner (their unit of"
+lappend text "capacitance), where the router's own extraction uses the nominal rules."
 set timer_gap 0.0
 dict for {scene checks} $correlation {
   dict for {word figures} $checks {
