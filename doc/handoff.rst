@@ -105,7 +105,9 @@ The views of run R10 (commit 674aec9, die 2981.76 x 1988.28 um) were built by
 check-handoff`` against the final stage's DEF and netlist. The GDS is read
 in KLayout and the other views in OpenROAD, apart from the router that wrote
 them. Each corner is read in a session of its own with only that corner's
-libraries loaded. The read-back gave the results below.
+libraries loaded. The read-back gave the results below. The same read-back
+in the clean clone of sign-off run S6 (commit 6fb1b04), on the database that
+it rebuilt, gave every result again.
 
 .. list-table::
    :header-rows: 1
@@ -222,6 +224,16 @@ table, at the pin's own capacitance, lies under the flat delay without
 external load, so the view is early by up to 52 ps there. Flat timing gives
 the same delay for every external load under 10 fF, the load that the
 constraints assume, and at 10 fF the views agree within 6 ps.
+
+A probe of ``m_axis_tvalid`` at the slow corner, in a session that had set
+no load on the port, gave a flat arrival of 4.438 ns without external load,
+within 1.3 ps of the view's 4.439 ns. In the check's session, which first
+reads the constraints' 10 fF, no later smaller load on the port changed the
+flat arrival (4.492 ns), and in the probe a load set from the command line
+also timed differently from the same load read from the constraints. The
+miss at zero load may therefore lie in the check's flat figure and not in
+the view. This was not resolved, and the check and its miss are kept as
+they are.
 
 Each check of the read-back was seen to fail on a damaged copy of the views,
 made in a folder of its own by the cases below from ``tests/cases``.

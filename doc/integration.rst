@@ -161,9 +161,10 @@ Net      Straps  Center lines (y from the die origin)    Feed points
 
 Sign-off's IR check feeds the straps at exactly these points, which
 ``signoff/mcb_power.toml`` lists (written by ``scripts/power_sources.tcl``
-from the power grid). In run T1 the routed block drops 0.19% (2.2 mV) on VDD and 0.21% (2.6 mV) on VSS at the
+from the power grid). In runs T1 and S6 the routed block drops 0.19%
+(2.2 mV) on VDD and 0.21% (2.6 mV) on VSS at the
 workload run's activity and the typical corner, an estimate because the SRAM
-power comes from their Liberty views. The block's power in that run is
+power comes from their Liberty views. The block's power in those runs is
 78.4 mW. The grid was sized for 150 mW, as derived in the Ljutomer-MCB Block
 Specification, section 9.
 
@@ -263,6 +264,10 @@ The limits are the specification's: insertion delay 3.0 ns on ``clk_core``
 and 2.7 ns on each ``clk_rxN``, and skew 0.6 ns. The block's Liberty views
 include the insertion delay in their arcs, so the chip balances its tree to
 the block's clock ports and needs no latency of its own for the block.
+
+The block's GDS holds filler cells but no metal fill. The chip adds metal
+fill over the block and checks density, which the block's own checks leave
+out.
 
 9 Status
 ========

@@ -764,7 +764,7 @@ gives 78.4 mW, and the SRAM power comes from their Liberty views, so the
 figures are estimates. Run S4 fed each net over the whole length of its
 TopMetal2 pins. Run T1 feeds them at the strap ends only, at the 40 VDD and
 38 VSS points that ``scripts/power_sources.tcl`` finds in the grid, as the
-chip does.
+chip does. The clean rebuild of run S6 gave the same figures.
 
 =====================================  ============  ============  ==============
 Feed                                   VDD drop      VSS drop      Block's share

@@ -20,4 +20,11 @@ R05   routed, ECO, GDS             +0.360    0.000     +0.080    0        0     
 R06   bench, DR7 phase             n/a       n/a       n/a       n/a      n/a      n/a    n/a          r06_reorder_bound.rst
 R07   routed, ECO, GDS             +0.275    0.000     +0.070    0        0        91,036 3,709,000    r07_signoff_s2.rst
 R08   routed, ECO, GDS; S4, S5     +0.270    0.000     +0.080    0        0        91,036 3,705,504    r08_final.rst
+R09   bench time, mutant survivors n/a       n/a       n/a       n/a      n/a      n/a    n/a          r09_bench.rst
+R10   routed, ECO, GDS; T1, S6, S7 +0.270    0.000     +0.080    0        0        91,036 3,705,504    r10_closure.rst
 ===== ============================ ========= ========= ========= ======== ======== ====== ============ ======================
+
+The final timing record of the signed-off database, with the slack of each
+scene, the worst path of each class, the correlation between the router and
+sign-off and the clock figures at both corners, is ``timing_record.rst``.
+``signoff.csv`` holds the figures that sign-off recorded in S6.
