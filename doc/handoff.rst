@@ -235,6 +235,21 @@ miss at zero load may therefore lie in the check's flat figure and not in
 the view. This was not resolved, and the check and its miss are kept as
 they are.
 
+The lines below are an excerpt of ``make check-handoff`` in the clean clone
+of run S6.
+
+.. code-block:: text
+
+   PASS  gds_die      outline 2981.76 x 1988.28 um equal to the DEF's DIEAREA, every shape inside
+   PASS  gds_sram     RM_IHPSG13_2P_512x32_c2_bm_bist: 8 placed, shapes on all 27 layers of the kit's cell, 174 cells equal to the kit
+   PASS  abs_pins     343 signal pins and 2 supply pins equal to the DEF by name, direction, use and signal pin shapes
+   PASS  netlist_final mcb.v equal to the final stage's netlist
+   PASS  lib_setup    slow: 24 setup arcs within 25 ps of flat, worst +1.4 ps (s_axis_tkeep[7] rise)
+   PASS  lib_hold     slow: 24 hold arcs within 25 ps of flat, worst +7.3 ps (s_axis_tlast rise)
+   FAIL  lib_output   slow: 36 of 128 clock to output arcs off flat by more than 25 ps, worst -52.4 ps (m_axis_tvalid rise max 0 pF)
+   FAIL  lib_output   typ: 27 of 128 clock to output arcs off flat by more than 25 ps, worst -33.9 ps (m_axis_tvalid rise max 0 pF)
+   PASS  lib_output   fast: 128 clock to output arcs within 25 ps of flat, worst -21.1 ps (m_axis_tdata[0] rise max 0 pF)
+
 Each check of the read-back was seen to fail on a damaged copy of the views,
 made in a folder of its own by the cases below from ``tests/cases``.
 
