@@ -28,7 +28,7 @@ PLACED_DEF   ?= $(FLOW_BUILD)/3_place.def
 ROUTED_NET   ?= $(FLOW_BUILD)/5_route.v
 SIGNOFF_CONF := signoff/mcb.toml
 
-.PHONY: all synth $(STAGES) equiv equiv-synth bench function sizes xcheck scan-shift check-floorplan check-route check-timing power-sources check-power-sources offset-table timing-record picture early ci signoff clean FORCE
+.PHONY: all synth $(STAGES) equiv equiv-synth bench function sizes xcheck scan-shift check-floorplan check-route check-timing power-sources check-power-sources offset-table timing-record check-paths picture early ci signoff clean FORCE
 
 all: finish
 
@@ -233,6 +233,16 @@ timing-record: finish
 	    echo "$$case: fails on $$item as expected"; \
 	done
 
+# Records and documents name no machine folder, and the case must fail
+PATH_DOCUMENTS := README.rst doc runs tools/README.rst
+
+check-paths:
+	bash scripts/check_paths.sh $(PATH_DOCUMENTS)
+	@if bash scripts/check_paths.sh tests/cases/paths_machine_folder.rst > /dev/null; then \
+	    echo "tests/cases/paths_machine_folder.rst: passed, a machine folder was expected"; exit 1; \
+	fi; \
+	echo "tests/cases/paths_machine_folder.rst: fails as expected"
+
 picture: finish
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
@@ -248,6 +258,7 @@ CI_EQUIV  := equiv
 ci:
 	@passed=0; failed=0; \
 	count() { if $(MAKE) $$1; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$1 failed"; return 1; fi; }; \
+	count check-paths; \
 	count function; \
 	if count $(lastword $(CI_STAGES)); then \
 	    for check in early check-floorplan check-route check-power-sources $(CI_EQUIV); do count $$check; done; \
@@ -260,7 +271,7 @@ ci:
 # Sign-off rebuilds every stage from nothing, then runs the sign-off command
 # and the project's own checks. A failed check does not stop the others.
 SIGNOFF_ARGS   ?= -j 8
-SIGNOFF_CHECKS := sizes xcheck scan-shift check-floorplan check-route check-timing check-power-sources offset-table timing-record
+SIGNOFF_CHECKS := sizes xcheck scan-shift check-floorplan check-route check-timing check-power-sources offset-table timing-record check-paths
 
 signoff: clean
 	$(MAKE) finish

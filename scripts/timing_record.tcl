@@ -25,11 +25,38 @@ foreach name {corner_libs reorder_pairs pktbuf_pair rcx_rules setup_margin hold_
   }
 }
 
+# A folder as the record names it, relative to the checkout. The record is
+# committed, so a folder outside the checkout stops it.
+proc repository_path {path} {
+  set parts [file split $path]
+  if {[file pathtype $path] ne "relative"} {
+    set root [file split $::root_dir]
+    if {[lrange $parts 0 [llength $root]-1] ne $root || [llength $parts] == [llength $root]} {
+      stop "$path lies outside the checkout $::root_dir"
+    }
+    set parts [lrange $parts [llength $root] end]
+  }
+  set kept {}
+  foreach part $parts {
+    if {$part eq ".."} {
+      stop "$path leaves the checkout"
+    }
+    if {$part ne "."} {
+      lappend kept $part
+    }
+  }
+  return [join $kept /]
+}
+
 set stage       [env_or CHECK_STAGE 6_final]
 set database    $build_dir/$stage.odb
 set signoff_dir [env_or CHECK_SIGNOFF_DIR build/signoff/mcb]
 set work_dir    [env_or TIMING_WORK build/timing_record]
 set session     [env_or TIMING_SESSION ""]
+if {$session eq ""} {
+  repository_path $signoff_dir
+  repository_path $build_dir
+}
 
 # Scenes of the record, as mode and flow corner
 set scenes {func slow func fast shift slow shift fast}
@@ -620,8 +647,8 @@ dict for {check result} [dict get $report checks] {
     lappend not_passed "$check ([dict get $result status])"
   }
 }
-lappend text "The sign-off run in ``$signoff_dir`` (sign-off [dict get $report version]) timed the database"
-lappend text "``$stage`` of ``$build_dir``. It ran [dict size [dict get $report checks]] checks and gave the verdict"
+lappend text "The sign-off run in ``[repository_path $signoff_dir]`` (sign-off [dict get $report version]) timed the database"
+lappend text "``$stage`` of ``[repository_path $build_dir]``. It ran [dict size [dict get $report checks]] checks and gave the verdict"
 lappend text "[dict get $report verdict][expr {[llength $not_passed] ? ", from [join $not_passed {, }]" : ""}]. Its slack check [expr {[dict get $report checks slack status] eq "pass" ? "passed" : "did not pass"}]."
 lappend text "Sign-off extracts its own parasitics and times each mode at each corner in a"
 lappend text "session of its own, here ``$slow_name`` and ``$fast_name``."
