@@ -107,7 +107,9 @@ in KLayout and the other views in OpenROAD, apart from the router that wrote
 them. Each corner is read in a session of its own with only that corner's
 libraries loaded. The read-back gave the results below. The same read-back
 in the clean clone of sign-off run S6 (commit 6fb1b04), on the database that
-it rebuilt, gave every result again.
+it rebuilt, gave every result again. The comparison of the Liberty arcs with
+flat timing is that of run R11, in which the check with the flat reference
+of section 5.1 read the views of R10 again.
 
 .. list-table::
    :header-rows: 1
@@ -165,8 +167,8 @@ it rebuilt, gave every result again.
    * - Clock-to-output of ``m_axis_tvalid`` at the least load, as written
      - 4.23 ns slow, 2.53 ns typical, 1.59 ns fast (rise)
    * - Liberty arcs against flat timing
-     - setup and hold within 7.3 ps, clock-to-output off by up to 52 ps at
-       the slow corner (below)
+     - setup and hold within 7.3 ps, clock-to-output within 6.1 ps at 0 to
+       200 fF of external load (below)
 
 Each Liberty view is compared with flat timing of the hand-off netlist with
 the same corner's SPEF and ``mcb_func.sdc`` on a sample of ports, on each
@@ -181,8 +183,11 @@ are ``m_axis_tvalid``, ``m_axis_tdata[0]``, ``m_axis_tdata[63]``,
 
 Both sides see an ideal edge at the ports and no source latency, and clock
 uncertainty is left out. The flat timing keeps the 5% OCV derates of the
-constraints. Each arc is compared with the worst case over the registers or
-paths that its port reaches:
+constraints. Each external load is timed in a scene of its own, with its own
+copy of the SPEF, whose constraints set that load on every output before any
+timing is done. The timer does not take up a port load that changes after
+the first timing of a scene (section 5.1). Each arc is compared with the
+worst case over the registers or paths that its port reaches:
 
 =================  ============================================================
 Arc                Flat figure
@@ -208,35 +213,50 @@ at least half of it. The differences, view less flat, are listed below
 =========  ============  ============  ==================  ==================  ==================
 Corner     Setup         Hold          Output, 0 fF        Output, 10 fF       Output, 50/200 fF
 =========  ============  ============  ==================  ==================  ==================
-``slow``   +1.4 ps       +7.3 ps       −52.4 to −38.2 ps   −1.5 to +5.6 ps     +10.1 to +27.8 ps
-``typ``    −0.7 ps       +3.5 ps       −33.9 to −23.5 ps   −1.5 to +2.6 ps     +5.2 to +17.0 ps
-``fast``   −0.6 ps       +1.8 ps       −21.1 to −15.7 ps   −0.6 to +1.9 ps     +3.0 to +9.6 ps
+``slow``   +1.4 ps       +7.3 ps       −0.8 to +5.7 ps     −1.5 to +5.6 ps     −0.8 to +6.1 ps
+``typ``    −0.7 ps       +3.5 ps       −0.9 to +4.0 ps     −1.5 to +2.6 ps     −1.0 to +4.0 ps
+``fast``   −0.6 ps       +1.8 ps       −0.2 to +2.9 ps     −0.6 to +1.9 ps     −0.4 to +2.9 ps
 =========  ============  ============  ==================  ==================  ==================
 
-The setup and hold arcs hold within the tolerance at every corner, with 24
-arcs of each kind per corner. The 128 clock-to-output arcs of each corner
-miss it at the slow and typical corners, so ``check-handoff`` fails on them.
-Beyond their first point, the tables hold the delay at an external load equal
-to the table's index, while a timer looks them up at the external load plus
-the pin's own capacitance (4.6 fF on ``m_axis_tvalid``). The view is
-therefore late by up to 28 ps at 50 fF and more. The first point of each
-table, at the pin's own capacitance, lies under the flat delay without
-external load, so the view is early by up to 52 ps there. Flat timing gives
-the same delay for every external load under 10 fF, the load that the
-constraints assume, and at 10 fF the views agree within 6 ps.
+All 24 setup, 24 hold and 128 clock-to-output arcs of each corner hold
+within the tolerance. A further item checks the flat reference itself. In
+the scene of each load, the driver of each sample output must see the
+capacitance that it sees without external load plus exactly that load, as
+read from the path report.
 
-A probe of ``m_axis_tvalid`` at the slow corner, in a session that had set
-no load on the port, gave a flat arrival of 4.438 ns without external load,
-within 1.3 ps of the view's 4.439 ns. In the check's session, which first
-reads the constraints' 10 fF, no later smaller load on the port changed the
-flat arrival (4.492 ns), and in the probe a load set from the command line
-also timed differently from the same load read from the constraints. The
-miss at zero load may therefore lie in the check's flat figure and not in
-the view. This was not resolved, and the check and its miss are kept as
-they are.
+5.1 Port loads in the flat reference
+------------------------------------
 
-The lines below are an excerpt of ``make check-handoff`` in the clean clone
-of run S6.
+Release 1.0 set each load on the port in one scene, one after another,
+after the constraints' 10 fF had been timed. The clock-to-output arcs then
+missed the tolerance by up to 52.4 ps at zero load, and lay up to 27.8 ps
+over flat timing at 50 and 200 fF. A probe of ``m_axis_tvalid`` at the slow
+corner found the cause in the flat figure at every load. A load lowered
+after the first timing of a scene is not seen at all, and a load raised
+after it replaces the port's own wire and pin capacitance (4.6 fF) instead
+of adding to it. The arrivals below are the latest rising ones, in ns.
+
+=========================================  ========  ========  ========  ========
+Flat reference                              0 fF      10 fF     50 fF     200 fF
+=========================================  ========  ========  ========  ========
+Load set before the first timing            4.4381    4.4919    4.6810    5.3656
+Constraints' 10 fF timed, then set          4.4919    4.4919    4.6600    5.3438
+No load timed, then set                     4.4381    4.4673    4.6600    5.3438
+Liberty view, derated by 1.05               4.4394    4.4932    4.6828    5.3669
+=========================================  ========  ========  ========  ========
+
+The views were right, and the check's flat figures were wrong. Taken with
+each load set before the first timing, they give 4.438 ns without external
+load, as the probe did, and the view agrees within 1.8 ps at every load.
+The views were not changed. The check now times each load in a scene of its
+own, and the damaged case that raises the outputs of ``mod0_valid`` by
+40 ps still fails on ``lib_output``. A copy of the check that wrote the
+constraints' 10 fF into every load's scene failed on ``flat_load`` at the
+fast corner, and on ``lib_output`` by up to 360 ps.
+
+The lines below are excerpts of ``make check-handoff`` in the clean clone
+of run S6 (the views) and of the timing read-back of run R11 (the Liberty
+arcs).
 
 .. code-block:: text
 
@@ -246,9 +266,12 @@ of run S6.
    PASS  netlist_final mcb.v equal to the final stage's netlist
    PASS  lib_setup    slow: 24 setup arcs within 25 ps of flat, worst +1.4 ps (s_axis_tkeep[7] rise)
    PASS  lib_hold     slow: 24 hold arcs within 25 ps of flat, worst +7.3 ps (s_axis_tlast rise)
-   FAIL  lib_output   slow: 36 of 128 clock to output arcs off flat by more than 25 ps, worst -52.4 ps (m_axis_tvalid rise max 0 pF)
-   FAIL  lib_output   typ: 27 of 128 clock to output arcs off flat by more than 25 ps, worst -33.9 ps (m_axis_tvalid rise max 0 pF)
-   PASS  lib_output   fast: 128 clock to output arcs within 25 ps of flat, worst -21.1 ps (m_axis_tdata[0] rise max 0 pF)
+   PASS  flat_load    slow: each sample output's driver sees its own net plus exactly each chip load, 4 loads a port
+   PASS  lib_output   slow: 128 clock to output arcs within 25 ps of flat, worst +6.1 ps (m_axis_tdata[0] rise max 0.05 pF)
+   PASS  flat_load    typ: each sample output's driver sees its own net plus exactly each chip load, 4 loads a port
+   PASS  lib_output   typ: 128 clock to output arcs within 25 ps of flat, worst +4.0 ps (m_axis_tlast rise max 0.2 pF)
+   PASS  flat_load    fast: each sample output's driver sees its own net plus exactly each chip load, 4 loads a port
+   PASS  lib_output   fast: 128 clock to output arcs within 25 ps of flat, worst +2.9 ps (s_axis_tready rise max 0.2 pF)
 
 Each check of the read-back was seen to fail on a damaged copy of the views,
 made in a folder of its own by the cases below from ``tests/cases``.
@@ -318,10 +341,8 @@ The following is not made or not checked:
   ``-through``. These are the crossing bounds between clocks and the bound on
   the ``scan_out`` ports, so the model is tighter than the block on those
   paths.
-- The clock-to-output tables are off flat timing by up to 52 ps at the slow
-  corner and 34 ps at the typical corner, beyond the tolerance of 25 ps, as
-  section 5 gives. Paths that start at the block's outputs should carry that
-  much margin at the chip, or be timed flat.
+- The clock-to-output tables are compared with flat timing at external
+  loads of 0, 10, 50 and 200 fF only. Beyond 200 fF the tables extrapolate.
 - The models carry clock tree path arcs (1.56 ns least and 2.54 ns most on
   ``clk_core`` at the slow corner), with which a timer takes the block's
   insertion delay out of the clock-to-output arcs while the chip's clock is

@@ -206,10 +206,10 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
 # Constraints
 # ---------------------------------------------------------------------------
 
-# Each mode gets a scene of this corner's libraries, and the model mode
-# takes the SPEF too. It reads the functional constraints without their
+# Each mode gets a scene of this corner's libraries, and the model modes
+# take the SPEF too. They read the functional constraints without their
 # driving cells, as the timing view was made, so that both see an ideal edge
-# at the ports.
+# at the ports, with no source latency and no uncertainty.
 set model_sdc [file join $work_dir mcb_func_model_$corner.sdc]
 set input  [open $func_sdc]
 set output [open $model_sdc w]
@@ -218,14 +218,47 @@ while {[gets $input line] >= 0} {
     puts $output $line
   }
 }
+puts $output "set_clock_latency -source 0 \[all_clocks\]"
+puts $output "set_clock_uncertainty 0 \[all_clocks\]"
 close $input
 close $output
 
+# Chip loads on the outputs
+# The delay calculation does not take up a port load that changes after the
+# first timing of its scene. A load raised later loses the port's own wire
+# and pin capacitance, and a load lowered later is not seen at all. Each chip
+# load therefore gets a mode of its own, whose constraints set it before any
+# timing, and a copy of the SPEF of its own.
+set chip_loads {0 0.010 0.050 0.200}
+set load_modes {}
+foreach load $chip_loads {
+  set mode load_[format %g [expr {$load * 1000}]]ff
+  set file [file join $work_dir mcb_func_${mode}_$corner.sdc]
+  set input  [open $model_sdc]
+  set output [open $file w]
+  while {[gets $input line] >= 0} {
+    if {![string match "set_load *" [string trimleft $line]]} {
+      puts $output $line
+    }
+  }
+  puts $output "set_load -pin_load $load \[all_outputs\]"
+  close $input
+  close $output
+  dict set load_modes $load [list $mode $file]
+}
+
 set sdc_faults {}
-foreach {mode file} [list func $func_sdc shift $shift_sdc model $model_sdc] {
+set mode_files [list func $func_sdc shift $shift_sdc model $model_sdc]
+foreach load $chip_loads {
+  lappend mode_files {*}[dict get $load_modes $load]
+}
+foreach {mode file} $mode_files {
   set_mode $mode
   if {$mode eq "model"} {
     define_scene $mode -mode $mode -liberty $libs -spef corner
+  } elseif {[string match "load_*" $mode]} {
+    read_spef -name $mode $spef
+    define_scene $mode -mode $mode -liberty $libs -spef $mode
   } else {
     define_scene $mode -mode $mode -liberty $libs
   }
@@ -406,12 +439,7 @@ if {[llength $pin_faults] > 0} {
 # The tolerance is half of the specification's hold uncertainty, so that a
 # chip timed with the views keeps at least half of it. The chip's loads run
 # from none to 200 fF around the 10 fF of the constraints.
-set tolerance   0.025
-set chip_loads  {0 0.010 0.050 0.200}
-
-set_mode model
-set_clock_latency -source 0 [all_clocks]
-set_clock_uncertainty 0 [all_clocks]
+set tolerance 0.025
 
 set derates {early {} late {}}
 set input [open $model_sdc]
@@ -522,14 +550,33 @@ proc flat_check {port edge delay clock_name} {
   return $worst
 }
 
-# Latest or earliest arrival at an output edge from a rising clock edge
-proc flat_output {port edge delay clock_name} {
+# Latest or earliest arrival at an output edge from a rising clock edge,
+# in the scene of one chip load
+proc flat_output {port edge delay clock_name scene} {
   set path_ends [find_timing_paths -rise_from [get_clocks $clock_name] -${edge}_to [get_ports $port] \
-                   -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -scenes model]
+                   -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -scenes $scene]
   if {[llength $path_ends] == 0} {
     return ""
   }
   return [expr {1e9 * [[lindex $path_ends 0] data_arrival_time]}]
+}
+
+# Capacitance that the port's driver sees on the latest rising path, in pF,
+# from the line above the port in a report with the capacitance column
+proc driver_load {port scene} {
+  sta::redirect_string_begin
+  report_checks -rise_to [get_ports $port] -path_delay max -scenes $scene -fields cap -digits 5
+  set lines [split [sta::redirect_string_end] "\n"]
+  for {set index 1} {$index < [llength $lines]} {incr index} {
+    if {[lrange [regexp -inline -all {\S+} [lindex $lines $index]] end-2 end] eq [list ^ $port (out)]} {
+      set fields [regexp -inline -all {\S+} [lindex $lines $index-1]]
+      if {[llength $fields] >= 5 && [lindex $fields 3] in {^ v} && [string is double -strict [lindex $fields 0]]} {
+        return [lindex $fields 0]
+      }
+      return ""
+    }
+  }
+  return ""
 }
 
 proc compare {kind name flat lib} {
@@ -596,8 +643,7 @@ foreach port $sample_outputs {
       set pin_load [dict get $view pins $port ${edge}_capacitance]
       foreach load $chip_loads {
         set value [expr {$factor * [table_value [dict get $view templates] [dict get $group tables $table] [expr {$pin_load + $load}]]}]
-        set_load -pin_load $load [get_ports $port]
-        set flat [flat_output $port $edge $delay [get_name $clock]]
+        set flat [flat_output $port $edge $delay [get_name $clock] [lindex [dict get $load_modes $load] 0]]
         compare output "$port $edge $delay [format %g $load] pF" $flat $value
         if {$port eq "m_axis_tvalid" && $delay eq "max" && $load == 0} {
           dict set tvalid_delay $edge [table_value [dict get $view templates] [dict get $group tables $table] $pin_load]
@@ -608,6 +654,35 @@ foreach port $sample_outputs {
   if {$edges == 0} {
     lappend arc_faults "$port has no clock to output arc on a rising edge"
   }
+}
+
+# The flat reference itself: in each load's scene, the driver of each
+# sample output must see the port's own capacitance plus exactly that load
+set load_faults {}
+set load_lines {}
+foreach port $sample_outputs {
+  set own ""
+  foreach load $chip_loads {
+    set seen [driver_load $port [lindex [dict get $load_modes $load] 0]]
+    if {$seen eq ""} {
+      lappend load_faults "$port at [format %g $load] pF: no driver load in the report"
+      continue
+    }
+    lappend load_lines [format "%-24s %8.4f pF external %9.5f pF at the driver" $port $load $seen]
+    if {$own eq ""} {
+      set own [expr {$seen - $load}]
+      if {$own <= 0} {
+        lappend load_faults [format "%s: driver load %.5f pF at no external load" $port $seen]
+      }
+    } elseif {abs($seen - $load - $own) > 1e-4} {
+      lappend load_faults [format "%s: driver load %.5f pF at %g pF, expected %.5f" $port $seen $load [expr {$own + $load}]]
+    }
+  }
+}
+if {[llength $load_faults] > 0} {
+  fail flat_load "$corner: [llength $load_faults] faults in the flat reference's loads: [lindex $load_faults 0]"
+} else {
+  pass flat_load "$corner: each sample output's driver sees its own net plus exactly each chip load, [llength $chip_loads] loads a port"
 }
 
 set report_file [file join $work_dir liberty_flat_$corner.rpt]
@@ -622,6 +697,10 @@ dict for {kind items} $comparisons {
       puts $report [format "%-8s %-40s %9.4f %9.4f %+9.4f" $kind $name $lib $flat $difference]
     }
   }
+}
+puts $report ""
+foreach line $load_lines {
+  puts $report $line
 }
 close $report
 
