@@ -12,8 +12,8 @@ Each finding was worked through as a concrete case. The plan was then fixed,
 and the Ljutomer-MCB Block Specification and the Ljutomer-MCB Interface
 Specification carry the fixes. A second review of the revised plan found the
 cases R2-1 to R2-5. Rows S1 and S2 were found when the interface and the
-budgets were specified. The protocol models add their findings as rows PM1
-and PM2.
+budgets were specified, and row S3 when the testbench's mutant survivors were
+traced. The protocol models add their findings as rows PM1 and PM2.
 
 2 Findings
 ==========
@@ -239,6 +239,27 @@ finding until it has.
        clock-tree stage makes the choice. The offset was raised to +0.7 ns.
      - routed hold timing and the hold-buffer share script of run R07
        (0.318% of the cell area)
+   * - S3
+     - A CRC error arrives on ``dem2`` and a read of carrier 2's CRC counter
+       follows. The specification promised the count within eight
+       ``clk_core`` cycles of the event, but named no port event to count
+       from and no cycle in which a read takes its value. From the
+       ``clk_rx2`` edge that samples header word 2 the count reaches its
+       register after up to 9.3 ``clk_core`` cycles at 40 MHz and 12.5 at
+       20 MHz, and a receiver that delays every CRC error by one ``clk_rx2``
+       cycle (mutant 25) passed every run.
+     - minor
+     - The RTL is unchanged. The Interface Specification states when a read
+       takes its value (section 6.2) and bounds each receiver event from the
+       ``clk_rxN`` edge that samples its deciding word to the acceptance of
+       the read's third word on ``s_axis`` (section 6.4). The core-side
+       counters are bounded from their port events where a port shows one,
+       and the demapper's own counters are stated to have no port bound.
+     - ``+test=config`` (CRC errors and cut segments on carrier 2 at 40 and
+       20 MHz, six phases each, reads at the bound and at the deciding edge),
+       which fails with ``tests/cases/counter_bound_late.patch`` and with
+       mutant 25. Faults 1, 3 and 4 and two drops in one cycle are not
+       tested against the bound.
    * - PM1
      - A carrier with little traffic sends markers that arrive a few numbers
        behind E, because the faster carriers have already delivered those

@@ -263,6 +263,14 @@ The value in bytes 18 to 21 is given for every opcode, the unknown ones
 included, whenever the address is listed in section 6.3, and it is zero for an
 unknown address. A command with status 1 or 2 changes no register.
 
+A command acts on the third word of its packet (bytes 16 to 23), which holds
+its address and data. A read of a counter returns the count that the counter
+holds after the first ``clk_core`` edge that follows the acceptance of this
+word on ``s_axis``. When the word is accepted while the ingress still holds
+earlier words of the packet, the count is taken up to two edges later, and
+when the packet waits behind an earlier reply, only after that reply has been
+sent.
+
 A reply goes out on the egress at the next packet boundary, so its first word
 follows the tlast word of the packet that is open when it is ready.
 From the cycle in which a command is complete until the last word of its reply
@@ -352,9 +360,55 @@ what looks like one step. Because the reset lowers ``rx_up`` in the same
 instant, the move is not counted, and a receiver reset leaves the counters of
 its carrier unchanged. A receiver makes no new event until it runs again, so
 no event is lost to its reset. Note that a drop which a running receiver
-counts as it stops for the restart after a core reset can go uncounted. Every
-event reaches its counter within eight ``clk_core`` cycles, and two drops in
-one ``clk_rxN`` cycle reach it in consecutive ``clk_rxN`` cycles.
+counts as it stops for the restart after a core reset can go uncounted.
+
+A receiver event is in the reply of every read whose third word is accepted
+on ``s_axis`` at least N ``clk_rxN`` cycles plus four ``clk_core`` cycles plus
+2 ns after the rising edge of ``clk_rxN`` that samples the word deciding the
+event. A read whose third word is accepted earlier may or may not show it.
+The 2 ns covers the crossing of the count into ``clk_core``, because a
+``clk_core`` edge that comes less than 2 ns after the ``clk_rxN`` edge that
+loads the count may not capture it. The deciding word and N of each event are
+listed below, with the faults numbered as in section 8.1.
+
+==================================  =======  =========================================  ===
+Event                               Counter  Deciding word on ``demN``                  N
+==================================  =======  =========================================  ===
+Header failing its CRC              CRC      Header word 2                              1
+Fault 1, length out of range        drops    Header word 2                              1
+Fault 2, cut short                  drops    The word with ``demN_start`` that cuts it  1
+Fault 3, no free slot               drops    First payload word                         1
+Fault 4, no room towards the core   drops    Last payload word, or word 2 of a marker   3
+==================================  =======  =========================================  ===
+
+When two drops fall in one ``clk_rxN`` cycle, the second is counted one
+``clk_rxN`` cycle after the first, and its N is one larger.
+
+The other counters count on ``clk_core``. Where a port shows the event, the
+reply includes it as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Counter
+     - The reply includes the event when the read's third word is accepted
+   * - sent
+     - At or after the ``clk_core`` edge that transfers header word 0 on
+       ``modc``
+   * - PACKETS_OUT, and TRUNCATED for an egress packet
+     - At or after the edge that transfers the packet's tlast word on
+       ``m_axis``
+   * - PACKETS_IN, CONFIG_PACKETS, INGRESS_DROPS, and TRUNCATED for an
+       ingress cut
+     - After the packet's tlast word, the read being a later packet on
+       ``s_axis``
+
+The received, late and lost counters, SKIPS, NOSOP_DISCARDS and MAX_WAIT count
+decisions inside the demapper, which no port shows in a known cycle. Each
+decision reaches its counter two ``clk_core`` cycles after it is made, but
+that cannot be checked at the ports, and no bound from a port event is
+specified for these counters.
 
 7 Mapper
 ========

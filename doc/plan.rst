@@ -284,6 +284,55 @@ registers and builds one reply at a time, and ``mcb_egress`` sends it at the
 next packet boundary while the reader is stalled. ``mcb_counters`` holds the
 statistics counters and accumulates the Gray-coded receiver counts.
 
+A counter read is timed from the third word of its command, which holds the
+address. The ingress registers the word at the ``clk_core`` edge T that
+accepts it on ``s_axis``. When the ingress holds no earlier word of the
+packet, ``mcb_config`` captures the command at T + 1, the counter value is
+registered at T + 2 and loaded into the reply at T + 3. The reply therefore
+holds the counter as it stands after edge T + 1.
+
+Each receiver counts its CRC failures and drops in binary and sends each count
+to the core as an 8-bit Gray code (section 6.1). The path of one event is
+listed below, where R is the ``clk_rxN`` edge that samples the deciding word
+and C is the first ``clk_core`` edge that captures the new count.
+
+======  ==========  =========================================================
+Edge    Clock       Register loaded
+======  ==========  =========================================================
+R       clk_rxN     Port register, with the deciding word
+R + 1   clk_rxN     Gray count
+C       clk_core    First synchronizer stage
+C + 1   clk_core    Second synchronizer stage
+C + 2   clk_core    Binary value
+C + 3   clk_core    Single step against the previous value
+C + 4   clk_core    Step, qualified by ``rx_up`` as the carrier core sees it
+C + 5   clk_core    Counter
+======  ==========  =========================================================
+
+A descriptor that finds no room towards the core is refused two ``clk_rxN``
+edges later than the parse faults, because the push waits one cycle behind
+the last row write and is refused in the cycle after that, so its Gray count
+is loaded at R + 3. A second drop in the same cycle is owed to the next one.
+
+The reply holds the event when C + 5 is at or before T + 1, that is when T is
+at or after C + 4. C is the first ``clk_core`` edge that comes at least a
+crossing time after R + 1, and in the RTL the first edge after it. Static
+timing of the hand-off netlist with its extracted parasitics, from the routed
+database of R10 and S6, with both clocks taken from their ports and no OCV,
+gives a crossing time of at most 0.79 ns. A ``clk_core`` edge that comes that
+long after the ``clk_rxN`` edge still meets the setup time of the first stage.
+The figure is that of receiver 2's CRC count at the slow corner, and the fast
+corner gives 0.24 ns. With 2 ns allowed for the crossing, every ``clk_core``
+edge at or after R plus one ``clk_rxN`` cycle plus four ``clk_core`` cycles
+plus 2 ns is at or after C + 4. That is the bound of the Ljutomer-MCB
+Interface Specification, section 6.4, which comes to 57.8 ns at 40 MHz and
+82.8 ns at 20 MHz. Where C comes 2 ns or more after R + 1, about three
+quarters of the phases between the clocks, the bound falls exactly on C + 4,
+so a further register on the path makes a read at the bound miss the event.
+From R to the counter register the RTL takes at most one ``clk_rxN`` cycle and
+six ``clk_core`` cycles, which is 71.2 ns (9.3 ``clk_core`` cycles) at 40 MHz
+and 96.2 ns (12.5 cycles) at 20 MHz.
+
 4 Performance
 =============
 
@@ -801,7 +850,7 @@ Run                            Content
 ``+test=mapper``               Stuck modulator, disabled carriers, weights, full timeout,
                                single packets swept across the marker interval
 ``+test=config``               Registers, counters, bad commands, replies among data packets,
-                               port latency
+                               port latency, counter read bound at 40 and 20 MHz
 ``+test=resets``               Each reset alone and together at minimum length, resets swept
                                across a crossing
 ``+test=resets +seed=2``       The same with another seed

@@ -128,11 +128,18 @@ module mcb_tb;
     end
   end
 
+  // A shift lengthens the next half period once, to set the phase of a
+  // receiver clock against clk_core
+  real rx_shift [CARRIERS] = '{0.0, 0.0, 0.0, 0.0};
+
   for (genvar c = 0; c < CARRIERS; c++) begin : g_rx_clock
     initial begin
+      real shift;
       #(1.3 + 2.9 * c);
       forever begin
-        #(rx_period[c] / 2.0);
+        shift = rx_shift[c];
+        rx_shift[c] = 0.0;
+        #(rx_period[c] / 2.0 + shift);
         clk_rx[c] = ~clk_rx[c];
       end
     end
@@ -436,6 +443,8 @@ module mcb_tb;
   int            ingress_word = 0;
   int            ingress_gap_permille = 0;
   bit            ingress_hold = 0;
+  // Word of the current packet that the driver holds back, -1 for none
+  int            ingress_stop_word = -1;
   bit            s_fire = 0;
   int unsigned   next_packet_id = 1;
   int            config_accepted = 0;
@@ -640,7 +649,7 @@ module mcb_tb;
         ingress_word = 0;
       end
 
-      if (ingress_busy && !s_tvalid_drive) begin
+      if (ingress_busy && !s_tvalid_drive && ingress_word != ingress_stop_word) begin
         if (!chance(ingress_gap_permille))
           drive_ingress_word();
       end
@@ -2939,6 +2948,7 @@ module mcb_tb;
       latency_check();
       read_counters("config counters at the end");
       counter_reset_check();
+      counter_bound_check();
     endtask
 
     // A receiver reset leaves its carrier's counters unchanged.
@@ -3007,6 +3017,225 @@ module mcb_tb;
 
       quick_link();
       clean_phase("after the receiver 2 resets", 4);
+    endtask
+
+    // =======================================================================
+    // Counter read bound of the receiver events
+    // =======================================================================
+
+    // A receiver event is in every read whose third word is accepted one
+    // clk_rx cycle plus four clk_core cycles plus this allowance after the
+    // edge that samples the deciding word.
+    localparam longint COUNTER_ALLOWANCE_PS = 2000;
+
+    longint      bound_core_edge_ps;
+    longint      bound_core_cycle_ps;
+    longint      bound_rx_cycle_ps;
+    logic [15:0] bound_third_word;
+
+    // The simulator returns now_ps() in whole nanoseconds, which is too
+    // coarse for the phase, so the time is read through a real variable.
+    function longint exact_ps();
+      real now_ns;
+      now_ns = $realtime;
+      return longint'(now_ns * 1000.0);
+    endfunction
+
+    function longint next_core_edge(longint time_ps);
+      longint cycles;
+      cycles = (time_ps - bound_core_edge_ps + bound_core_cycle_ps - 1) / bound_core_cycle_ps;
+      return bound_core_edge_ps + cycles * bound_core_cycle_ps;
+    endfunction
+
+    // Counter read that stops before its third word, the one holding byte 21
+    task start_held_read(logic [15:0] address, int length);
+      longint deadline;
+      wait_replies();
+      wait_ingress_idle();
+      diagnostic_values.delete();
+      ingress_stop_word = 2;
+      queue_command(OPCODE_READ, address, 32'h0, length);
+      deadline = exact_ps() + 2000000;
+      while (!(ingress_busy && ingress_word == 2) && exact_ps() < deadline)
+        wait_core(1);
+      if (!(ingress_busy && ingress_word == 2))
+        error("counter bound: the first two words of a read were not accepted");
+      // The configuration block takes both words before the third arrives
+      wait_core(6);
+    endtask
+
+    // The third word is driven in the cycle before the edge and must be
+    // accepted at it
+    task release_held_read(longint edge_ps);
+      longint wait_ps;
+      wait_ps = edge_ps - bound_core_cycle_ps - exact_ps();
+      if (wait_ps < 0) begin
+        error($sformatf("counter bound: a read due at %0.3f us was released too late", edge_ps / 1.0e6));
+        ingress_stop_word = -1;
+      end else begin
+        #(real'(wait_ps) / 1000.0);
+        ingress_stop_word = -1;
+        #(real'(bound_core_cycle_ps) / 1000.0);
+        if (!s_fire || ingress_word != 2)
+          error($sformatf("counter bound: the third word of a read was not accepted at %0.3f us",
+                          edge_ps / 1.0e6));
+      end
+    endtask
+
+    task held_read_value(output logic [31:0] value);
+      wait_replies();
+      value = 32'hFFFF_FFFF;
+      if (diagnostic_values.size() != 1)
+        error($sformatf("counter bound: %0d replies to one read", diagnostic_values.size()));
+      else
+        value = diagnostic_values[0];
+    endtask
+
+    // Receiver clock shifted so that the clk_rx edge after the one sampling
+    // the third injected word comes phase_ps after a clk_core edge. Returns
+    // at the rising edge where the frame is to be injected.
+    task align_receiver(int c, longint phase_ps, output longint decide_ps);
+      longint rx_edge_ps;
+      longint load_ps;
+      longint shift_ps;
+      @(posedge clk_core);
+      bound_core_edge_ps = exact_ps();
+      @(posedge clk_core);
+      bound_core_cycle_ps = exact_ps() - bound_core_edge_ps;
+      @(posedge clk_rx[c]);
+      rx_edge_ps = exact_ps();
+      @(posedge clk_rx[c]);
+      bound_rx_cycle_ps = exact_ps() - rx_edge_ps;
+      rx_edge_ps = exact_ps();
+
+      // A shift set inside the high phase delays the next rising edge. The
+      // frame goes in at that edge and its third word is sampled three
+      // cycles later.
+      #1;
+      load_ps = rx_edge_ps + 5 * bound_rx_cycle_ps;
+      shift_ps = (phase_ps - (load_ps - bound_core_edge_ps)) % bound_core_cycle_ps;
+      if (shift_ps < 0)
+        shift_ps += bound_core_cycle_ps;
+      rx_shift[c] = real'(shift_ps) / 1000.0;
+      decide_ps = rx_edge_ps + 4 * bound_rx_cycle_ps + shift_ps;
+      @(posedge clk_rx[c]);
+    endtask
+
+    // A CRC error, or a cut segment and a CRC error. The third word decides
+    // the event that the check reads in both cases.
+    function void inject_counter_event(int c, bit drop);
+      word_queue_t frame;
+      frame = crc_error_frame(16'h0000);
+      if (drop) begin
+        inject_frame(c, cut_frame(16'h0000));
+        bump_counter(carrier_counter_address(c, COUNTER_DROP));
+        bound_third_word = frame[0];
+      end else begin
+        bound_third_word = frame[2];
+      end
+      inject_frame(c, frame);
+      bump_counter(carrier_counter_address(c, COUNTER_CRC_ERROR));
+    endfunction
+
+    task check_deciding_word(int c, bit drop, longint decide_ps);
+      #(real'(decide_ps - exact_ps() - 100) / 1000.0);
+      @(posedge clk_rx[c]);
+      if (exact_ps() != decide_ps || dem_valid[c] !== 1'b1 || dem_start[c] !== drop
+          || dem_data[c] !== bound_third_word)
+        error($sformatf("counter bound: the deciding word of carrier %0d was not sampled at %0.3f us",
+                        c, decide_ps / 1.0e6));
+    endtask
+
+    // A read taken at the deciding edge must not show the event. A read at
+    // the bound must show it and the event before it.
+    task counter_bound_point(int c, bit drop, longint phase_ps, inout logic [31:0] count);
+      logic [15:0] address;
+      longint decide_ps;
+      longint edge_ps;
+      logic [31:0] value;
+      string event_name;
+      string label;
+      address = carrier_counter_address(c, drop ? COUNTER_DROP : COUNTER_CRC_ERROR);
+      if (drop)
+        event_name = "cut segment";
+      else
+        event_name = "CRC error";
+      label = $sformatf("counter bound, %s on carrier %0d at %0.0f MHz, phase %0.2f ns", event_name, c,
+                        1000.0 / rx_period[c], phase_ps / 1000.0);
+
+      start_held_read(address, 64);
+      align_receiver(c, phase_ps, decide_ps);
+      inject_counter_event(c, drop);
+      edge_ps = next_core_edge(decide_ps);
+      fork
+        check_deciding_word(c, drop, decide_ps);
+        release_held_read(edge_ps);
+      join
+      held_read_value(value);
+      if (value != count)
+        error($sformatf("%s: a read at the deciding edge reads %0d, expected %0d", label, value, count));
+
+      start_held_read(address, COMMAND_BYTES);
+      align_receiver(c, phase_ps, decide_ps);
+      inject_counter_event(c, drop);
+      edge_ps = next_core_edge(decide_ps + bound_rx_cycle_ps + 4 * bound_core_cycle_ps + COUNTER_ALLOWANCE_PS);
+      fork
+        check_deciding_word(c, drop, decide_ps);
+        release_held_read(edge_ps);
+      join
+      held_read_value(value);
+      if (value != count + 32'd2)
+        error($sformatf("%s: a read %0.2f ns after the deciding edge reads %0d, expected %0d", label,
+                        (edge_ps - decide_ps) / 1000.0, value, count + 32'd2));
+      count = count + 32'd2;
+    endtask
+
+    // CRC errors and cut segments on carrier 2 at 40 and 20 MHz, swept over
+    // the phase between its clock and clk_core
+    task counter_bound_check();
+      real         rates [2] = '{25.0, 50.0};
+      real         fractions [6] = '{0.05, 0.26, 0.5, 0.72, 0.86, 0.96};
+      logic [31:0] counts [2];
+      real         run_period;
+      int          errors_before;
+      int          c;
+      c = 2;
+      run_period = rx_period[c];
+
+      // Nothing else on the carrier, which must not be declared lost meanwhile
+      set_timeouts(gap_cycles, 1000000, marker_cycles);
+      carrier[c].silent = 1;
+      while (carrier[c].line.size() > 0)
+        wait_core(16);
+
+      diagnostic_read = 1;
+      for (int kind = 0; kind < 2; kind++) begin
+        diagnostic_values.delete();
+        config_read(carrier_counter_address(c, kind == 1 ? COUNTER_DROP : COUNTER_CRC_ERROR));
+        held_read_value(counts[kind]);
+      end
+
+      foreach (rates[r]) begin
+        rx_period[c] = rates[r];
+        wait_core(20);
+        errors_before = error_count;
+        foreach (fractions[p]) begin
+          longint phase_ps;
+          phase_ps = longint'(fractions[p] * core_period * 1000.0);
+          counter_bound_point(c, 0, phase_ps, counts[0]);
+          counter_bound_point(c, 1, phase_ps, counts[1]);
+          // The cut segment is followed by a CRC error
+          counts[0] = counts[0] + 32'd2;
+        end
+        if (error_count == errors_before)
+          note($sformatf("counter bound at %0.0f MHz: every event in the reads at the bound, none at the deciding edge (%0d phases)",
+                         1000.0 / rates[r], $size(fractions)));
+      end
+      diagnostic_read = 0;
+
+      carrier[c].silent = 0;
+      rx_period[c] = run_period;
+      quick_link();
     endtask
 
     // End-to-end latency of single segments on an idle egress, from the
