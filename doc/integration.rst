@@ -263,7 +263,10 @@ clk_rx3     1.566 (0.691) ns          0.083 (0.047) ns          2.7 ns
 The limits are the specification's: insertion delay 3.0 ns on ``clk_core``
 and 2.7 ns on each ``clk_rxN``, and skew 0.6 ns. The block's Liberty views
 include the insertion delay in their arcs, so the chip balances its tree to
-the block's clock ports and needs no latency of its own for the block.
+the block's clock ports and needs no latency of its own for the block. On
+the sampled ports their setup, hold and clock-to-output arcs agree with flat
+timing of the netlist and SPEF within 7.3 ps at every corner, the outputs at
+external loads of 0 to 200 fF (Ljutomer-MCB Hand-off Views, section 5).
 
 The block's GDS holds filler cells but no metal fill. The chip adds metal
 fill over the block and checks density, which the block's own checks leave
