@@ -254,9 +254,9 @@ own, and the damaged case that raises the outputs of ``mod0_valid`` by
 constraints' 10 fF into every load's scene failed on ``flat_load`` at the
 fast corner, and on ``lib_output`` by up to 360 ps.
 
-The lines below are excerpts of ``make check-handoff`` in the clean clone
-of run S6 (the views) and of the timing read-back of run R11 (the Liberty
-arcs).
+The lines below are an excerpt of ``make check-handoff`` in a clean clone
+of commit 69b1df7 (release 1.0.1), on the database that ``make finish``
+rebuilt there, with the same final DEF by SHA-256 as R10.
 
 .. code-block:: text
 
@@ -264,9 +264,9 @@ arcs).
    PASS  gds_sram     RM_IHPSG13_2P_512x32_c2_bm_bist: 8 placed, shapes on all 27 layers of the kit's cell, 174 cells equal to the kit
    PASS  abs_pins     343 signal pins and 2 supply pins equal to the DEF by name, direction, use and signal pin shapes
    PASS  netlist_final mcb.v equal to the final stage's netlist
+   PASS  flat_load    slow: each sample output's driver sees its own net plus exactly each chip load, 4 loads a port
    PASS  lib_setup    slow: 24 setup arcs within 25 ps of flat, worst +1.4 ps (s_axis_tkeep[7] rise)
    PASS  lib_hold     slow: 24 hold arcs within 25 ps of flat, worst +7.3 ps (s_axis_tlast rise)
-   PASS  flat_load    slow: each sample output's driver sees its own net plus exactly each chip load, 4 loads a port
    PASS  lib_output   slow: 128 clock to output arcs within 25 ps of flat, worst +6.1 ps (m_axis_tdata[0] rise max 0.05 pF)
    PASS  flat_load    typ: each sample output's driver sees its own net plus exactly each chip load, 4 loads a port
    PASS  lib_output   typ: 128 clock to output arcs within 25 ps of flat, worst +4.0 ps (m_axis_tlast rise max 0.2 pF)
@@ -326,9 +326,10 @@ File                   Size            Made by
 ``mcb_*.lib``          1.1 MB          one session a corner, 8 to 9 s, 1.0 GB
 =====================  ==============  ========================================
 
-The whole target took 117 s. ``check-handoff`` took 16 min 42 s, of which
-the read-back of the views took 3 min 27 s and the 23 damaged cases the
-rest.
+The whole target took 117 s. With four more scenes in each timing read-back,
+``check-handoff`` on four threads took 47 min in the clean clone of release
+1.0.1, against 16 min 42 s before. Most of it is spent on the timing sessions
+of the eleven damaged cases that read Liberty, SDC, SPEF or the netlist.
 
 6 Limits of the views
 =====================

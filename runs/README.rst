@@ -22,7 +22,7 @@ R07   routed, ECO, GDS             +0.275    0.000     +0.070    0        0     
 R08   routed, ECO, GDS; S4, S5     +0.270    0.000     +0.080    0        0        91,036 3,705,504    r08_final.rst
 R09   bench time, mutant survivors n/a       n/a       n/a       n/a      n/a      n/a    n/a          r09_bench.rst
 R10   routed, ECO, GDS; T1, S6, S7 +0.270    0.000     +0.080    0        0        91,036 3,705,504    r10_closure.rst
-R11   hand-off read-back, bench    n/a       n/a       n/a       n/a      n/a      n/a    n/a          r11_release_1_0_1.rst
+R11   read-back, bench; S8, S9     n/a       n/a       n/a       n/a      n/a      n/a    n/a          r11_release_1_0_1.rst
 ===== ============================ ========= ========= ========= ======== ======== ====== ============ ======================
 
 The final timing record of the signed-off database, with the slack of each

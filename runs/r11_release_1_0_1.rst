@@ -105,3 +105,42 @@ of S6 and differs from the committed one in that line only. ``make
 check-paths`` fails on a machine folder in the README, ``doc/``, ``runs/``
 and the tools notes, and on its case in ``tests/cases``. It found one more in
 the tools notes, which now name the sign-off command's folder in words.
+
+5 Release runs
+==============
+
+Each run below used a clean clone of commit 69b1df7 with an empty home
+folder. S8 is ``make signoff``, which rebuilt every stage, ran the sign-off
+command and then the project's own checks. S9 is ``make finish`` and
+``signoff run signoff/mcb.toml --release -j 6`` in a second clone. The
+read-back is ``make check-handoff`` in a third clone, and CI is ``.ci/run``
+in a fourth. A first ``make signoff`` run beside S9 was stopped by the
+machine's out-of-memory killer during its sign-off command, with two
+sign-off runs and a read-back loaded at once, and was left out. S8 was then
+run with S9 finished.
+
+======================================  ==========================================  ========
+Check                                   Result                                      Time
+======================================  ==========================================  ========
+S8, sign-off command                    SIGNOFF PASS, 29 checks passed, record      59 min
+                                        16 of 16, DRC with the extra rules
+S8, own checks                          all passed, exit 0, working tree unchanged  20 min
+S9, release                             SIGNOFF PASS, 29 checks passed, record      31 min
+                                        16 of 16, DRC without the extra rules
+Final DEF of S8 and S9, SHA-256         7b2b0d45..., equal to release 1.0's
+``make check-handoff``                  48 items passed, 23 damaged cases fail on   47 min
+                                        their items, exit 0
+``.ci/run``                             ci: 8 passed, 0 failed                      20 min
+======================================  ==========================================  ========
+
+Every sign-off figure equals that of S6: setup +0.205 ns and hold +0.046 ns,
+IR drop 0.19% and 0.21%, power 78.4 mW (estimate), 2326 Mb/s, die
+5,928,574 um2. Mutants are now 27 of 30 over all modules (90%) and 19 of 20
+in control logic (95%), because the counter bound check catches mutant 25.
+The survivors are 11, 15, 16 and 98. ``make signoff`` regenerated
+``runs/timing_record.rst`` and ``doc/offsets.rst`` in the clone, and both
+came out equal to the committed files. The sign-off command counts 29 checks
+here and 30 in S7, because these clones have no copy of the locked limits
+beside them, so its lock check was not applicable. The committed
+``signoff/mcb.limits.toml`` was compared by hand with the locked copy and is
+identical.
