@@ -13,6 +13,10 @@ SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 # Words: output folder, scoreboard entries
 synth_run = gatesyn $(SYNTH_SCRIPT) $(1) $(2) $(SYNTH_THREADS)
 
+# The same script on a patched copy of the sources, run inside the copy
+# Words: copy folder, output folder, scoreboard entries
+synth_run_in = cd $(1) && gatesyn $(CURDIR)/$(SYNTH_SCRIPT) $(CURDIR)/$(2) $(3) $(SYNTH_THREADS)
+
 # ---------------------------------------------------------------------------
 # Place and route
 # ---------------------------------------------------------------------------
