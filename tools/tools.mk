@@ -45,3 +45,7 @@ EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 
 # Words: netlist, synthesis stages or none, work folder, scoreboard entries
 equiv_run = tools/equiv.sh $(1) $(2) $(3) $(4)
+
+# The same check inside a patched copy of the sources, against its RTL
+# Words: copy folder, netlist, synthesis stages, work folder, scoreboard entries
+equiv_run_in = cd $(1) && $(CURDIR)/tools/equiv.sh $(CURDIR)/$(2) $(CURDIR)/$(3) $(CURDIR)/$(4) $(5)
