@@ -28,7 +28,7 @@ PLACED_DEF   ?= $(FLOW_BUILD)/3_place.def
 ROUTED_NET   ?= $(FLOW_BUILD)/5_route.v
 SIGNOFF_CONF := signoff/mcb.toml
 
-.PHONY: all synth $(STAGES) equiv equiv-synth bench function sizes xcheck scan-shift check-floorplan check-route check-timing power-sources check-power-sources offset-table timing-record check-paths picture early ci signoff clean FORCE
+.PHONY: eco-src eco-synth eco-equiv-synth eco-changes eco-bench eco-function all synth $(STAGES) equiv equiv-synth bench function sizes xcheck scan-shift check-floorplan check-route check-timing power-sources check-power-sources offset-table timing-record check-paths picture early ci signoff clean FORCE
 
 all: finish
 
@@ -101,6 +101,62 @@ $(eval $(call stage_rules,eco,$(STAMPS)/route.done))
 $(eval $(call stage_rules,finish,$(STAMPS)/eco.done))
 
 include flow/handoff.mk
+
+# ---------------------------------------------------------------------------
+# Revision 1.1 ECO: memory BIST
+# ---------------------------------------------------------------------------
+
+# The 1.0 sources stay as they are. The ECO applies eco/mbist.patch to a copy
+# of the RTL, bench, constraints and file list, and synthesizes that copy.
+ECO_BUILD := build/eco
+ECO_SRC   := $(ECO_BUILD)/src
+ECO_SYNTH := $(ECO_BUILD)/synth
+ECO_PATCH := eco/mbist.patch
+
+ECO_SRC_INPUTS = $(RTL) $(sort $(wildcard tb/*.sv)) $(SDC) design.json $(ECO_PATCH)
+
+$(ECO_SRC)/src.hash: FORCE
+	$(call write_hash,$(ECO_SRC_INPUTS),)
+
+$(ECO_SRC)/src.done: $(ECO_SRC)/src.hash
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/constraints $(ECO_SRC)/design.json $@
+	cp -r rtl tb constraints design.json $(ECO_SRC)/
+	patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
+	sed -i 's#"\(rtl\|tb\)/#"$(ECO_SRC)/\1/#g; s#"inc": \["tb"\]#"inc": ["$(ECO_SRC)/tb"]#' $(ECO_SRC)/design.json
+	cp $< $@
+
+eco-src: $(ECO_SRC)/src.done
+
+$(ECO_SYNTH)/synth.hash: $(ECO_SRC)/src.done FORCE
+	$(call write_hash,$(ECO_SRC)/src.done $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_SETTINGS))
+
+$(ECO_SYNTH)/mcb.v: $(ECO_SYNTH)/synth.hash
+	rm -rf $(ECO_SYNTH)/stages $@
+	$(call synth_run_in,$(ECO_SRC),$(ECO_SYNTH),$(SB_ENTRIES)) > $(CURDIR)/$(ECO_SYNTH)/synth.log 2>&1 \
+	    || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
+
+eco-synth: $(ECO_SYNTH)/mcb.v
+
+# The change list against the 1.0 netlist, then once on the 1.0 netlist
+# against itself, which must fail because it adds nothing.
+eco-changes: synth eco-synth
+	python3 scripts/eco_changes.py $(SYNTH_DIR)/mcb.v $(ECO_SYNTH)/mcb.v $(ECO_BUILD)/changes.rst
+	@if python3 scripts/eco_changes.py $(SYNTH_DIR)/mcb.v $(SYNTH_DIR)/mcb.v $(ECO_BUILD)/case_changes.rst > /dev/null; then \
+	    echo "eco-changes: the 1.0 netlist passed against itself, a failure was expected"; exit 1; \
+	fi; \
+	echo "eco-changes: the 1.0 netlist against itself fails as expected"
+
+eco-equiv-synth: eco-synth
+	$(call equiv_run_in,$(ECO_SRC),$(ECO_SYNTH)/mcb.v,$(ECO_SYNTH)/stages,build/equiv/eco_synth,$(SB_ENTRIES))
+
+# The ECO's bench, coverage and mutants on the patched copy
+ECO_CONF := signoff/mcb_eco.toml
+
+eco-bench: eco-src
+	signoff run $(ECO_CONF) --only lock,design,bench --out build/signoff/mcb_eco_bench
+
+eco-function: eco-src
+	signoff run $(ECO_CONF) --only design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/mcb_eco_function
 
 # ---------------------------------------------------------------------------
 # Equivalence
@@ -260,6 +316,8 @@ ci:
 	count() { if $(MAKE) $$1; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$1 failed"; return 1; fi; }; \
 	count check-paths; \
 	count function; \
+	count eco-bench; \
+	count eco-changes; \
 	if count $(lastword $(CI_STAGES)); then \
 	    for check in early check-floorplan check-route check-power-sources $(CI_EQUIV); do count $$check; done; \
 	else \
@@ -283,6 +341,6 @@ signoff: clean
 	exit $$status
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_BUILD) build/equiv build/handoff $(TIMING_WORK)
+	rm -rf $(SYNTH_DIR) $(FLOW_BUILD) $(ECO_BUILD) build/equiv build/handoff $(TIMING_WORK)
 
 FORCE:
