@@ -2949,6 +2949,7 @@ module mcb_tb;
       read_counters("config counters at the end");
       counter_reset_check();
       counter_bound_check();
+      drop_bound_check();
     endtask
 
     // A receiver reset leaves its carrier's counters unchanged.
@@ -3031,7 +3032,8 @@ module mcb_tb;
     longint      bound_core_edge_ps;
     longint      bound_core_cycle_ps;
     longint      bound_rx_cycle_ps;
-    logic [15:0] bound_third_word;
+    logic [15:0] bound_deciding_word;
+    logic        bound_deciding_start;
 
     // The simulator returns now_ps() in whole nanoseconds, which is too
     // coarse for the phase, so the time is read through a real variable.
@@ -3091,10 +3093,11 @@ module mcb_tb;
         value = diagnostic_values[0];
     endtask
 
-    // Receiver clock shifted so that the clk_rx edge after the one sampling
-    // the third injected word comes phase_ps after a clk_core edge. Returns
-    // at the rising edge where the frame is to be injected.
-    task align_receiver(int c, longint phase_ps, output longint decide_ps);
+    // Receiver clock shifted so that the clk_rx edge that loads the count,
+    // load_cycles after the one sampling injected word decide_index, comes
+    // phase_ps after a clk_core edge. Returns at the rising edge where the
+    // frame is to be injected.
+    task align_receiver(int c, longint phase_ps, int decide_index, int load_cycles, output longint decide_ps);
       longint rx_edge_ps;
       longint load_ps;
       longint shift_ps;
@@ -3109,15 +3112,15 @@ module mcb_tb;
       rx_edge_ps = exact_ps();
 
       // A shift set inside the high phase delays the next rising edge. The
-      // frame goes in at that edge and its third word is sampled three
-      // cycles later.
+      // frame goes in at that edge and its first word is sampled one cycle
+      // later.
       #1;
-      load_ps = rx_edge_ps + 5 * bound_rx_cycle_ps;
+      load_ps = rx_edge_ps + (2 + decide_index + load_cycles) * bound_rx_cycle_ps;
       shift_ps = (phase_ps - (load_ps - bound_core_edge_ps)) % bound_core_cycle_ps;
       if (shift_ps < 0)
         shift_ps += bound_core_cycle_ps;
       rx_shift[c] = real'(shift_ps) / 1000.0;
-      decide_ps = rx_edge_ps + 4 * bound_rx_cycle_ps + shift_ps;
+      decide_ps = rx_edge_ps + (2 + decide_index) * bound_rx_cycle_ps + shift_ps;
       @(posedge clk_rx[c]);
     endtask
 
@@ -3129,19 +3132,20 @@ module mcb_tb;
       if (drop) begin
         inject_frame(c, cut_frame(16'h0000));
         bump_counter(carrier_counter_address(c, COUNTER_DROP));
-        bound_third_word = frame[0];
+        bound_deciding_word = frame[0];
       end else begin
-        bound_third_word = frame[2];
+        bound_deciding_word = frame[2];
       end
+      bound_deciding_start = drop;
       inject_frame(c, frame);
       bump_counter(carrier_counter_address(c, COUNTER_CRC_ERROR));
     endfunction
 
-    task check_deciding_word(int c, bit drop, longint decide_ps);
+    task check_deciding_word(int c, longint decide_ps);
       #(real'(decide_ps - exact_ps() - 100) / 1000.0);
       @(posedge clk_rx[c]);
-      if (exact_ps() != decide_ps || dem_valid[c] !== 1'b1 || dem_start[c] !== drop
-          || dem_data[c] !== bound_third_word)
+      if (exact_ps() != decide_ps || dem_valid[c] !== 1'b1 || dem_start[c] !== bound_deciding_start
+          || dem_data[c] !== bound_deciding_word)
         error($sformatf("counter bound: the deciding word of carrier %0d was not sampled at %0.3f us",
                         c, decide_ps / 1.0e6));
     endtask
@@ -3164,11 +3168,11 @@ module mcb_tb;
                         1000.0 / rx_period[c], phase_ps / 1000.0);
 
       start_held_read(address, 64);
-      align_receiver(c, phase_ps, decide_ps);
+      align_receiver(c, phase_ps, 2, 1, decide_ps);
       inject_counter_event(c, drop);
       edge_ps = next_core_edge(decide_ps);
       fork
-        check_deciding_word(c, drop, decide_ps);
+        check_deciding_word(c, decide_ps);
         release_held_read(edge_ps);
       join
       held_read_value(value);
@@ -3176,11 +3180,11 @@ module mcb_tb;
         error($sformatf("%s: a read at the deciding edge reads %0d, expected %0d", label, value, count));
 
       start_held_read(address, COMMAND_BYTES);
-      align_receiver(c, phase_ps, decide_ps);
+      align_receiver(c, phase_ps, 2, 1, decide_ps);
       inject_counter_event(c, drop);
       edge_ps = next_core_edge(decide_ps + bound_rx_cycle_ps + 4 * bound_core_cycle_ps + COUNTER_ALLOWANCE_PS);
       fork
-        check_deciding_word(c, drop, decide_ps);
+        check_deciding_word(c, decide_ps);
         release_held_read(edge_ps);
       join
       held_read_value(value);
@@ -3236,6 +3240,234 @@ module mcb_tb;
       carrier[c].silent = 0;
       rx_period[c] = run_period;
       quick_link();
+    endtask
+
+    // Drop events: bad length, no free slot, refused descriptor, and a
+    // refused marker cut in the same receiver cycle
+    localparam int DROP_LENGTH  = 0;
+    localparam int DROP_SLOT    = 1;
+    localparam int DROP_REFUSED = 2;
+    localparam int DROP_PAIR    = 3;
+
+    function string drop_event_name(int kind);
+      case (kind)
+        DROP_LENGTH:  return "length out of range";
+        DROP_SLOT:    return "no free slot";
+        DROP_REFUSED: return "descriptor refused";
+        default:      return "refused marker and cut";
+      endcase
+    endfunction
+
+    int bound_frame_sizes [$];
+
+    // Frames of one drop event back to back, their sizes in
+    // bound_frame_sizes, and the index of the deciding word
+    function word_queue_t drop_event_stream(int c, int kind, output int decide_index);
+      word_queue_t stream;
+      word_queue_t frame;
+      byte_queue_t no_payload;
+      byte_queue_t payload;
+      logic [15:0] seq;
+      logic [15:0] flags;
+      seq = seq_from_linear(far_next_pos, sb_entries);
+      case (kind)
+        DROP_LENGTH: begin
+          flags = flags_word(1, 1, 0, chance(500) ? 0 : random_range(65, 127));
+          stream.push_back(seq);
+          stream.push_back(flags);
+          stream.push_back(crc16(seq, flags));
+          decide_index = 2;
+        end
+        DROP_SLOT: begin
+          for (int index = 0; index < 8; index++)
+            payload.push_back(8'(random32()));
+          stream = segment_words(seq_from_linear(far_next_pos + 100, sb_entries), 0, 0, 0, payload);
+          decide_index = 3;
+        end
+        DROP_REFUSED: begin
+          stream = segment_words(seq, 0, 0, 1, no_payload);
+          decide_index = 2;
+        end
+        default: begin
+          stream = segment_words(seq, 0, 0, 1, no_payload);
+          stream.push_back(seq);
+          frame = crc_error_frame(seq);
+          foreach (frame[index])
+            stream.push_back(frame[index]);
+          bump_counter(carrier_counter_address(c, COUNTER_CRC_ERROR));
+          decide_index = 4;
+        end
+      endcase
+      bound_frame_sizes.delete();
+      if (kind == DROP_PAIR) begin
+        bound_frame_sizes.push_back(3);
+        bound_frame_sizes.push_back(1);
+      end
+      bound_frame_sizes.push_back(stream.size() - (kind == DROP_PAIR ? 4 : 0));
+      bump_counter(carrier_counter_address(c, COUNTER_DROP), kind == DROP_PAIR ? 2 : 1);
+      bound_deciding_word = stream[decide_index];
+      bound_deciding_start = (kind == DROP_PAIR);
+      return stream;
+    endfunction
+
+    // One drop event read at load_cycles clk_rx cycles after its deciding
+    // edge plus four clk_core cycles and the allowance, or at the deciding
+    // edge when load_cycles is negative
+    task drop_bound_read(int c, int kind, longint phase_ps, int load_cycles, output logic [31:0] value,
+                         output longint offset_ps);
+      word_queue_t stream;
+      int decide_index;
+      int first;
+      longint decide_ps;
+      longint edge_ps;
+      start_held_read(carrier_counter_address(c, COUNTER_DROP), COMMAND_BYTES);
+      stream = drop_event_stream(c, kind, decide_index);
+      align_receiver(c, phase_ps, decide_index, load_cycles < 0 ? 1 : load_cycles, decide_ps);
+      first = 0;
+      foreach (bound_frame_sizes[f]) begin
+        inject_frame(c, stream[first:first + bound_frame_sizes[f] - 1]);
+        first += bound_frame_sizes[f];
+      end
+      if (load_cycles < 0)
+        edge_ps = next_core_edge(decide_ps);
+      else
+        edge_ps = next_core_edge(decide_ps + load_cycles * bound_rx_cycle_ps + 4 * bound_core_cycle_ps
+                                 + COUNTER_ALLOWANCE_PS);
+      fork
+        check_deciding_word(c, decide_ps);
+        release_held_read(edge_ps);
+      join
+      held_read_value(value);
+      offset_ps = edge_ps - decide_ps;
+    endtask
+
+    // A refused descriptor counts three clk_rx cycles after its deciding
+    // edge and the others one. A pair is read at the first count's bound,
+    // where it may show one or both, and one clk_rx cycle later.
+    task drop_bound_point(int c, int kind, longint phase_ps, bit sanity, inout logic [31:0] count);
+      logic [31:0] value;
+      longint offset_ps;
+      string label;
+      int load_cycles;
+      label = $sformatf("counter bound, %s on carrier %0d at %0.0f MHz, phase %0.2f ns", drop_event_name(kind), c,
+                        1000.0 / rx_period[c], phase_ps / 1000.0);
+      load_cycles = (kind == DROP_REFUSED) ? 3 : 1;
+
+      if (sanity) begin
+        drop_bound_read(c, kind, phase_ps, -1, value, offset_ps);
+        if (value != count)
+          error($sformatf("%s: a read at the deciding edge reads %0d, expected %0d", label, value, count));
+        count += (kind == DROP_PAIR) ? 32'd2 : 32'd1;
+      end
+
+      drop_bound_read(c, kind, phase_ps, load_cycles, value, offset_ps);
+      if (kind == DROP_PAIR) begin
+        if (value != count + 32'd1 && value != count + 32'd2)
+          error($sformatf("%s: a read %0.2f ns after the deciding edge reads %0d, expected %0d or %0d", label,
+                          offset_ps / 1000.0, value, count + 32'd1, count + 32'd2));
+        count += 32'd2;
+        drop_bound_read(c, kind, phase_ps, load_cycles + 1, value, offset_ps);
+        if (value != count + 32'd2)
+          error($sformatf("%s: a read %0.2f ns after the deciding edge reads %0d, expected %0d", label,
+                          offset_ps / 1000.0, value, count + 32'd2));
+        count += 32'd2;
+      end else begin
+        if (value != count + 32'd1)
+          error($sformatf("%s: a read %0.2f ns after the deciding edge reads %0d, expected %0d", label,
+                          offset_ps / 1000.0, value, count + 32'd1));
+        count += 32'd1;
+      end
+    endtask
+
+    // One drop event at 40 and 20 MHz, three phases each
+    task drop_bound_sweep(int c, int kind, inout logic [31:0] count);
+      real rates [2] = '{25.0, 50.0};
+      real fractions [3] = '{0.05, 0.5, 0.96};
+      int  errors_before;
+      foreach (rates[r]) begin
+        rx_period[c] = rates[r];
+        wait_core(20);
+        errors_before = error_count;
+        foreach (fractions[p])
+          drop_bound_point(c, kind, longint'(fractions[p] * core_period * 1000.0), p == 0, count);
+        if (error_count == errors_before)
+          note($sformatf("counter bound, %s at %0.0f MHz: in every read at the bound (%0d phases)",
+                         drop_event_name(kind), 1000.0 / rates[r], $size(fractions)));
+      end
+    endtask
+
+    // 64 segments without SOP behind an empty E hold every slot, and a
+    // segment two laps ahead of E, right after a receiver reset, holds the
+    // core side so that the descriptor FIFO stays full. The gap timeout is
+    // at its largest meanwhile, so that E is not skipped.
+    task drop_bound_check();
+      logic [31:0] count;
+      byte_queue_t no_payload;
+      byte_queue_t payload;
+      logic [15:0] next_seq;
+      real         run_period;
+      int          c;
+      c = 2;
+      run_period = rx_period[c];
+      set_timeouts(20'hFFFFF, 1000000, marker_cycles);
+      carrier[c].silent = 1;
+      while (carrier[c].line.size() > 0)
+        wait_core(16);
+      diagnostic_read = 1;
+      diagnostic_values.delete();
+      config_read(carrier_counter_address(c, COUNTER_DROP));
+      held_read_value(count);
+
+      // Running receiver
+      drop_bound_sweep(c, DROP_LENGTH, count);
+
+      // Slots held
+      rx_period[c] = run_period;
+      for (int index = 0; index < 8; index++)
+        payload.push_back(8'(random32()));
+      for (int index = 1; index <= 64; index++)
+        inject_frame(c, segment_words(seq_from_linear(far_next_pos + index, sb_entries), 0, 0, 0, payload));
+      bump_counter(carrier_counter_address(c, COUNTER_RECEIVED), 64);
+      wait_injected(c);
+      drop_bound_sweep(c, DROP_SLOT, count);
+
+      // A short gap timeout skips the empty E, and the reader discards the
+      // 64 segments for lacking SOP. The far end then numbers on from E.
+      rx_period[c] = run_period;
+      config_write(ADDR_GAP_TIMEOUT, 16);
+      wait_replies();
+      wait_us(2.0);
+      config_write(ADDR_GAP_TIMEOUT, 20'hFFFFF);
+      wait_replies();
+      bump_counter(ADDR_SKIPS);
+      bump_counter(ADDR_NOSOP_DISCARDS, 64);
+      renumber_offset += 65;
+      far_next_pos += 65;
+
+      // Descriptor FIFO full
+      rx_reset(c, 200.0);
+      wait_us(2.0);
+      next_seq = seq_from_linear(far_next_pos, sb_entries);
+      for (int index = 0; index < 4; index++)
+        inject_frame(c, segment_words(next_seq, 0, 0, 1, no_payload));
+      inject_frame(c, segment_words(seq_from_linear(far_next_pos + 2 * sb_entries, sb_entries), 1, 1, 0,
+                                    data_packet(next_packet_id++, SEGMENT_BYTES)));
+      for (int index = 0; index < 10; index++)
+        inject_frame(c, segment_words(next_seq, 0, 0, 1, no_payload));
+      bump_counter(carrier_counter_address(c, COUNTER_RECEIVED));
+      bump_counter(carrier_counter_address(c, COUNTER_DROP));
+      count += 32'd1;
+      wait_injected(c);
+      drop_bound_sweep(c, DROP_REFUSED, count);
+      drop_bound_sweep(c, DROP_PAIR, count);
+      diagnostic_read = 0;
+
+      rx_period[c] = run_period;
+      rx_reset(c, 200.0);
+      carrier[c].silent = 0;
+      wait_us(2.0);
+      quick_link();
+      read_counters("counters after the drop bounds");
     endtask
 
     // End-to-end latency of single segments on an idle egress, from the
