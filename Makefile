@@ -28,7 +28,7 @@ PLACED_DEF   ?= $(FLOW_BUILD)/3_place.def
 ROUTED_NET   ?= $(FLOW_BUILD)/5_route.v
 SIGNOFF_CONF := signoff/mcb.toml
 
-.PHONY: eco-src eco-synth eco-equiv-synth eco-changes eco-bench eco-function all synth $(STAGES) equiv equiv-synth bench function sizes xcheck scan-shift check-floorplan check-route check-timing power-sources check-power-sources offset-table timing-record check-paths picture early ci signoff clean FORCE
+.PHONY: eco-src eco-synth eco-equiv-synth eco-changes eco-bench eco-function all synth $(STAGES) equiv equiv-synth bench function sizes xcheck scan-shift check-floorplan check-route check-timing power-sources check-power-sources offset-table timing-record counter-crossing check-paths picture early ci signoff clean FORCE
 
 all: finish
 
@@ -289,6 +289,11 @@ timing-record: finish
 	    echo "$$case: fails on $$item as expected"; \
 	done
 
+# Receiver count crossings against the allowance of the counter bound, with
+# sign-off's parasitics
+counter-crossing: finish
+	CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics COUNTER_WORK=build/counter_crossing $(call pnr_run,scripts/counter_crossing.tcl)
+
 # Records and documents name no machine folder, and the case must fail
 PATH_DOCUMENTS := README.rst doc runs tools/README.rst
 
@@ -329,7 +334,7 @@ ci:
 # Sign-off rebuilds every stage from nothing, then runs the sign-off command
 # and the project's own checks. A failed check does not stop the others.
 SIGNOFF_ARGS   ?= -j 8
-SIGNOFF_CHECKS := sizes xcheck scan-shift check-floorplan check-route check-timing check-power-sources offset-table timing-record check-paths
+SIGNOFF_CHECKS := sizes xcheck scan-shift check-floorplan check-route check-timing check-power-sources offset-table timing-record counter-crossing check-paths
 
 signoff: clean
 	$(MAKE) finish
@@ -341,6 +346,6 @@ signoff: clean
 	exit $$status
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_BUILD) $(ECO_BUILD) build/equiv build/handoff $(TIMING_WORK)
+	rm -rf $(SYNTH_DIR) $(FLOW_BUILD) $(ECO_BUILD) build/equiv build/handoff build/counter_crossing $(TIMING_WORK)
 
 FORCE:
