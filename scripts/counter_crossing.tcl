@@ -3,9 +3,8 @@
 # ---------------------------------------------------------------------------
 
 # FLOW_BUILD names the layout folder and CHECK_STAGE the database (6_final by
-# default). CHECK_SPEF_DIR names the sign-off run's parasitics folder. Where
-# a corner's file is missing there, the route stage's own extraction is read
-# instead. COUNTER_ALLOWANCE is the crossing allowance of the Interface
+# default). CHECK_SPEF_DIR names the sign-off run's parasitics folder, and a
+# corner whose file is missing there stops the check. COUNTER_ALLOWANCE is the crossing allowance of the Interface
 # Specification, section 6.4, in ns, and COUNTER_WORK the folder for the
 # session logs.
 
@@ -175,11 +174,7 @@ foreach {corner name} $spef_names {
   set spef $spef_dir/$name.spef
   set source "sign-off parasitics"
   if {![file readable $spef]} {
-    set spef $build_dir/5_route.spef
-    set source "route stage parasitics"
-  }
-  if {![file readable $spef]} {
-    stop "no parasitics for $corner"
+    stop "no sign-off parasitics for $corner in $spef_dir"
   }
   set log $work_dir/session_$corner.log
   file delete -force $work_dir/session_$corner.txt
