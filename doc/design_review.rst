@@ -256,10 +256,12 @@ finding until it has.
        counters are bounded from their port events where a port shows one,
        and the demapper's own counters are stated to have no port bound.
      - ``+test=config`` (CRC errors and cut segments on carrier 2 at 40 and
-       20 MHz, six phases each, reads at the bound and at the deciding edge),
-       which fails with ``tests/cases/counter_bound_late.patch`` and with
-       mutant 25. Faults 1, 3 and 4 and two drops in one cycle are not
-       tested against the bound.
+       20 MHz, six phases each, and faults 1, 3 and 4 and two drops in one
+       cycle at three phases each, reads at the bound and at the deciding
+       edge), which fails with ``tests/cases/counter_bound_late.patch``, with
+       mutant 25 and with the four ``counter_bound_late_*.patch`` cases, each
+       on its own event. Run R12 times the count crossings on the routed
+       database against the 2 ns allowance.
    * - PM1
      - A carrier with little traffic sends markers that arrive a few numbers
        behind E, because the faster carriers have already delivered those
@@ -293,3 +295,118 @@ finding until it has.
      - ``make model`` (pipeline model), ``+test=models`` (phase PM2, the
        egress released 0 to 8 cycles after the receiver 1 reset with its
        slot 0 entry at E), ``+test=backpressure`` (DR5 phases)
+
+3 Revision 1.1: memory BIST
+===========================
+
+The plan of revision 1.1 (Ljutomer-MCB Block Specification, section 11) was
+reviewed in one independent reading, given the requirements and the whole
+plan and looking for faults where the new controller meets the 1.0 design.
+Its findings are rows RB1 to RB6. Rows RB7 and RB8 were found when the
+macro connections and the start rule were specified in detail, and they
+changed the plan as section 11.9 of the Block Specification lists.
+
+Each finding is listed below with its failing case, its severity, the fix and
+the run that covers it. ``+test=mbist`` is the run of the self-checking
+testbench on the patched RTL of revision 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - RB1
+     - In ``shift``, ``test_mode`` is high and the resets act from their
+       ports. A start detector whose reset takes ``test_mode`` is held at its
+       reset value, and the rest of its chain of about 1,588 registers
+       shifts a constant.
+     - serious
+     - No register takes ``test_mode`` on its reset, and ``test_mode`` gates
+       the start in the data path.
+     - scan shift simulation of the ECO netlist (not yet run)
+   * - RB2
+     - An XOR and a 32-input OR tree do not fit on the reorder read path,
+       which keeps 0.4 to 0.6 ns after the capture offset. The macros'
+       Liberty views have no output arc from a BIST clock, so a gated BIST
+       clock reads about 0.2 ns later than sign-off assumes.
+     - serious
+     - A bare register at each macro's outputs (the existing capture
+       register of a reorder macro, a new read register at a bank), with the
+       compare in the next cycle. Every BIST clock is connected ungated to
+       the leaf net of the same macro's functional ``clk_core`` pin.
+     - ECO sign-off timing, func slow, and the offset table of the ECO
+       database (not yet run)
+   * - RB3
+     - A start while traffic flows. ``m_axis_tvalid`` is high with
+       ``m_axis_tready`` low, the run forces it low, and the switch joins the
+       open packet to the next one.
+     - serious
+     - A start is accepted only while the block has made no transfer since
+       its last core reset, and is ignored otherwise (Ljutomer-MCB Interface
+       Specification, section 12.3).
+     - ``+test=mbist`` (start in mid-traffic ignored with no valid
+       withdrawn, start after reset accepted)
+   * - RB4
+     - Gated BIST clocks arrive about 0.2 ns after the leaf, which takes
+       0.2 ns off the input offset against 0.85 to 0.92 ns of macro input
+       hold on about 600 BIST pins. A new, larger offset group instead takes
+       the ``clk_core`` insertion delay to 2.969 ns of the 3.0 ns limit.
+     - minor
+     - Ungated BIST clocks on the functional leaf, BIST input registers in
+       the existing input offset groups, and the BIST memory enables low for
+       a cycle around each change of ``*_BIST_EN``.
+     - hold-buffer share and insertion delay on the ECO database (not yet
+       run)
+   * - RB5
+     - The 0.40 ns repair margin reaches 1.0 paths (+0.205 ns at sign-off in
+       run S6), so repair resizes 1.0 cells and legalization moves them,
+       which fails ``cells_moved`` = 0.
+     - minor
+     - Every 1.0 instance and net is kept from repair (``dont_touch``), and
+       the margin applies to paths through new cells.
+     - ``[frozen]`` check of the ECO sign-off (not yet run)
+   * - RB6
+     - With the edge detector's previous-value register reset to 0, a start
+       held across a reset starts a run on every reset. Reset to 1 without a
+       stated earliest cycle, a start in the first cycles after a reset is
+       lost.
+     - minor
+     - The register resets to 1, and the specification states the earliest
+       accepted start edge (Ljutomer-MCB Interface Specification,
+       section 12.3).
+     - ``+test=mbist`` (start held across a reset, start at the earliest
+       edge accepted and one edge earlier ignored)
+   * - RB7
+     - With every BIST clock on the leaf of the same port's functional
+       clock, a reorder macro's ``A_BIST_CLK`` is on ``clk_rxN``. The BIST
+       writes from the ``clk_core`` lane registers then reach port A's
+       address, data and enables across an asynchronous crossing with no
+       synchronizer.
+     - serious
+     - ``A_BIST_CLK`` of a reorder macro is on the ``clk_core`` leaf of
+       ``B_CLK``, so every BIST input is on the clock of its registers.
+     - ECO sign-off timing, func slow, and its clock-domain crossing check
+       (not yet run)
+   * - RB8
+     - Carrier 2 offers a marker with ``mod2_ready`` low and no transfer
+       has been made since the reset, so the rule of RB3 accepts a start.
+       The blocking then withdraws ``mod2_valid`` before the word is taken.
+       The same holds for an egress word with ``m_axis_tready`` low.
+     - serious
+     - A start is also refused while ``m_axis_tvalid`` or any
+       ``modN_valid`` is high (Ljutomer-MCB Interface Specification,
+       section 12.3).
+     - ``+test=mbist`` (start while a marker is offered)
+
+The layout of revision 1.1 has not been built yet. The scan shift simulation
+of the ECO netlist, the ECO's sign-off timing and clock-domain crossing
+check, the hold-buffer share and insertion delay on the ECO database, its
+offset table and the ``[frozen]`` check have therefore not run, and rows RB1,
+RB2, RB4, RB5 and RB7 are not covered until they have. The review did not
+check standard-cell delays, the free sites in the channels, the fanout on the
+macros' leaf clock nets or the power of a run, so the static IR drop of a run
+is left to the ECO's sign-off.

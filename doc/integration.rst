@@ -281,3 +281,52 @@ project's own checks pass. The repository's README lists each target against
 its result, with the run and commit of each figure, what is still open and
 the release that these notes belong to. The chain lengths, clock figures,
 offsets and supply feed in these notes come from the final routed run.
+
+10 Revision 1.1: memory BIST
+============================
+
+Revision 1.1 adds a memory BIST of the ten SRAM macros, specified in the
+Ljutomer-MCB Interface Specification, section 12. It is built as an ECO on
+the routed database of release 1.0, with the outline, the 1.0 pins and the
+place of every 1.0 cell unchanged. Until revision 1.1 is released, the views
+of section 8 and the figures of these notes are those of releases 1.0 and
+1.0.1, which stay as they are.
+
+The new pins are listed below. They sit on the south edge beside the test
+pins and are timed on ``clk_core`` with the switch side's budgets of
+section 4 (3.1 ns input and output delay).
+
+===================  =====  ======  =========================================
+Pin                  Dir    Side    Use
+===================  =====  ======  =========================================
+``mbist_start``      in     south   A rising edge starts a run
+``mbist_done``       out    south   High at the end of a run
+``mbist_fail[9:0]``  out    south   One fail bit for each macro, read with
+                                    ``mbist_done``
+===================  =====  ======  =========================================
+
+The chip's test controller drives ``mbist_start`` from a register on
+``clk_core`` and runs the test as follows.
+
+1. With ``test_mode``, ``scan_en``, ``s_axis_tvalid`` and ``mbist_start``
+   low, assert ``rst_core_n`` and every ``rst_rxN_n``.
+2. Release ``rst_core_n`` and raise ``mbist_start`` within 200 ``clk_core``
+   cycles, before the block's first marker closes the start window.
+3. Read ``mbist_fail`` when ``mbist_done`` rises, 10,240 operation cycles
+   and a few cycles of pipeline after the start (about 78.8 us at 130 MHz).
+4. Assert ``rst_core_n`` and every ``rst_rxN_n`` before any traffic.
+
+The chip must assert every reset after a run, because the contents of the
+macros and the state of the block are then undefined and the data ports stay
+blocked until the next core reset. A start is ignored in test mode, after a
+port transfer since the last core reset, and while a word is offered on the
+egress or a modulator stream. The exact cycle counts and the acceptance rule
+are in the Interface Specification, sections 12.2 and 12.3.
+
+All ten macros are active in every cycle of a run. By their Liberty views
+they draw about 60 mW at the typical corner, against 78.4 mW for the whole
+block in the workload run, which is a calculation. The static IR drop of a
+run is to be measured on the ECO database and has not been measured yet. The
+scan chains of revision 1.1 keep the numbering of section 7, and the twelve
+``clk_core`` chains grow by the new registers, balanced within one register.
+Their lengths come from the ECO's scan stage.

@@ -21,8 +21,10 @@ is the build parameter of the block, 320 unless stated.
 2 Ports
 =======
 
-The block has 343 ports, listed below. N runs from 0 to 3, and each port is a
-scalar or a packed vector.
+The block has 343 ports in release 1.0, listed below. Revision 1.1 adds the
+three BIST ports at the end of the table, which are 12 bits and bring the
+count to 355 (section 12). N runs from 0 to 3, and each port is a scalar or a
+packed vector.
 
 =====================  =====  =====  ============  ==================================================
 Port                   Dir    Width  Clock         Description
@@ -53,6 +55,9 @@ Port                   Dir    Width  Clock         Description
 ``test_mode``          in     1      test          Test mode, 0 in operation
 ``scan_in``            in     16     test          Scan chain inputs
 ``scan_out``           out    16     test          Scan chain outputs
+``mbist_start``        in     1      clk_core      Rising edge starts a BIST run, revision 1.1
+``mbist_done``         out    1      clk_core      BIST run finished, revision 1.1
+``mbist_fail``         out    10     clk_core      BIST fail bit of each macro, revision 1.1
 =====================  =====  =====  ============  ==================================================
 
 3 Switch interfaces
@@ -819,3 +824,170 @@ scan chains shift from ``scan_in`` to ``scan_out``. There are 16 chains.
 Chains 0 to 11 run on ``clk_core``, and chains 12 to 15 run on ``clk_rx0`` to
 ``clk_rx3`` in that order. ``scan_out`` is tied low in the RTL, because the
 chains are stitched in the layout.
+
+12 Memory BIST (revision 1.1)
+=============================
+
+Revision 1.1 tests the ten SRAM macros with a memory BIST inside the block.
+A run writes and reads every word of every macro by March C-, once with a
+solid and once with a checkerboard background (Ljutomer-MCB Block
+Specification, section 11.1), and reports one fail bit for each macro. With
+``mbist_start`` held low the block behaves as release 1.0.
+
+12.1 Ports
+----------
+
+The BIST ports sit on the south edge beside the test ports and are sampled
+and driven on ``clk_core``, as listed below. A start edge is a ``clk_core``
+edge at which ``mbist_start`` is sampled high after it was sampled low at the
+edge before. A start edge that section 12.3 accepts is called the accept
+edge.
+
+=================== ===== ====== ============ ==============================================
+Port                Dir   Side   Clock        Meaning
+=================== ===== ====== ============ ==============================================
+``mbist_start``     in    south  clk_core     A start edge starts a run, if it is accepted
+``mbist_done``      out   south  clk_core     High from the end of a run until the next
+                                              accepted start or a core reset
+``mbist_fail[9:0]`` out   south  clk_core     One sticky fail bit for each macro, valid while
+                                              ``mbist_done`` is high
+=================== ===== ====== ============ ==============================================
+
+The bits of ``mbist_fail`` belong to the macros listed below.
+
+=====  =====================================  ==========================================
+Bit    Macro                                  Contents
+=====  =====================================  ==========================================
+0      ``u_mapper.u_pktbuf.u_bank0``          Packet buffer bank 0
+1      ``u_mapper.u_pktbuf.u_bank1``          Packet buffer bank 1
+2      ``u_reorder0_lo``                      Carrier 0 reorder buffer, row bits 31:0
+3      ``u_reorder0_hi``                      Carrier 0 reorder buffer, row bits 63:32
+4      ``u_reorder1_lo``                      Carrier 1, row bits 31:0
+5      ``u_reorder1_hi``                      Carrier 1, row bits 63:32
+6      ``u_reorder2_lo``                      Carrier 2, row bits 31:0
+7      ``u_reorder2_hi``                      Carrier 2, row bits 63:32
+8      ``u_reorder3_lo``                      Carrier 3, row bits 31:0
+9      ``u_reorder3_hi``                      Carrier 3, row bits 63:32
+=====  =====================================  ==========================================
+
+12.2 Run
+--------
+
+All ten macros are tested in lock step. A run takes 10,244 ``clk_core``
+cycles: one cycle with ``*_BIST_EN`` raised and the memory enables low, 10,240
+operation cycles, and three cycles for the pin register, the read register
+and the compare. ``mbist_done`` rises at the 10,244th ``clk_core`` edge after
+the accept edge, 78.8 us at 130 MHz, and the count is the same in every run.
+
+The accept edge clears ``mbist_done`` and every bit of ``mbist_fail``. A fail
+bit is set when a read of its macro returns a word that differs from the
+expected word in any bit, and it stays set until the next accept edge or core
+reset. During a run the fail bits may already show errors, but they are the
+result of the run only while ``mbist_done`` is high. A run on good macros
+ends with ``mbist_fail`` all zero.
+
+A start edge during a run is ignored, and the run goes on. After a run the
+contents of every macro and the state of the block are undefined, and the
+ports stay blocked (section 12.4) until the next core reset. A start edge
+accepted after a run and before that reset begins another run.
+
+12.3 Starting a run
+-------------------
+
+A start edge is accepted when all of the conditions below hold. Any other
+start edge is ignored, and it leaves ``mbist_done`` and ``mbist_fail`` as they
+were.
+
+1. ``test_mode`` is low.
+2. No run is active.
+3. Either the ports have been blocked by an earlier run since the last core
+   reset, or the three conditions below hold together.
+
+   a. No transfer has been made on ``s_axis``, ``m_axis`` or any modulator
+      stream since ``rst_core_n`` was released, including the cycle that
+      ends with the start edge.
+   b. ``m_axis_tvalid`` is low in the cycle that ends with the start edge.
+   c. Every ``modN_valid`` is low in that cycle.
+
+A transfer is a cycle in which valid and ready are both high at the ports.
+The demodulator inputs have no ready and make no transfer. Conditions b and
+c refuse a start while a word is offered and not yet taken, because the
+blocking would withdraw it.
+
+``mbist_start`` is first sampled at the ``clk_core`` edge at which
+``s_axis_tready`` rises after a core reset (section 9.4). The earliest
+accepted start edge is the next one, which is the fourth rising edge of
+``clk_core`` after ``rst_core_n`` is released, or the fifth when the release
+comes too close to the first edge. ``mbist_start`` must be sampled low at
+least once after the release, so a start held high across a reset starts no
+run.
+
+After a core reset each enabled carrier offers its first marker after
+MARKER_INTERVAL + 1 idle cycles (section 7.3). ENABLE resets to 0xF and
+MARKER_INTERVAL to 256, and neither can be changed before a start without an
+ingress transfer. A start is therefore accepted only in the window from the
+earliest start edge to the cycle in which the first marker is offered, about
+257 cycles after the core leaves reset, whether ``modN_ready`` is high or
+low. With ``rst_core_n`` released between two edges, the last accepted start
+edge is the 260th rising edge after the release. An egress word also closes the window, and it can come only from
+traffic on the demodulator inputs.
+
+12.4 Ports during and after a run
+---------------------------------
+
+From the accept edge until the next core reset the ports behave as listed
+below. A run does not change any other port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Ports
+     - Behaviour
+   * - ``s_axis_tready``
+     - Low, so the ingress accepts nothing. The other ingress inputs are
+       ignored.
+   * - ``m_axis_tvalid``
+     - Low, so the egress sends nothing. ``m_axis_tready`` is ignored, and
+       the other egress outputs are not specified.
+   * - ``modN_valid``
+     - Low on all four streams. ``modN_ready`` is ignored, and ``modN_data``
+       and ``modN_start`` are not specified.
+   * - ``demN_*``
+     - Sampled as in release 1.0. The receivers run, and their writes to the
+       reorder macros are ignored while a run is active.
+   * - ``mbist_done``, ``mbist_fail``
+     - As in sections 12.1 and 12.2.
+   * - Configuration and counters
+     - Not reachable, because the ingress accepts nothing, and undefined
+       after a run.
+
+12.5 Resets
+-----------
+
+A core reset stops a run at once, returns the macros to their functional
+inputs, clears ``mbist_done`` and ``mbist_fail`` and ends the blocking of the
+ports. The block then starts as after any core reset (section 9.1). The
+minimum length of ``rst_core_n`` is that of section 9.4.
+
+A receiver reset does not touch the BIST. A run during which ``rst_rxN_n`` is
+asserted goes on and ends with the same ``mbist_done`` and ``mbist_fail`` as
+without the reset.
+
+12.6 Chip's sequence
+--------------------
+
+The chip runs the BIST by the steps below.
+
+1. Hold ``test_mode``, ``scan_en``, ``s_axis_tvalid`` and ``mbist_start``
+   low, and assert ``rst_core_n`` and every ``rst_rxN_n``. Holding the
+   receiver resets until step 5 keeps the egress idle.
+2. Release ``rst_core_n`` and raise ``mbist_start`` in the window of
+   section 12.3, with ``mbist_start`` low at the edge at which
+   ``s_axis_tready`` rises and high at a later edge. Raising it within 200
+   ``clk_core`` cycles of the release keeps a margin to the first marker.
+3. Wait for ``mbist_done`` to rise (section 12.2).
+4. Read ``mbist_fail`` while ``mbist_done`` is high.
+5. Assert ``rst_core_n`` and every ``rst_rxN_n`` for at least their minimum
+   lengths before any traffic, because the state of the block after a run is
+   undefined.

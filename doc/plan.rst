@@ -863,3 +863,333 @@ shift simulation through all chains, a four-state simulation after reset, and
 the targets that the sign-off command does not measure (skew, insertion delay,
 hold-buffer share, utilization, keep-out, pin sides, macro orientation, chains
 and routing layers).
+
+11 Revision 1.1: memory BIST
+============================
+
+Release 1.0 ties the BIST inputs of the ten macros inactive, so the chip has
+no production test of its SRAMs (Ljutomer-MCB Integration Notes, section 7).
+Revision 1.1 adds a memory BIST controller inside the block. It is made as an
+all-layer ECO on the routed 1.0 database. The 1.0 RTL and flow stay as they
+are and still rebuild release 1.0. The RTL change is a patch in ``eco/``,
+which make applies to a copy of the RTL, and an ECO script applies the
+resulting netlist change to the routed 1.0 database without moving any 1.0
+cell. The ECO has its own sign-off configuration with the same limits, a
+``[frozen]`` table against the 1.0 database and its own targets. The sections
+above describe release 1.0, which revision 1.1 leaves unchanged except as
+stated here. The ports and the behaviour of a run are specified in the
+Ljutomer-MCB Interface Specification, section 12.
+
+Everything new lives under the instance ``u_mbist`` of the top, in the units
+listed below.
+
+=======================  ==========  ==========================================================
+Unit                     Clock       Function
+=======================  ==========  ==========================================================
+``mcb_mbist``            core        Start and transfer watch, port blocking, March sequence,
+                                     expected-data pipeline, done, ten lanes
+``mcb_mbist_lane`` x10   core        BIST input registers of one macro, its compare and fail
+                                     bit, and for a packet buffer bank its read register
+=======================  ==========  ==========================================================
+
+The SRAM wrappers gain the BIST ports of their macros. ``mcb_reader`` exports
+its existing capture registers and ``mcb_pktbuf`` the read data of both
+banks, and ``mcb_mapper`` and ``mcb_demapper`` pass them through. No 1.0
+register or its logic changes.
+
+11.1 Algorithm
+--------------
+
+The controller runs March C- on all ten macros in lock step, on the same
+address and data, with the elements listed below. Addresses run from 0 to 511,
+or from 511 to 0 where the order is down.
+
+=======  =====  ==========  =================
+Element  Order  Operations  Operation cycles
+=======  =====  ==========  =================
+M0       up     w0          512
+M1       up     r0, w1      1,024
+M2       up     r1, w0      1,024
+M3       down   r0, w1      1,024
+M4       down   r1, w0      1,024
+M5       up     r0          512
+Total                       5,120
+=======  =====  ==========  =================
+
+One operation takes one ``clk_core`` cycle. An element with a read and a
+write reads an address in one cycle and writes it in the next, and then moves
+to the next address. The run repeats the elements with two backgrounds. In the
+solid background each data bit equals the value of the operation. In the
+checkerboard background data bit i at address a is the value XOR (i odd) XOR
+a[0], so the data alternates by bit and by address. A data word is therefore
+given by two bits, the value of its even bits and that of its odd bits. A run
+takes 2 x 5,120 = 10,240 operation cycles.
+
+11.2 Macro connections
+----------------------
+
+Each macro is driven through its own BIST inputs, so no mux is added on the
+functional inputs, which stay as in 1.0. A reorder macro is written through
+port A and read through port B, and a packet buffer bank is written and read
+through port A. The bit masks are all ones in a run, as in function. The
+BIST inputs are driven from the registers of the macro's lane as listed below.
+
+=============================  ==================================  ===============================
+Lane register                  Reorder macro (2P 512x32)           Packet buffer bank (1P 512x64)
+=============================  ==================================  ===============================
+``en_q``                       ``A_BIST_EN``, ``B_BIST_EN``        ``A_BIST_EN``
+``wr_q``                       ``A_BIST_MEN``, ``A_BIST_WEN``      ``A_BIST_WEN``
+``rd_q``                       ``B_BIST_MEN``, ``B_BIST_REN``      ``A_BIST_REN``
+``men_q`` (``wr_q | rd_q``)                                        ``A_BIST_MEN``
+``addr_q[8:0]``                ``A_BIST_ADDR``, ``B_BIST_ADDR``    ``A_BIST_ADDR``
+``din_even_q``, ``din_odd_q``  even and odd bits of                even and odd bits of
+                               ``A_BIST_DIN[31:0]``                ``A_BIST_DIN[63:0]``
+Constant                       ``A_BIST_REN``, ``B_BIST_WEN`` and  ``A_BIST_BM`` all ones
+                               ``B_BIST_DIN`` low, both BIST bit
+                               masks all ones
+=============================  ==================================  ===============================
+
+The ECO removes the 1.0 tie cells on the BIST inputs that a register or a
+clock net now drives (section 11.6) and keeps those on the inputs that stay
+constant.
+
+11.3 Read path and compare
+--------------------------
+
+Read data is first taken into a bare register at the macro outputs, with no
+logic ahead of it, because the reorder read keeps only about 0.45 ns with
+its capture offset (table below). For a reorder macro this is the existing
+capture register of ``mcb_reader`` (``capture_q``), whose low and high halves
+hold the ``_lo`` and ``_hi`` macros of the carrier. For a packet buffer bank it
+is a new 64-bit read register at the bank's outputs, ahead of the bank select.
+The comparison with the expected word and its OR reduction take the next
+cycle, and a mismatch in a cycle that checks a read sets the macro's sticky
+fail bit. The expected word follows the operation through a delay line in the
+controller, whose last stage is in the lane. The pipeline of one operation is
+listed below, in ``clk_core`` edges from the load of the controller's
+operation register.
+
+======  ==========================================================================
+Edge    Event
+======  ==========================================================================
+0       Operation register of the controller loaded
+1       Lane input registers loaded at the macro pins
+2       Macro samples its BIST inputs (read or write)
+3       Read data taken into the capture register or the bank's read register
+4       Compare, fail bit updated
+======  ==========================================================================
+
+The read budgets below repeat the terms of section 5.2 for the BIST read. The
+reorder read is the functional path itself, so its budget is unchanged. The
+bank's read register has no bank select ahead of it.
+
+=========================================  ====================  ====================
+Term (ns)                                  Reorder read          Packet buffer read
+=========================================  ====================  ====================
+Clock to output derated by 5%              6.934                 6.788
+Wire to the register, derated              0.021                 0.021
+Local skew allowance                       0.100                 0.100
+Arrival                                    7.055                 6.909
+Required (7.692 - 0.230 - 0.342)           7.120                 7.120
+Slack without an offset                    +0.065                +0.211
+Offset group                               ``reorderN_capture``  ``pktbuf_capture``
+Offset (0.95 of +0.4 or +0.3)              +0.380                +0.285
+Slack with the offset                      +0.445                +0.496
+=========================================  ====================  ====================
+
+Sign-off of release 1.0 (run S6, Ljutomer-MCB clock offsets, section 2) gives
+the reorder read +0.290 to +0.550 ns. The compare stage starts from a
+register with a late offset and ends at a fail register without one, so it
+keeps 7.692 - 0.4 - 0.230 - 0.342 = 6.72 ns for the clock to output, an XOR
+per bit, an OR tree of 32 or 64 inputs and the wire. The compare gates add
+one load to each output of the reorder capture registers, which slows the
+1.0 paths from those registers to the carrier select by a small amount
+against the 5.85 ns that they keep (section 5.2).
+
+11.4 Controller and run time
+----------------------------
+
+A rising edge on ``mbist_start`` starts a run when the acceptance rule of the
+Ljutomer-MCB Interface Specification, section 12.3, holds. In the cycle after
+the accept edge the lanes take ``en_q`` high with ``wr_q`` and ``rd_q`` low,
+then the 10,240 operations follow, then one more cycle with ``en_q`` high and
+``wr_q`` and ``rd_q`` low, and then ``en_q`` falls. The BIST memory enables
+are therefore low in the cycles before and after each change of
+``*_BIST_EN``. ``mbist_done`` rises in the cycle after the last compare. A
+run takes 10,240 operation cycles and the cycles of the pipeline above, and
+the exact count from the accept edge to ``mbist_done`` is stated in the
+Ljutomer-MCB Interface Specification, section 12.2. At 130 MHz the operation
+cycles take 10,240 x 7.692 ns = 78.8 us. The earlier estimate of about
+160 us in the reviewed plan counted the two backgrounds twice.
+
+From the accept edge until the next core reset, ``s_axis_tready``,
+``m_axis_tvalid`` and ``mod0_valid`` to ``mod3_valid`` are forced low by an
+AND gate beside each port. Each of these 1.0 output paths thus gains one gate.
+
+11.5 Size
+---------
+
+The registers of revision 1.1 are listed below. The lane input registers and
+the read registers follow from the macro pins. The compare state is the last
+stage of the expected word (two bits), the check flag and the fail bit. The
+controller's count is planned from its functions (start edge, transfer watch,
+active, blocked and done flags 5, element, background, address and phase 14,
+start and end cycles 2, operation register 14, expected-data stages 6, end of
+run 4) and is an estimate until the ECO synthesis.
+
+=========================  =====  ===========  =======  ========  ========
+Part                       Input  Read         Compare  Per unit  Total
+=========================  =====  ===========  =======  ========  ========
+Reorder lane (x8)          14                  4        18        144
+Packet buffer lane (x2)    15     64           4        83        166
+Lanes                                                             310
+Controller (estimate)                                             45
+Total (estimate)                                                  355
+=========================  =====  ===========  =======  ========  ========
+
+A reorder lane's 14 input registers are ``en_q``, ``wr_q``, ``rd_q``, nine
+address bits and the two data bits, and a bank lane adds ``men_q``. The
+cells are estimated below. They are an estimate until the ECO synthesis and
+the ECO's placement and repair.
+
+===============================================  ======  ==========================================
+Cells                                            Count   Basis
+===============================================  ======  ==========================================
+Scan registers                                   355     table above
+XOR per compared bit                             384     8 x 32 + 2 x 64
+OR trees of four-input gates                     130     8 x 11 + 2 x 21
+Check, fail and expected-word logic              40      about 4 a lane
+Controller logic                                 250     counters, sequence, acceptance, data
+Port blocking                                    6       ``s_axis_tready``, ``m_axis_tvalid``,
+                                                         four ``modN_valid``
+Fanout buffers                                   250     operation register to ten lanes, data
+                                                         bits to 16 or 32 pins each
+Hold delay cells at BIST address and data pins   546     at most one a pin, 8 x (18 + 32) +
+                                                         2 x (9 + 64)
+Clock buffers on leaf nets                       30      355 new clock loads
+Repair buffers to the 0.40 ns margin             200     section 11.8
+Total                                            2,191
+===============================================  ======  ==========================================
+
+The ECO synthesis of the patched RTL (``make eco-changes``) gives 354 new
+registers, 44 of them in the controller, and 852 cells more than the 1.0
+netlist, against 1,165 estimated for the first six rows. With the layout's
+rows as estimated above, the ECO adds about 1,900 cells. The plan carries
+1,500 to 2,500 cells, because the count of buffers and delay cells can only be
+known after placement and repair, and the ECO's sign-off bounds the added
+cells to 1,000 to 3,000.
+
+11.6 Clocks and offsets
+-----------------------
+
+Every BIST clock pin is connected ungated to the ``clk_core`` leaf net that
+clocks the same macro's functional ``clk_core`` pin. For a reorder macro this
+is the leaf of ``B_CLK``, which takes both ``A_BIST_CLK`` and ``B_BIST_CLK``,
+and for a packet buffer bank the leaf of ``A_CLK``. Each macro is thus
+clocked at the same arrival in function and in a run, and sign-off's launch
+of the read data from the functional clock pin holds in a run too, because
+the macros' Liberty views have no output arc from a BIST clock. The macros
+draw no internal power on an idle BIST clock while the BIST enables are low.
+The insertion delay of ``clk_core`` does not change, and each leaf net takes
+one or two more clock pins.
+
+``A_BIST_CLK`` of a reorder macro is on ``clk_core`` and not on the
+``clk_rxN`` leaf of ``A_CLK``. Port A's functional clock is the carrier's
+recovered clock, and BIST writes driven from ``clk_core`` registers into a
+port clocked by ``clk_rxN`` would be an asynchronous crossing.
+
+The new registers take the offsets listed below, each with its reason.
+
+=====================================  ==========================  =======  ============================================
+Registers                              Group                       Offset   Reason
+=====================================  ==========================  =======  ============================================
+Reorder lane input registers           ``reorderN_inputs``         +0.7 ns  Macro input hold of up to 0.99 ns at the slow
+                                                                            corner, met by the offset and not by delay
+                                                                            cells, as for the 1.0 registers at the pins
+Packet buffer lane input registers     ``pktbuf_inputs``           +0.7 ns  The same
+Packet buffer read registers           ``pktbuf_capture``          +0.3 ns  Raises the read slack from +0.211 to
+                                                                            +0.496 ns, above the 0.40 ns repair
+                                                                            margin, because repair can't shorten a
+                                                                            macro's access
+Compare, fail and controller           none                        none     Ordinary ``clk_core`` leaves
+=====================================  ==========================  =======  ============================================
+
+The input registers join the existing groups, so no new offset group is
+built and the tree latency plus the largest offset stays as in 1.0. The paths
+from the controller's operation register to the lane input registers gain the
++0.7 ns offset, which leaves 7.692 + 0.7 - 0.230 - 0.342 = 7.82 ns for up to
+about 1.8 mm of wire from the controller to the farthest lane.
+
+11.7 Scan
+---------
+
+Every new register is a scan register on one of the twelve ``clk_core``
+chains, which are restitched so that they stay balanced within one register.
+With R new registers the chains hold (18,704 + R) / 12 registers each, and
+the estimate of 355 gives nine chains of 1,588 and three of 1,589, which shift
+in 31.8 us at 50 MHz. No register takes ``test_mode`` on its reset, because a
+register held in reset in ``shift`` would break its chain. A run can't start
+in test, because ``test_mode`` gates the start in the data path. In
+``shift`` the offsets of the new input and read registers become hold
+requirements at the hops into them, which hold repair covers as at the 1.0
+hops into offset groups (section 7).
+
+11.8 Layout of the ECO
+----------------------
+
+The twelve new ports are placed on the south edge beside the test ports,
+within the south range of section 8.3, without moving any 1.0 pin. The new
+cells are placed in free sites near what they serve. The reorder lanes stand
+in the pair channel of their macro pair, the packet buffer lanes in the
+packet buffer's pair channel, the blocking gates beside their ports, and the
+controller near the south test ports. No 1.0 cell moves or is removed except
+the tie cells on the BIST inputs that a register or a clock net now drives,
+which the ECO lists.
+
+The router's setup timing was up to 0.385 ns more optimistic than sign-off's
+on the 1.0 database (Ljutomer-MCB timing record, section 4). The ECO
+therefore repairs the paths through new cells to a setup margin of 0.40 ns,
+while every 1.0 instance and net is kept from repair (``dont_touch``), so that
+repair can't resize or move a 1.0 cell. A 1.0 path that the new loads make
+fail is fixed on the new side, by the place or size of the new cell, or
+listed with its figure. New nets and changed nets (the BIST clock pins on the
+leaf nets, the restitched scan connections and the blocked port outputs) are
+routed incrementally.
+
+All ten macros are active in every cycle of a run. Their typical Liberty
+views give 80.0 pJ for a write and 68.9 pJ for a read of a bank, and
+42.3 pJ and 36.0 pJ for a reorder macro. Half the operations of March C- are
+writes, so the macros draw about 462 pJ a cycle, which is 60 mW at 130 MHz.
+Added to the 78.4 mW of the workload run (run S6), a run stays below the
+150 mW for which the grid was sized (section 9). Over the 1.505 mm2 of the
+macros the 60 mW is about 1.3 times the mean density of that estimate, well
+below the threefold density at which section 9 puts a local drop above the
+block's share. These figures are a calculation. The static IR drop of a run
+is measured by the ECO's sign-off on the ECO database with the run's own
+activity, against the 3% per rail of the specification.
+
+11.9 Design decisions
+---------------------
+
+The decisions below refine the reviewed plan of revision 1.1, each with its
+reason.
+
+1. A reorder macro's ``A_BIST_CLK`` is on the ``clk_core`` leaf of ``B_CLK``,
+   not on the ``clk_rxN`` leaf of ``A_CLK``. Port A's functional clock is the
+   carrier's recovered clock, and BIST writes from ``clk_core`` registers
+   into a port on ``clk_rxN`` would be an asynchronous crossing
+   (Ljutomer-MCB Design Review Record, row RB7).
+2. Only the BIST memory enables are held low around a change of
+   ``*_BIST_EN``, not the functional ones. The macro selects its clock by
+   ``*_BIST_EN``, and a change launched just after a ``clk_core`` edge finds
+   the BIST clock high, so the only clock edge that the change can make is
+   taken with the BIST inputs selected and their enable low. The functional
+   enables of port A are on ``clk_rxN`` and can't be held low without a
+   crossing.
+3. The ports stay blocked from an accepted start until the next core reset,
+   not only while the run is active, because the state of the block after a
+   run is undefined.
+4. A start is also refused while a word is offered on ``m_axis`` or a
+   modulator stream (valid high and not yet taken), because blocking would
+   withdraw it, which is the hazard of row RB3 on the modulator streams
+   (Ljutomer-MCB Design Review Record, row RB8).
