@@ -34,11 +34,14 @@ sdc  = ["build/eco/src/constraints/mcb_shift.sdc"]
 # Memories
 # ---------------------------------------------------------------------------
 
+# The bench's own models, which take the BIST faults
 [[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["build/eco/src/tb/mcb_sram_models.sv"]
 
 [[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["build/eco/src/tb/mcb_sram_models.sv"]
 
 # ---------------------------------------------------------------------------
 # Ports beyond the specification's budgets
