@@ -92,7 +92,27 @@ were caught (``u_mbist.busy_q`` stuck at 1, a lane's ``din_odd_q`` stuck at
 all modules and 98 in control logic. The draw differs from 1.0's because the
 RTL differs, and survivors 13, 17 and 18 have not been studied.
 
-5 Not run
+5 Free sites near the macros
+============================
+
+A query of the 1.0 final database summed the filler cells and the other
+standard cells whose origin lies within 60 um of each macro, in 20 um bins.
+Filler stands for free sites that the ECO can take without moving a 1.0
+cell. The smallest figure is 34,564 um2 of filler beside ``u_reorder0_lo``,
+at the top edge, and bank 1 has 37,926 um2. A lane is estimated at 1,000 to
+1,500 um2 for a reorder macro and about 8,000 um2 for a bank (83 scan
+registers and its compare), so every lane fits beside its macro. The query
+is not committed; the ECO's placement stage will place the cells by its own
+script.
+
+.. code-block:: text
+
+   u_mapper.u_pktbuf.u_bank0.u_macro   filler    79645 um2  cells    67755 um2
+   u_mapper.u_pktbuf.u_bank1.u_macro   filler    37926 um2  cells    95525 um2
+   u_reorder0_lo.u_macro               filler    34564 um2  cells    47055 um2
+   u_reorder3_hi.u_macro               filler    57531 um2  cells    72356 um2
+
+6 Not run
 =========
 
 Gate-level simulation, the scan shift and four-state simulations on an ECO
