@@ -18,6 +18,33 @@ import sys
 PORT_RE = re.compile(r"^\s*(input|output|inout)\s+(\[(\d+):(\d+)\]\s+)?([^;]+);")
 INST_RE = re.compile(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+(\\\S+|\S+)\s*\(")
 REGISTER_RE = re.compile(r"^sg13g2_(s?df|dl)")
+MACRO_RE = re.compile(r"^\s*(RM_IHPSG13_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
+TIE_RE = re.compile(r"^\s*sg13g2_tie(lo|hi)\s+\S+\s*\(\s*\.L_(?:LO|HI)\(\s*(\\\S+\s|[^\s)]+)\s*\)", re.M)
+PIN_RE = re.compile(r"\.(\w+)\(\s*(\{[^}]*\}|[^()]*?)\s*\)", re.S)
+
+
+def macro_pins(path):
+    """Each macro pin bit and what drives it: 0, 1 or a signal name."""
+    text = open(path).read()
+    ties = {net.strip(): value for value, net in
+            ((("0" if kind == "lo" else "1"), net) for kind, net in TIE_RE.findall(text))}
+    pins = {}
+    for master, name, body in MACRO_RE.findall(text):
+        name = name.lstrip("\\")
+        for pin, value in PIN_RE.findall(body):
+            value = value.strip()
+            bits = [v.strip() for v in value.strip("{}").split(",")] if value.startswith("{") else [value]
+            width = len(bits)
+            for index, net in enumerate(bits):
+                bit = width - 1 - index
+                key = (name, f"{pin}[{bit}]" if width > 1 else pin)
+                if net in ("1'b0", "1'h0"):
+                    pins[key] = "0"
+                elif net in ("1'b1", "1'h1"):
+                    pins[key] = "1"
+                else:
+                    pins[key] = ties.get(net, "signal")
+    return pins
 
 
 def read_netlist(path):
@@ -69,6 +96,22 @@ def main():
     removed_regs = sorted(set(base_regs) - set(eco_regs))
     stray_regs = [r for r in added_regs if not r.startswith(prefix)]
 
+    base_pins = macro_pins(base_path)
+    eco_pins = macro_pins(eco_path)
+    if not base_pins:
+        sys.exit(f"eco_changes: no macro pins read from {base_path}")
+    pin_changes = collections.Counter()
+    pin_errors = []
+    for key in sorted(set(base_pins) | set(eco_pins)):
+        before = base_pins.get(key, "missing")
+        after = eco_pins.get(key, "missing")
+        if before == after:
+            continue
+        pin = re.sub(r"\[\d+\]$", "", key[1])
+        pin_changes[(key[0], pin, before, after)] += 1
+        if before == "signal" or "missing" in (before, after):
+            pin_errors.append(f"{key[0]}/{key[1]}: {before} to {after}")
+
     base_count = collections.Counter(base_cells.values())
     eco_count = collections.Counter(eco_cells.values())
     masters = sorted(set(base_count) | set(eco_count))
@@ -84,6 +127,8 @@ def main():
         errors.append(f"{len(stray_regs)} new registers outside {prefix}")
     if not added_regs:
         errors.append("no register added")
+    if pin_errors:
+        errors.append(f"{len(pin_errors)} macro pin bits changed from a 1.0 signal or lost")
 
     lines = []
     title = "ECO change list against release 1.0"
@@ -114,6 +159,23 @@ def main():
         lines.append(f"- ``{group}``: {count}")
     lines.append("")
 
+    lines += ["Macro pins", "----------", ""]
+    lines += ["Macro pins whose connection changes, by pin, from a constant (0 or 1) to",
+              "a signal or to the other constant. In the 1.0 layout every tied pin has a",
+              "tie cell of its own, named after the macro, which the ECO removes where the",
+              "pin becomes a signal and turns over where it changes constant.", ""]
+    lines += [f"{'Macro':<34} {'Pin':<14} {'From':>6} {'To':>8} {'Bits':>5}"]
+    tie_removed = 0
+    tie_swapped = 0
+    for (macro, pin, before, after), count in sorted(pin_changes.items()):
+        lines.append(f"{macro:<34} {pin:<14} {before:>6} {after:>8} {count:>5}")
+        if before in ("0", "1") and after == "signal":
+            tie_removed += count
+        elif before in ("0", "1") and after in ("0", "1"):
+            tie_swapped += count
+    lines += ["", f"Tie cells removed in the 1.0 layout: {tie_removed}. "
+              f"Tie cells turned over: {tie_swapped}.", ""]
+
     lines += ["Cells by master", "---------------", ""]
     lines += [f"{'Master':<32} {'Base':>8} {'ECO':>8} {'Change':>8}"]
     for master in masters:
@@ -125,7 +187,7 @@ def main():
     lines += ["Result", "------", ""]
     if errors:
         lines += [f"- FAIL: {error}" for error in errors]
-        for name in removed_ports + changed_ports + removed_regs + stray_regs:
+        for name in removed_ports + changed_ports + removed_regs + stray_regs + pin_errors:
             lines.append(f"  - ``{name}``")
     else:
         lines.append("- PASS: ports and registers of the base are kept, and every new register is under "
