@@ -34,6 +34,11 @@ bank's bare read register. The synthesis estimate's worst paths are the 1.0
 paths (worst slack -1.42 ns by ideal clocks and fan-out wires, against
 -1.63 ns for 1.0), and no BIST path is among the first three.
 
+The list also compares every macro pin bit. 620 BIST pin bits go from a
+constant to a signal, so the ECO removes their 620 tie cells in the 1.0
+layout, and the 640 BIST bit-mask bits go from 0 to 1, so their tie cells
+turn over in place. No pin that carries a signal in 1.0 changes.
+
 The change list was run once on the 1.0 netlist against itself, and failed
 as it must, because that adds no register.
 
