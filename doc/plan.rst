@@ -1156,6 +1156,20 @@ listed with its figure. New nets and changed nets (the BIST clock pins on the
 leaf nets, the restitched scan connections and the blocked port outputs) are
 routed incrementally.
 
+The ECO is a sequence of scripted stages on the routed 1.0 database, each of
+which saves a database. The functional patch is the netlist of ``u_mbist``
+synthesized alone, with its registers named as in the synthesis of the whole
+patched RTL, so that equivalence pairs them. Each port of ``u_mbist`` is
+joined to a 1.0 net found by query: the reset tree of ``rst_core_sync_n``,
+``test_mode``, the capture registers' outputs, the banks' ``A_DOUT`` pins, the
+nets that drive the six blocked ports (whose ports then take the blocking
+gates' outputs) and the macros' BIST pins, whose tie cells go. The change
+list of the two synthesized netlists gives 620 BIST pin bits that go from a
+constant to a signal, so 620 tie cells are removed, and 640 bit-mask bits that
+go from 0 to 1, whose tie cells turn over in place. The stages are: ports,
+insertion and placement with every 1.0 cell locked, clock and scan
+connections, repair, incremental routing, filler and GDS.
+
 All ten macros are active in every cycle of a run. Their typical Liberty
 views give 80.0 pJ for a write and 68.9 pJ for a read of a bank, and
 42.3 pJ and 36.0 pJ for a reorder macro. Half the operations of March C- are
