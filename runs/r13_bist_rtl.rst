@@ -97,25 +97,43 @@ were caught (``u_mbist.busy_q`` stuck at 1, a lane's ``din_odd_q`` stuck at
 all modules and 98 in control logic. The draw differs from 1.0's because the
 RTL differs, and survivors 13, 17 and 18 have not been studied.
 
-5 Free sites near the macros
-============================
+5 Free sites and a first placement trial
+========================================
 
-A query of the 1.0 final database summed the filler cells and the other
-standard cells whose origin lies within 60 um of each macro, in 20 um bins.
-Filler stands for free sites that the ECO can take without moving a 1.0
-cell. The smallest figure is 34,564 um2 of filler beside ``u_reorder0_lo``,
-at the top edge, and bank 1 has 37,926 um2. A lane is estimated at 1,000 to
-1,500 um2 for a reorder macro and about 8,000 um2 for a bank (83 scan
-registers and its compare), so every lane fits beside its macro. The query
-is not committed; the ECO's placement stage will place the cells by its own
-script.
+A query of the 1.0 final database summed the filler cells within 60 um of
+each macro. Filler stands for free sites that the ECO can take without moving
+a 1.0 cell, but a scan register is 12.96 um wide, so only runs of filler of
+10 um or more are counted as room for registers. The two smallest are beside
+bank 1 and beside the top reorder row:
 
 .. code-block:: text
 
-   u_mapper.u_pktbuf.u_bank0.u_macro   filler    79645 um2  cells    67755 um2
-   u_mapper.u_pktbuf.u_bank1.u_macro   filler    37926 um2  cells    95525 um2
-   u_reorder0_lo.u_macro               filler    34564 um2  cells    47055 um2
-   u_reorder3_hi.u_macro               filler    57531 um2  cells    72356 um2
+   u_mapper.u_pktbuf.u_bank1.u_macro  filler  32714 um2, in runs of 10 um or more  13314 um2
+   u_reorder0_lo.u_macro              filler  28408 um2, in runs of 10 um or more  20268 um2
+   u_reorder2_lo.u_macro              filler  28173 um2, in runs of 10 um or more  19470 um2
+
+A bank lane needs about 8,000 um2 (83 scan registers and its compare) and a
+reorder lane 1,000 to 1,500 um2, so each lane has room beside its macro.
+
+A first trial of the insertion, by uncommitted scripts on a copy of the 1.0
+database, created the twelve ports beside ``test_mode``, the 1,324 cells of
+``u_mbist`` synthesized alone, removed 602 tie cells (the 18 BIST clock pins
+were not yet joined) and turned 640 over. It started each new cell at the
+mean of what it connects to, removed the filler, locked every 1.0 cell and
+legalized:
+
+.. code-block:: text
+
+   DPL-9537 On the routed layout 667 cell(s) moved over 12 rows,
+            u_mbist.g_bank[1].u_lane.g_capture.read_q[42]$_DFF_P_ by 319.9 um
+   eco: cells_moved 0
+
+No 1.0 cell moved, but the legalizer took the nearest free sites cell by cell
+and pushed half the new cells more than 45 um from their start, a bank read
+register 320 um, which the read path from the bank's pins can't afford. The
+ECO's placement stage therefore needs a placement of the new cells by lane
+into the free runs beside each macro, not a legalization from one start
+point. This trial is not a deliverable, and its database was not timed.
 
 6 Not run
 =========
