@@ -93,9 +93,12 @@ copy of the bench with one stuck bit left out failed on that word.
 binds. Coverage passed (3 of 3 items). The mutant draw caught 26 of 30 over
 all modules and 19 of 20 in control logic. Both BIST mutants of the draw
 were caught (``u_mbist.busy_q`` stuck at 1, a lane's ``din_odd_q`` stuck at
-1). The survivors are 11 (``pin_addr_q`` bit, as in 1.0), 13, 17 and 18 over
-all modules and 98 in control logic. The draw differs from 1.0's because the
-RTL differs, and survivors 13, 17 and 18 have not been studied.
+1). The survivors are 11, 13, 17 and 18 over all modules and 98 in control
+logic. Survivors 13, 17, 18 and 98 are the same changes as 1.0's survivors
+11, 15, 16 and 98 (CI's draw of this session). Survivor 11 inverts one bit
+of a bank's functional address register, which the write and the read of
+the same slot both see, so no port shows it; that is reasoning only, and no
+test was added.
 
 5 Free sites and a first placement trial
 ========================================
