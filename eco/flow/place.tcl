@@ -1,0 +1,566 @@
+# ---------------------------------------------------------------------------
+# place.tcl : BIST cells into the free sites beside their macros
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] ../../flow/setup.tcl]
+
+read_libraries
+read_db $build_dir/7_1_insert.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Every 1.0 cell stays where it is. The new cells take the sites of the 1.0
+# filler, which the finish stage puts back in what is left.
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {[string match u_mbist.* [$inst getName]]} {
+    lappend new_cells $inst
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Free sites
+# ---------------------------------------------------------------------------
+
+set rows {}
+foreach row [$block getRows] {
+  lassign [$row getOrigin] row_x row_y
+  dict set rows $row_y [list $row_x [$row getOrient] [[$row getSite] getWidth]]
+}
+
+set free {}
+set filler_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend free [$box yMin] [list [$box xMin] [$box xMax]]
+  odb::dbInst_destroy $inst
+  incr filler_count
+}
+
+# Abutting filler cells merge into one free run per stretch of row.
+set free_rows {}
+dict for {y runs} $free {
+  set merged {}
+  foreach run [lsort -integer -index 0 $runs] {
+    lassign $run low high
+    if {[llength $merged] > 0 && [lindex $merged end 1] == $low} {
+      lset merged end 1 $high
+    } else {
+      lappend merged [list $low $high]
+    }
+  }
+  dict set free_rows $y $merged
+}
+set row_ys [lsort -integer [dict keys $free_rows]]
+puts "bist_place: $filler_count filler cells removed, free runs in [llength $row_ys] rows"
+
+# ---------------------------------------------------------------------------
+# Start points
+# ---------------------------------------------------------------------------
+
+# Each new cell starts at the mean of the pins that it connects to. Macro
+# pins weigh more, so that a lane keeps to its own macro. Nets that fan out
+# widely, the unit's reset and scan enable among them, pull nowhere.
+set macro_weight 8
+set fanout_cap   24
+
+proc box_center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set position {}
+proc anchor_mean {inst {cap 0}} {
+  if {$cap == 0} {
+    set cap $::fanout_cap
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set weight 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $cap} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst} {
+        continue
+      }
+      if {[[$other_inst getMaster] isBlock]} {
+        lassign [box_center [$other getBBox]] x y
+        set w $::macro_weight
+      } elseif {[dict exists $::position [$other_inst getName]]} {
+        lassign [dict get $::position [$other_inst getName]] x y
+        set w 1
+      } elseif {[$other_inst getPlacementStatus] ne "NONE"} {
+        lassign [box_center [$other_inst getBBox]] x y
+        set w 1
+      } else {
+        continue
+      }
+      set sum_x [expr {$sum_x + $w * $x}]
+      set sum_y [expr {$sum_y + $w * $y}]
+      incr weight $w
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [box_center [$bterm getBBox]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr weight
+    }
+  }
+  if {$weight == 0} {
+    return {}
+  }
+  return [list [expr {round($sum_x / $weight)}] [expr {round($sum_y / $weight)}]]
+}
+
+# Cells reach their neighbours' start points over a few passes.
+for {set pass 0} {$pass < 8} {incr pass} {
+  foreach inst $new_cells {
+    set point [anchor_mean $inst]
+    if {$point ne ""} {
+      dict set position [$inst getName] $point
+    }
+  }
+}
+# A read buffer starts on the pin that it reads.
+foreach inst $new_cells {
+  if {[string match u_mbist.read_buffer_* [$inst getName]]} {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    dict set position [$inst getName] [box_center [$driver getBBox]]
+  }
+}
+
+# Tie cells and the unit's own buffers see only wide nets.
+foreach inst $new_cells {
+  if {![dict exists $position [$inst getName]]} {
+    set point [anchor_mean $inst 100000]
+    if {$point eq ""} {
+      error "bist_place: [$inst getName] connects to nothing placed"
+    }
+    dict set position [$inst getName] $point
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Legalization into free runs
+# ---------------------------------------------------------------------------
+
+# Cells are taken lane by lane, registers first, and each goes to the free
+# site nearest its start point. The lanes' read and input registers are
+# then closest to their macro pins, and the logic behind them fills outward.
+proc cell_rank {inst} {
+  set name [$inst getName]
+  set register [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
+  if {[string match u_mbist.read_buffer_* $name]} {
+    return 0
+  }
+  if {[string match *read_q* $name]} {
+    return 1
+  }
+  if {[string match u_mbist.g_* $name]} {
+    return [expr {$register ? 2 : 3}]
+  }
+  return [expr {$register ? 4 : 5}]
+}
+
+# Bank read registers alternate between the banks, bit by bit, so that
+# neither bank's lane takes the free sites that the other's pins need.
+set ordered {}
+foreach inst $new_cells {
+  set name [$inst getName]
+  set bit 0
+  regexp {read_q\[(\d+)\]|_(\d+)$} $name -> bit other
+  if {$bit eq ""} {
+    set bit [expr {$other eq "" ? 0 : $other}]
+  }
+  lappend ordered [list [cell_rank $inst] $bit $name $inst]
+}
+set ordered [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $ordered]]]
+
+proc place_nearest {inst target_x target_y} {
+  set width [[$inst getMaster] getWidth]
+  set best_cost -1
+  foreach y $::row_ys {
+    set dy [expr {abs($y - $target_y)}]
+    if {$best_cost >= 0 && $dy >= $best_cost} {
+      continue
+    }
+    lassign [dict get $::rows $y] row_x orient site
+    set index 0
+    foreach run [dict get $::free_rows $y] {
+      lassign $run low high
+      if {$high - $low >= $width} {
+        set x [expr {max($low, min($high - $width, $target_x - $width / 2))}]
+        set x [expr {$row_x + (($x - $row_x) / $site) * $site}]
+        if {$x < $low} {
+          incr x $site
+        }
+        if {$x + $width <= $high} {
+          set cost [expr {$dy + abs($x + $width / 2 - $target_x)}]
+          if {$best_cost < 0 || $cost < $best_cost} {
+            set best_cost $cost
+            set best [list $y $index $x $orient]
+          }
+        }
+      }
+      incr index
+    }
+  }
+  if {$best_cost < 0} {
+    error "bist_place: no free run holds [$inst getName]"
+  }
+  lassign $best y index x orient
+  set runs [dict get $::free_rows $y]
+  lassign [lindex $runs $index] low high
+  set pieces {}
+  if {$x > $low} {
+    lappend pieces [list $low $x]
+  }
+  if {$x + $width < $high} {
+    lappend pieces [list [expr {$x + $width}] $high]
+  }
+  dict set ::free_rows $y [lreplace $runs $index $index {*}$pieces]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $best_cost
+}
+
+# Row lists are long, so the search keeps to the rows near the start point.
+set all_rows $row_ys
+proc legalize {inst x y} {
+  set band [expr {round(150.0 * [[ord::get_db_block] getDefUnits])}]
+  set ::row_ys {}
+  foreach row_y $::all_rows {
+    if {abs($row_y - $y) <= $band} {
+      lappend ::row_ys $row_y
+    }
+  }
+  if {[catch {place_nearest $inst $x $y}]} {
+    set ::row_ys $::all_rows
+    place_nearest $inst $x $y
+  }
+  set ::row_ys $::all_rows
+  dict set ::position [$inst getName] [box_center [$inst getBBox]]
+}
+
+# Read buffers and registers first
+set logic {}
+foreach item $ordered {
+  set inst [lindex $item 3]
+  if {[lindex $item 0] >= 2 && [[$inst getMaster] findMTerm CLK] eq "NULL"} {
+    lappend logic $inst
+    continue
+  }
+  legalize $inst {*}[dict get $position [$inst getName]]
+}
+
+# ---------------------------------------------------------------------------
+# Clock leaves
+# ---------------------------------------------------------------------------
+
+# Each new register joins the leaf of its kind nearest to it: a lane's input
+# registers the input offset group of its macro, a bank lane's read
+# registers the packet buffer's capture group, and the others a plain
+# clk_core leaf. A leaf is joined by a copy of its buffer on the same input
+# net, beside the registers, for up to eight of them, which the kit's fanout
+# limit allows. The copy's arrival then matches its twin's.
+source [file join $flow_dir scan.tcl]
+source [env_or BIST_BASE_GROUPS build/mcb/3_offset_groups.tcl]
+
+set group_of {}
+dict for {group members} $offset_groups {
+  foreach name $members {
+    dict set group_of $name $group
+  }
+}
+
+# Leaf buffers of the 1.0 clk_core registers, by group or plain
+set leaf_sources {}
+set seen_drivers {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [string match u_mbist.* [$inst getName]] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set net [$clock_pin getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [dict exists $seen_drivers [[$driver getInst] getName]]} {
+    continue
+  }
+  set buffer [$driver getInst]
+  dict set seen_drivers [$buffer getName] 1
+  set input [$buffer findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    continue
+  }
+  if {[scan_clock_port $clock_pin] ne "clk_core"} {
+    continue
+  }
+  set kind plain
+  if {[dict exists $group_of [$inst getName]]} {
+    set kind [dict get $group_of [$inst getName]]
+  }
+  dict lappend leaf_sources $kind [list $buffer [box_center [$buffer getBBox]]]
+}
+
+# Lane of a new register and the group that it joins
+proc macro_group {macro_name} {
+  if {[regexp {u_reorder(\d)_} $macro_name -> carrier]} {
+    return reorder${carrier}_inputs
+  }
+  return pktbuf_inputs
+}
+set input_pins {*_ADDR* *_DIN* *_MEN *_WEN *_REN}
+proc register_kind {inst} {
+  if {[string match *read_q* [$inst getName]]} {
+    return pktbuf_capture
+  }
+  set net [[$inst findITerm Q] getNet]
+  if {$net ne "NULL"} {
+    foreach load [$net getITerms] {
+      set macro [$load getInst]
+      if {![[$macro getMaster] isBlock]} {
+        continue
+      }
+      foreach pattern $::input_pins {
+        if {[string match $pattern [[$load getMTerm] getName]]} {
+          return [macro_group [$macro getName]]
+        }
+      }
+    }
+  }
+  return plain
+}
+
+set by_kind {}
+foreach inst $new_cells {
+  if {[$inst findITerm CLK] ne "NULL"} {
+    dict lappend by_kind [register_kind $inst] [list $inst {*}[box_center [$inst getBBox]]]
+  }
+}
+
+# Clusters of at most eight by halving along the longer spread
+proc clusters {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $size] [clusters [lrange $sorted $half end] $size]]
+}
+
+# Loads that a clock net can still take
+set net_loads {}
+proc net_room {net} {
+  set name [$net getName]
+  if {![dict exists $::net_loads $name]} {
+    dict set ::net_loads $name [expr {[llength [$net getITerms]] - 1}]
+  }
+  return [expr {$::cts_cluster_size - [dict get $::net_loads $name]}]
+}
+
+# A copy of a clock buffer on an input net, with a new output net
+set leaf_count 0
+proc copy_buffer {twin input_net x y} {
+  set block [ord::get_db_block]
+  set name [format "u_mbist.clock_%d" $::leaf_count]
+  incr ::leaf_count
+  set copy [odb::dbInst_create $block [$twin getMaster] $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  net_room $input_net
+  dict incr ::net_loads [$input_net getName]
+  set held [$input_net isDoNotTouch]
+  $input_net setDoNotTouch 0
+  [$copy findITerm A] connect $input_net
+  $input_net setDoNotTouch $held
+  [$copy findITerm X] connect $output
+  lappend ::new_cells $copy
+  legalize $copy $x $y
+  return $copy
+}
+set parent_copy {}
+dict for {kind items} $by_kind {
+  if {![dict exists $leaf_sources $kind]} {
+    error "bist_place: no 1.0 clock leaf of kind $kind"
+  }
+  foreach cluster [clusters $items $cts_cluster_size] {
+    set sum_x 0
+    set sum_y 0
+    foreach item $cluster {
+      incr sum_x [lindex $item 1]
+      incr sum_y [lindex $item 2]
+    }
+    set x [expr {$sum_x / [llength $cluster]}]
+    set y [expr {$sum_y / [llength $cluster]}]
+
+    # Nearest twin whose input net has room for one more load
+    set best ""
+    foreach source [dict get $leaf_sources $kind] {
+      lassign $source buffer point
+      set input_net [[$buffer findITerm A] getNet]
+      if {[net_room $input_net] <= 0} {
+        continue
+      }
+      set d [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+      if {$best eq "" || $d < [lindex $best 1]} {
+        set best [list $buffer $d]
+      }
+    }
+
+    # Where every twin's input net is full, the nearest twin's parent is
+    # copied as well, and the copy of the twin hangs on the parent's copy.
+    if {$best eq ""} {
+      if {[dict exists $parent_copy $kind] && [net_room [[[dict get $parent_copy $kind] findITerm X] getNet]] > 0} {
+        set parent [dict get $parent_copy $kind]
+      } else {
+        set parent ""
+      }
+      foreach source [dict get $leaf_sources $kind] {
+        lassign $source buffer point
+        set d [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        if {$best ne "" && $d >= [lindex $best 1]} {
+          continue
+        }
+        set twin_parent [[[$buffer findITerm A] getNet] getFirstOutput]
+        if {$twin_parent eq "NULL" || [[$twin_parent getInst] findITerm A] eq "NULL"} {
+          continue
+        }
+        if {$parent eq "" && [net_room [[[$twin_parent getInst] findITerm A] getNet]] <= 0} {
+          continue
+        }
+        set best [list $buffer $d [$twin_parent getInst]]
+      }
+      if {$best eq ""} {
+        error "bist_place: every $kind leaf's input net and its parent's are full"
+      }
+      if {$parent eq ""} {
+        set parent [copy_buffer [lindex $best 2] [[[lindex $best 2] findITerm A] getNet] $x $y]
+        dict set parent_copy $kind $parent
+        puts [format "bist_place: %s parent %s copied for its full leaves" $kind [[lindex $best 2] getName]]
+      }
+      set input_net [[$parent findITerm X] getNet]
+    } else {
+      set input_net [[[lindex $best 0] findITerm A] getNet]
+    }
+    set twin [lindex $best 0]
+    set leaf [copy_buffer $twin $input_net $x $y]
+    set leaf_net [[$leaf findITerm X] getNet]
+    foreach item $cluster {
+      [[lindex $item 0] findITerm CLK] connect $leaf_net
+    }
+    puts [format "bist_place: %-20s %-16s %d registers, twin %s at %.0f um" [$leaf getName] $kind [llength $cluster] [$twin getName] [expr {[lindex $best 1] / double($dbu)}]]
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Logic
+# ---------------------------------------------------------------------------
+
+foreach inst $logic {
+  set point [anchor_mean $inst]
+  if {$point eq ""} {
+    set point [dict get $position [$inst getName]]
+  }
+  legalize $inst {*}$point
+}
+
+# ---------------------------------------------------------------------------
+# Distance of each lane from its macro
+# ---------------------------------------------------------------------------
+
+# Each lane register's distance to the nearest pin of its macro that its
+# own net reaches, directly or through a read buffer (Manhattan, um).
+proc lane_of {name} {
+  if {[regexp {^u_mbist\.g_(bank|reorder)\[(\d+)\]} $name -> kind index]} {
+    return "$kind$index"
+  }
+  return controller
+}
+
+set lane_distance {}
+foreach inst $new_cells {
+  if {[[$inst getMaster] findMTerm CLK] eq "NULL"} {
+    continue
+  }
+  lassign [box_center [$inst getBBox]] x y
+  set nearest -1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {[string match u_mbist.read_buffer_* [$other_inst getName]]} {
+        set other [[[$other_inst findITerm A] getNet] getFirstOutput]
+        set other_inst [$other getInst]
+      }
+      if {[[$other_inst getMaster] isBlock]} {
+        lassign [box_center [$other getBBox]] px py
+        set d [expr {abs($px - $x) + abs($py - $y)}]
+        if {$nearest < 0 || $d < $nearest} {
+          set nearest $d
+        }
+      }
+    }
+  }
+  if {$nearest >= 0} {
+    dict lappend lane_distance [lane_of [$inst getName]] [expr {double($nearest) / $dbu}]
+  }
+}
+puts "bist_place: lane registers at macro pins, distance in um"
+puts [format "  %-12s %9s %9s %9s" lane registers mean largest]
+foreach lane [lsort [dict keys $lane_distance]] {
+  set values [dict get $lane_distance $lane]
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  puts [format "  %-12s %9d %9.1f %9.1f" $lane [llength $values] [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+}
+
+# ---------------------------------------------------------------------------
+# Check
+# ---------------------------------------------------------------------------
+
+# The 1.0 cells are locked for the check, so that the legalizer can move
+# only new cells, and any move of a new cell shows a fault in the above.
+set status {}
+foreach inst [$block getInsts] {
+  if {![string match u_mbist.* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    dict set status [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+set before {}
+foreach inst $new_cells {
+  dict set before [$inst getName] [$inst getLocation]
+}
+detailed_placement
+set moved 0
+foreach inst $new_cells {
+  if {[$inst getLocation] ne [dict get $before [$inst getName]]} {
+    incr moved
+  }
+}
+dict for {name value} $status {
+  [$block findInst $name] setPlacementStatus $value
+}
+check_placement -verbose
+puts "bist_place: [llength $new_cells] cells placed, $moved moved by the legalizer"
+
+write_stage 7_2_place
