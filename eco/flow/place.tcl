@@ -448,7 +448,8 @@ dict for {kind items} $by_kind {
         error "bist_place: every $kind leaf's input net and its parent's are full"
       }
       if {$parent eq ""} {
-        set parent [copy_buffer [lindex $best 2] [[[lindex $best 2] findITerm A] getNet] $x $y]
+        lassign [box_center [[lindex $best 2] getBBox]] parent_x parent_y
+        set parent [copy_buffer [lindex $best 2] [[[lindex $best 2] findITerm A] getNet] $parent_x $parent_y]
         dict set parent_copy $kind $parent
         puts [format "bist_place: %s parent %s copied for its full leaves" $kind [[lindex $best 2] getName]]
       }
@@ -456,8 +457,11 @@ dict for {kind items} $by_kind {
     } else {
       set input_net [[[lindex $best 0] findITerm A] getNet]
     }
+    # The copy stands beside its twin, so that the weak end of a delay
+    # chain drives no long wire, and its own strong output reaches out.
     set twin [lindex $best 0]
-    set leaf [copy_buffer $twin $input_net $x $y]
+    lassign [box_center [$twin getBBox]] twin_x twin_y
+    set leaf [copy_buffer $twin $input_net $twin_x $twin_y]
     set leaf_net [[$leaf findITerm X] getNet]
     foreach item $cluster {
       [[lindex $item 0] findITerm CLK] connect $leaf_net

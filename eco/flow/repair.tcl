@@ -1,0 +1,107 @@
+# ---------------------------------------------------------------------------
+# repair.tcl : timing repair of the BIST paths, 1.0 kept from repair
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] ../../flow/setup.tcl]
+
+read_stage 7_3_scan
+read_modes
+set_dont_use $dont_use_cells
+set_routing_layers -signal ${signal_layer_min}-${signal_layer_max}
+
+set block [ord::get_db_block]
+
+# Every 1.0 cell and net is kept from repair. The ECO's own nets carry the
+# unit's prefix or a new port's name.
+proc new_net {name} {
+  return [expr {[string match u_mbist.* $name] || [string match mbist_* $name]}]
+}
+
+# 1.0 cells are also locked, since repair's own legalization moves
+# neighbours of the cells that it adds.
+set before {}
+set status {}
+set held_cells 0
+set held_nets 0
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+  if {![string match u_mbist.* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    if {![[$inst getMaster] isBlock]} {
+      dict set status [$inst getName] [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+    incr held_cells
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![new_net [$net getName]]} {
+    $net setDoNotTouch 1
+    incr held_nets
+  }
+}
+puts "bist_repair: $held_cells cells and $held_nets nets of 1.0 kept from repair"
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+# The new cells have no wires yet, so every net is estimated from placement.
+# The setup margin of the BIST paths is the plan's 0.40 ns.
+set bist_setup_margin 0.40
+estimate_parasitics -placement
+repair_design -cap_margin $design_margin -slew_margin $design_margin
+repair_timing -setup -setup_margin $bist_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Cells that repair added join the unit under its prefix.
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    $inst rename "u_mbist.repair_[$inst getName]"
+    incr added
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![new_net [$net getName]] && ![$net isDoNotTouch]} {
+    $net rename "u_mbist.repair_[$net getName]"
+  }
+}
+
+detailed_placement
+dict for {name value} $status {
+  [$block findInst $name] setPlacementStatus $value
+}
+check_placement -verbose
+
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![new_net [$net getName]]} {
+    $net setDoNotTouch 0
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Result
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set bist_pins {}
+foreach inst [get_cells u_mbist.*] {
+  lappend bist_pins {*}[get_pins -of_objects $inst -filter "direction == input"]
+}
+puts "bist_repair: $added cells added by repair"
+foreach scene [sta::scenes] {
+  foreach side {max min} {
+    with_output_to_variable text {
+      report_checks -path_delay $side -scenes [$scene name] -through $bist_pins -format end -group_path_count 1
+    }
+    set slack ""
+    regexp {(-?[0-9]+\.[0-9]+)\s+\((?:MET|VIOLATED)\)} $text -> slack
+    puts [format "bist_repair: %-12s %s worst slack through BIST cells %s ns" [$scene name] $side $slack]
+  }
+}
+
+write_stage 7_4_repair
