@@ -49,3 +49,11 @@ equiv_run = tools/equiv.sh $(1) $(2) $(3) $(4)
 # The same check inside a patched copy of the sources, against its RTL
 # Words: copy folder, netlist, synthesis stages, work folder, scoreboard entries
 equiv_run_in = cd $(1) && $(CURDIR)/tools/equiv.sh $(CURDIR)/$(2) $(CURDIR)/$(3) $(CURDIR)/$(4) $(5)
+
+# ---------------------------------------------------------------------------
+# ECO unit synthesis
+# ---------------------------------------------------------------------------
+
+# The BIST unit alone, inside the patched copy of the sources
+# Words: copy folder, constraints, output folder
+synth_unit_run_in = cd $(1) && gatesyn $(CURDIR)/tools/synth_unit.tcl $(CURDIR)/$(2) $(CURDIR)/$(3) $(SYNTH_THREADS)
