@@ -28,7 +28,7 @@ PLACED_DEF   ?= $(FLOW_BUILD)/3_place.def
 ROUTED_NET   ?= $(FLOW_BUILD)/5_route.v
 SIGNOFF_CONF := signoff/mcb.toml
 
-.PHONY: eco-src eco-synth eco-equiv-synth eco-changes eco-bench eco-function all synth $(STAGES) equiv equiv-synth bench function sizes xcheck scan-shift check-floorplan check-route check-timing power-sources check-power-sources offset-table timing-record counter-crossing check-paths picture early ci signoff clean FORCE
+.PHONY: $(ECO_STAGES:%=eco-%) eco-finish eco-src eco-synth eco-equiv-synth eco-changes eco-bench eco-function all synth $(STAGES) equiv equiv-synth bench function sizes xcheck scan-shift check-floorplan check-route check-timing power-sources check-power-sources offset-table timing-record counter-crossing check-paths picture early ci signoff clean FORCE
 
 all: finish
 
@@ -157,6 +157,61 @@ eco-bench: eco-src
 
 eco-function: eco-src
 	signoff run $(ECO_CONF) --only design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/mcb_eco_function
+
+# The layout ECO on the routed 1.0 database. The BIST unit is synthesized
+# alone, and its cells, ports and macro pins go into a copy of the 1.0
+# database, stage by stage, each saving a database in build/eco.
+ECO_UNIT   := $(ECO_BUILD)/unit
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_STAGES := insert place scan repair route
+ECO_FLOW   := FLOW_BUILD=$(ECO_BUILD) FLOW_SDC=$(ECO_SRC)/constraints/mcb_func.sdc \
+              FLOW_SHIFT_SDC=$(ECO_SRC)/constraints/mcb_shift.sdc
+
+$(ECO_UNIT)/unit.hash: $(ECO_SRC)/src.done FORCE
+	$(call write_hash,$(ECO_SRC)/src.done tools/synth_unit.tcl tools/tools.mk eco/mbist_unit.sdc,$(SYNTH_SETTINGS))
+
+$(ECO_UNIT)/mcb_mbist.v: $(ECO_UNIT)/unit.hash
+	rm -rf $(ECO_UNIT)/stages $@
+	$(call synth_unit_run_in,$(ECO_SRC),eco/mbist_unit.sdc,$(ECO_UNIT)) > $(CURDIR)/$(ECO_UNIT)/synth.log 2>&1 \
+	    || { tail -20 $(ECO_UNIT)/synth.log; exit 1; }
+
+$(ECO_BUILD)/bist_lists.tcl: $(ECO_UNIT)/mcb_mbist.v $(ECO_SYNTH)/mcb.v scripts/bist_insert_lists.py
+	python3 scripts/bist_insert_lists.py $(ECO_UNIT)/mcb_mbist.v $(ECO_SYNTH)/mcb.v $@
+
+# A stage reruns when its script, the shared setup, the ECO's constraints or
+# the stage before it change. The first stage reads the 1.0 final database.
+ECO_STAGE_COMMON = $(FLOW_SETUP) flow/scan.tcl $(ECO_SRC)/src.done
+
+define eco_stage_rules
+$(ECO_STAMPS)/$(1).hash: $(2) FORCE
+	$$(call write_hash,$(2) $(ECO_STAGE_COMMON) eco/flow/$(1).tcl,$(STAGE_SETTINGS))
+
+$(ECO_STAMPS)/$(1).done: $(ECO_STAMPS)/$(1).hash
+	rm -f $$@
+	$(ECO_FLOW) $$(call pnr_run,eco/flow/$(1).tcl) > $(ECO_BUILD)/$(1).log 2>&1 \
+	    || { tail -30 $(ECO_BUILD)/$(1).log; exit 1; }
+	cp $$< $$@
+
+eco-$(1): $(ECO_STAMPS)/$(1).done
+endef
+
+$(eval $(call eco_stage_rules,insert,$(STAMPS)/finish.done $(ECO_BUILD)/bist_lists.tcl))
+$(eval $(call eco_stage_rules,place,$(ECO_STAMPS)/insert.done))
+$(eval $(call eco_stage_rules,scan,$(ECO_STAMPS)/place.done))
+$(eval $(call eco_stage_rules,repair,$(ECO_STAMPS)/scan.done))
+$(eval $(call eco_stage_rules,route,$(ECO_STAMPS)/repair.done))
+
+# Final views of the ECO by the 1.0 finish script
+$(ECO_STAMPS)/finish.hash: $(ECO_STAMPS)/route.done FORCE
+	$(call write_hash,$(ECO_STAMPS)/route.done $(FLOW_SETUP) flow/finish.tcl,$(STAGE_SETTINGS))
+
+$(ECO_STAMPS)/finish.done: $(ECO_STAMPS)/finish.hash
+	rm -f $@
+	$(ECO_FLOW) FLOW_FINISH_FROM=7_5_route $(call pnr_run,flow/finish.tcl) > $(ECO_BUILD)/finish.log 2>&1 \
+	    || { tail -30 $(ECO_BUILD)/finish.log; exit 1; }
+	cp $< $@
+
+eco-finish: $(ECO_STAMPS)/finish.done
 
 # ---------------------------------------------------------------------------
 # Equivalence
