@@ -53,6 +53,7 @@
       "+test=carrier",
       "+test=backpressure",
       "+test=mapper",
+      "+test=reset_sweep",
       "+test=config",
       "+test=resets",
       "+test=resets +seed=2",

@@ -25,6 +25,7 @@ R10   routed, ECO, GDS; T1, S6, S7 +0.270    0.000     +0.080    0        0     
 R11   read-back, bench; S8, S9     n/a       n/a       n/a       n/a      n/a      n/a    n/a          r11_release_1_0_1.rst
 R12   crossing timing, bench       n/a       n/a       n/a       n/a      n/a      n/a    n/a          r12_counter_crossing.rst
 R13   ECO synthesis, bench         n/a       n/a       n/a       n/a      n/a      91,888 3,210,460    r13_bist_rtl.rst
+R14   bench, second chip reset     n/a       n/a       n/a       n/a      n/a      n/a    n/a          r14_reset_sweep.rst
 ===== ============================ ========= ========= ========= ======== ======== ====== ============ ======================
 
 The final timing record of the signed-off database, with the slack of each

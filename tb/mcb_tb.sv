@@ -3642,6 +3642,100 @@ module mcb_tb;
       clean_phase("after the long core reset", 4);
     endtask
 
+    // Every reset at its minimum length, returning at the later release.
+    // With core_last set the core's reset is asserted 169 ns after the
+    // receivers' and all five are released together. Otherwise all five are
+    // asserted together and the core's is released first.
+    task every_reset(bit core_last);
+      fork
+        rx_reset(0, 200.0);
+        rx_reset(1, 200.0);
+        rx_reset(2, 200.0);
+        rx_reset(3, 200.0);
+        begin
+          if (core_last)
+            #(169.0);
+          core_reset(31.0);
+        end
+      join
+    endtask
+
+    function int modulator_segments();
+      int count;
+      count = 0;
+      for (int c = 0; c < CARRIERS; c++)
+        count += carrier[c].data_segments;
+      return count;
+    endfunction
+
+    // A second reset of every domain at clk_core falling edge offset + 1
+    // after the later release of the first, then traffic from 1 us after the
+    // later release of the second
+    task reset_pair(int offset, bit core_last);
+      string  label;
+      string  order;
+      int     carried [CARRIERS];
+      int     segments;
+      int     packets;
+      longint deadline;
+      order = "first";
+      if (core_last)
+        order = "last";
+      label = $sformatf("second reset %0d cycles into the restart at clk_rx %0.0f ns, core released %s",
+                        offset, rx_period[0], order);
+
+      // A marker numbered before the resets that arrives after the restart
+      // sets E above the new numbering, and only the silence timeout and the
+      // drain of section 8.4 recover from it. The channel is therefore silent
+      // until the last release, and its delay is shorter than the two resets.
+      all_silent(1);
+      every_reset(core_last);
+      wait_core(offset + 1);
+      every_reset(core_last);
+      all_silent(0);
+      wait_us(1.0);
+
+      // The first arrival sets E, so one packet goes alone and the others
+      // follow once it has left its modulator. Sent together, a shorter
+      // segment on another carrier could arrive first and make it late.
+      begin_phase(1);
+      for (int c = 0; c < CARRIERS; c++)
+        carried[c] = carrier[c].delivered_data;
+      segments = modulator_segments();
+      void'(queue_data(random_range(1, 8)));
+      deadline = now_ps() + longint'(3.0e6);
+      while (modulator_segments() == segments && now_ps() < deadline)
+        wait_core(1);
+      packets = 6;
+      for (int index = 1; index < packets; index++)
+        void'(queue_data(random_range(1, 8)));
+
+      // Every packet out, or a deadline well past the last one's arrival
+      deadline = now_ps() + longint'(6.0e6);
+      while (egress_data.size() - phase_first_egress < packets && now_ps() < deadline)
+        wait_core(4);
+      check_phase(label);
+      for (int c = 0; c < CARRIERS; c++)
+        if (carrier[c].delivered_data == carried[c])
+          error($sformatf("%s: carrier %0d carried no segment", label, c));
+    endtask
+
+    // Second resets in each clk_core cycle of the restart that follows a
+    // first one, at 40 and 20 MHz on every receiver, the two release orders
+    // taking turns. Every carrier is up about nine receiver cycles after the
+    // release, and the sweep runs to twelve.
+    task test_reset_sweep();
+      set_delays_us(0.1, 0.1, 0.1, 0.1);
+      for (int pass = 0; pass < 2; pass++) begin
+        int last_offset;
+        for (int c = 0; c < CARRIERS; c++)
+          rx_period[c] = pass == 0 ? 25.0 : 50.0;
+        last_offset = int'($ceil(12.0 * rx_period[0] / core_period));
+        for (int offset = 0; offset <= last_offset; offset++)
+          reset_pair(offset, offset % 2);
+      end
+    endtask
+
     // Directed cases from the protocol models' counterexamples
     task test_models();
       set_delays_us(2.0, 2.0, 2.0, 2.0);
@@ -3931,6 +4025,7 @@ module mcb_tb;
       "backpressure": bench.test_backpressure();
       "mapper":       bench.test_mapper();
       "config":       bench.test_config();
+      "reset_sweep":  bench.test_reset_sweep();
       "resets":       bench.test_resets();
       "models":       bench.test_models();
       "wrap":         bench.test_wrap();
