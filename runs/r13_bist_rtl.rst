@@ -9,9 +9,9 @@ R13 is the first run of the revision 1.1 memory BIST: the patched copy of
 the sources (``make eco-src``), its synthesis and change list against the
 1.0 netlist (``make eco-changes``), the equivalence of that synthesis with
 the patched RTL (``make eco-equiv-synth``) and the patched bench through
-sign-off's function checks (``make eco-bench``, ``make eco-function``). The
-layout ECO on the 1.0 database was not started, so no figure below comes
-from a layout.
+sign-off's function checks (``make eco-bench``, ``make eco-function``), and
+a sequential proof of the patched draw's survivor 11. The layout ECO on the
+1.0 database was not started, so no figure below comes from a layout.
 
 2 Synthesis and change list
 ===========================
@@ -97,10 +97,95 @@ were caught (``u_mbist.busy_q`` stuck at 1, a lane's ``din_odd_q`` stuck at
 logic. Survivors 13, 17, 18 and 98 are the same changes as 1.0's survivors
 11, 15, 16 and 98 (CI's draw of this session). Survivor 11 inverts one bit
 of a bank's functional address register, which the write and the read of
-the same slot both see, so no port shows it; that is reasoning only, and no
-test was added.
+the same slot both see. Section 5 gives its proof at the packet buffer, and
+no test was added.
 
-5 Free sites and a first placement trial
+5 Proof of survivor 11
+======================
+
+A second function run of the ECO's configuration, now with the project's
+own macro models, passed the bench, coverage and mutants. It drew the same
+mutants with the same verdicts as the run of section 4 (26 of 30 caught over
+all modules, 19 of 20 in control logic, in 1231 s on three cores), and gives
+survivor 11 as follows:
+
+.. code-block:: text
+
+   note: survivor 11 (all): ../build/eco/src/rtl/mcb_pktbuf.sv:240: bit 1 of the value
+         after 'pin_addr_q[b] <= grant_addr_q;' inverted, in the logic of
+         u_mapper.u_pktbuf.pin_addr_q (Yosys's $mux, pin Y, bit 1 of 9)
+
+Its draw connects the inverted bit to bank 0 alone. The register then takes
+the next address with bit 1 inverted in every cycle, so every access of
+bank 0 through its functional pins goes to the address with bit 1 inverted,
+and the address toggles while the bank is idle.
+``tests/cases/mutant_eco_11.patch`` makes this change in the patched copy,
+and ``scripts/mutant_proof.sh --eco`` runs the proofs there, with the
+survivors of this draw mapped to their instances and patches. The packet
+buffer ``u_mapper.u_pktbuf`` is the smallest instance that holds the
+register, both macro wrappers and the write and read address paths.
+
+The proofs of survivors 13, 17, 18 and 98 on the patched copy find the same
+differences at the same instances as those of 1.0's survivors 11, 15, 16 and
+98 in run R09 (section 4), in 12 to 21 s each.
+
+The proofs of survivor 11 start from a reset with every memory word at zero
+and leave every input free afterwards. They were run with these commands:
+
+.. code-block:: text
+
+   scripts/mutant_proof.sh --eco 11
+   scripts/mutant_proof.sh --eco --boxes --address u_bank0.u_macro.A_ADDR=0x002 11
+   scripts/mutant_proof.sh --eco --boxes --address u_bank0.u_macro.A_ADDR=0x004 11
+   scripts/mutant_proof.sh --eco --instance u_mapper.u_pktbuf --boxes \
+       --address u_bank0.u_macro.A_ADDR=0x002 tests/cases/mutant_proof_read_address.patch
+
+The results are listed below, with the wall time of each command on three
+cores.
+
+=============================  =========  =========  ===============================  ==========
+Mutant                         Macros     Mask       Result                           Time
+=============================  =========  =========  ===============================  ==========
+survivor 11                    modelled   none       differs at ``bank_data``         500-541 s
+survivor 11                    boxes      0x002      proved, PDR without bound        27 s
+survivor 11                    boxes      0x004      differs in step 2, as it must    22 s
+inverted on reads only         boxes      0x002      differs in step 2, as it must    23 s
+=============================  =========  =========  ===============================  ==========
+
+With the macros modelled, the mutant is seen at the instance's outputs
+through the BIST pins. PDR found a difference after 360 s and 409 s in two
+runs, and a bounded search for a shorter trace took the rest of the time. In
+the first run's trace, which differs in step 4, the BIST pins write a word
+at address 0x07e of bank 0, a functional write of row 4 of slot 30 then
+lands at 0x07e instead of 0x07c, and a BIST read of 0x07e returns the
+functional word on ``bank_data`` instead of the BIST word. The second run's
+shorter search ran out of its two minutes, and its trace differs in step 8.
+There a functional read of row 4 of slot 56 goes to 0x0e6 and returns a word
+that the BIST pins wrote there, where the original reads 0x0e4.
+
+With the macros as boxes, every macro output is a free input that both
+copies share, and every macro pin is compared. The proof shows that the
+mutant changes no output of the packet buffer and no macro pin, except that
+bank 0's ``A_ADDR`` carries the original address with bit 1 inverted in
+every cycle in which ``A_MEN`` is high and ``A_BIST_EN`` is low. Its
+address while idle is not compared. Both bad inputs failed: a mask of bit 2
+instead of bit 1, and a copy that inverts the bit on reads only.
+
+A memory whose every access has its address passed through one fixed
+one-to-one map, from a start that the map leaves unchanged, returns the same
+word to every read. With the proof that uses boxes, this shows that the
+mutant is not seen at the packet buffer's outputs while bank 0 is used only
+through its functional pins. The proof with the macros modelled shows that
+it is seen when a word written through one set of pins is read through the
+other. That this never happens at the ports rests on reasoning only. A BIST
+start is refused once a word has moved at the ports since the reset, and
+while one is offered. The ports stay blocked from an accepted start until
+the next reset, and the March sequence writes every address before it reads
+any. After a reset the mapper reads only rows that it has written since, as
+run R09 (section 4) argues for its mutant 11. No proof was run at the top,
+where each copy would hold about 21,400 registers and ten macros.
+
+6 Free sites and a first placement trial
 ========================================
 
 A query of the 1.0 final database summed the filler cells within 60 um of
@@ -138,9 +223,9 @@ ECO's placement stage therefore needs a placement of the new cells by lane
 into the free runs beside each macro, not a legalization from one start
 point. This trial is not a deliverable, and its database was not timed.
 
-6 Not run
+7 Not run
 =========
 
 Gate-level simulation, the scan shift and four-state simulations on an ECO
-netlist, coverage and mutants with the project's own macro models, and every
-layout, timing and power check of revision 1.1 were not run in R13.
+netlist, and every layout, timing and power check of revision 1.1 were not
+run in R13. Neither was a proof of survivor 11 at the top, bounded or not.

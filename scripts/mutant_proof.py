@@ -18,7 +18,36 @@ def reset_level(name):
     return 0 if name.endswith("_n") else 1
 
 
-def write_top(json_path, top_path, clocking_path):
+# The pins of a boxed macro carry its instance path, which is no plain name.
+def plain(name):
+    return re.sub(r"\W", "_", name)
+
+
+def pin(name):
+    return name if re.fullmatch(r"[A-Za-z_]\w*", name) else f"\\{name} "
+
+
+# A macro address pin and the bits that the mutant inverts. The mutated
+# copy's address must equal the original's with those bits inverted in every
+# cycle in which the port is enabled and the BIST pins are not selected, and
+# is free while the port is idle.
+def address_rules(arguments, outputs):
+    rules = {}
+    for argument in arguments:
+        name, _, mask = argument.partition("=")
+        cell, _, address = name.rpartition(".")
+        if not re.fullmatch(r"[AB]_ADDR", address) or not mask:
+            sys.exit(f"mutant_proof.py: {argument} is no MACRO.A_ADDR=MASK or MACRO.B_ADDR=MASK")
+        enable = f"{cell}.{address[0]}_MEN"
+        select = f"{cell}.{address[0]}_BIST_EN"
+        for needed in (name, enable, select):
+            if needed not in outputs:
+                sys.exit(f"mutant_proof.py: the instance has no macro pin {needed}")
+        rules[name] = (enable, select, int(mask, 0))
+    return rules
+
+
+def write_top(json_path, top_path, clocking_path, arguments):
     design = json.load(open(json_path))
     gold = design["modules"]["gold"]
     ports = gold["ports"]
@@ -32,7 +61,10 @@ def write_top(json_path, top_path, clocking_path):
         if "latch" in kind:
             latches = True
         elif "CLK" in cell["connections"]:
-            clocks.add(tuple(cell["connections"]["CLK"]))
+            # an asynchronous memory read has a constant clock
+            bits = tuple(cell["connections"]["CLK"])
+            if any(isinstance(bit, int) for bit in bits):
+                clocks.add(bits)
     multiclock = latches or len(clocks) > 1
     clock_ports = set()
     for name, port in ports.items():
@@ -43,21 +75,24 @@ def write_top(json_path, top_path, clocking_path):
     lines = ["module mutant_proof_top ("]
     inputs = [name for name, port in ports.items() if port["direction"] == "input"]
     outputs = [name for name, port in ports.items() if port["direction"] == "output"]
+    if len({plain(name) for name in inputs + outputs}) != len(inputs + outputs):
+        sys.exit("mutant_proof.py: two ports of the instance have one plain name")
+    rules = address_rules(arguments, outputs)
     declarations = []
     for name in inputs:
         width = len(ports[name]["bits"])
-        declarations.append(f"  input wire [{width - 1}:0] {name}")
+        declarations.append(f"  input wire [{width - 1}:0] {plain(name)}")
     lines.append(",\n".join(declarations))
     lines.append(");")
     lines.append("")
     for name in outputs:
         width = len(ports[name]["bits"])
-        lines.append(f"  wire [{width - 1}:0] gold_{name};")
-        lines.append(f"  wire [{width - 1}:0] gate_{name};")
+        lines.append(f"  wire [{width - 1}:0] gold_{plain(name)};")
+        lines.append(f"  wire [{width - 1}:0] gate_{plain(name)};")
     lines.append("")
     for side in ("gold", "gate"):
-        connections = [f"    .{name}({name})" for name in inputs]
-        connections += [f"    .{name}({side}_{name})" for name in outputs]
+        connections = [f"    .{pin(name)}({plain(name)})" for name in inputs]
+        connections += [f"    .{pin(name)}({side}_{plain(name)})" for name in outputs]
         lines.append(f"  {side} u_{side} (")
         lines.append(",\n".join(connections))
         lines.append("  );")
@@ -74,7 +109,13 @@ def write_top(json_path, top_path, clocking_path):
     lines.append("")
     lines.append("  always @* begin")
     for name in outputs:
-        lines.append(f"    assert (gold_{name} == gate_{name});")
+        if name in rules:
+            enable, select, mask = rules[name]
+            width = len(ports[name]["bits"])
+            lines.append(f"    if (gold_{plain(enable)} && !gold_{plain(select)})")
+            lines.append(f"      assert (gate_{plain(name)} == (gold_{plain(name)} ^ {width}'h{mask:x}));")
+        else:
+            lines.append(f"    assert (gold_{plain(name)} == gate_{plain(name)});")
     lines.append("  end")
     lines.append("")
     lines.append("endmodule")
@@ -84,6 +125,8 @@ def write_top(json_path, top_path, clocking_path):
         handle.write("multi\n" if multiclock else "single\n")
         handle.write(" ".join(resets) + "\n")
         handle.write(" ".join(sorted(clock_ports)) + "\n")
+        handle.write(" ".join(f"{plain(name)},{plain(enable)},{plain(select)},{mask}"
+                              for name, (enable, select, mask) in rules.items()) + "\n")
 
 
 # ---------------------------------------------------------------------------
@@ -146,7 +189,11 @@ def show(value):
 
 def write_trace(vcd_path, text_path, top_path, clocking_path):
     ports = re.findall(r"input wire \[\d+:0\] (\w+)", open(top_path).read())
-    model, _, clock_ports = open(clocking_path).read().split("\n")[:3]
+    model, _, clock_ports, rule_line = open(clocking_path).read().split("\n")[:4]
+    rules = {}
+    for rule in rule_line.split():
+        name, enable, select, mask = rule.split(",")
+        rules[name] = (enable, select, int(mask))
     if model == "single":
         # a step is a whole clock cycle, so the clock input carries nothing
         ports = [name for name in ports if name not in clock_ports.split()]
@@ -164,8 +211,19 @@ def write_trace(vcd_path, text_path, top_path, clocking_path):
         for name in sorted(values):
             if name.startswith("gold_"):
                 other = "gate_" + name[5:]
-                if other in values and int(values[name] or "0", 2) != int(values[other] or "0", 2):
-                    differing.append(f"{name[5:]} {show(values[name])}/{show(values[other])}")
+                if other not in values:
+                    continue
+                expected = int(values[name] or "0", 2)
+                if name[5:] in rules:
+                    enable, select, mask = rules[name[5:]]
+                    if values.get("gold_" + enable) != "1" or values.get("gold_" + select) != "0":
+                        continue
+                    expected ^= mask
+                if expected != int(values[other] or "0", 2):
+                    difference = f"{name[5:]} {show(values[name])}/{show(values[other])}"
+                    if name[5:] in rules:
+                        difference += f", {hex(expected)} expected"
+                    differing.append(difference)
         table.append(f"step {index:3d}  inputs: {' '.join(changed) or '-'}")
         if differing:
             table.append(f"          outputs original/mutant: {'; '.join(differing)}")
@@ -187,8 +245,8 @@ def write_trace(vcd_path, text_path, top_path, clocking_path):
 
 if __name__ == "__main__":
     if sys.argv[1] == "top":
-        write_top(sys.argv[2], sys.argv[3], sys.argv[4])
+        write_top(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5:])
     elif sys.argv[1] == "trace":
         write_trace(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5])
     else:
-        sys.exit("mutant_proof.py: top JSON TOP CLOCKING | trace VCD TEXT TOP CLOCKING")
+        sys.exit("mutant_proof.py: top JSON TOP CLOCKING [PIN=MASK ...] | trace VCD TEXT TOP CLOCKING")
