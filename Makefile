@@ -28,7 +28,7 @@ PLACED_DEF   ?= $(FLOW_BUILD)/3_place.def
 ROUTED_NET   ?= $(FLOW_BUILD)/5_route.v
 SIGNOFF_CONF := signoff/mcb.toml
 
-.PHONY: $(ECO_STAGES:%=eco-%) eco-finish eco-src eco-synth eco-equiv-synth eco-changes eco-bench eco-function all synth $(STAGES) equiv equiv-synth bench function sizes xcheck scan-shift check-floorplan check-route check-timing power-sources check-power-sources offset-table timing-record counter-crossing check-paths picture early ci signoff clean FORCE
+.PHONY: $(ECO_STAGES:%=eco-%) eco-finish eco-picture eco-src eco-synth eco-equiv-synth eco-changes eco-bench eco-function all synth $(STAGES) equiv equiv-synth bench function sizes xcheck scan-shift check-floorplan check-route check-timing power-sources check-power-sources offset-table timing-record counter-crossing check-paths picture early ci signoff clean FORCE
 
 all: finish
 
@@ -212,6 +212,14 @@ $(ECO_STAMPS)/finish.done: $(ECO_STAMPS)/finish.hash
 	cp $< $@
 
 eco-finish: $(ECO_STAMPS)/finish.done
+
+# Picture of the new cells over the 1.0 layout
+ECO_PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+
+eco-picture: eco-finish
+	$(PYTHON_EXE) scripts/eco_picture.py $(ECO_BUILD)/6_final.def doc/images/mcb_eco_layout.png u_mbist. $(ECO_PICTURE_LEFS)
 
 # ---------------------------------------------------------------------------
 # Equivalence

@@ -379,7 +379,7 @@ proc copy_buffer {twin input_net x y} {
   set name [format "u_mbist.clock_%d" $::leaf_count]
   incr ::leaf_count
   set copy [odb::dbInst_create $block [$twin getMaster] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block [format "u_mbist.clock_net_%d" [expr {$::leaf_count - 1}]]]
   $output setSigType CLOCK
   net_room $input_net
   dict incr ::net_loads [$input_net getName]

@@ -71,6 +71,18 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# A netlist reader refuses a cell and a net of one name.
+set clashes 0
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    puts "bist_route: cell and net both named [$inst getName]"
+    incr clashes
+  }
+}
+if {$clashes > 0} {
+  error "bist_route: $clashes names are both a cell and a net"
+}
+
 write_stage 7_5_route
 
 # ---------------------------------------------------------------------------

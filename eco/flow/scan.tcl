@@ -181,7 +181,7 @@ foreach entry [lsort -integer -index 0 $plan] {
   set head [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] u_mbist.scan_head_$chain]
   [$head findITerm A] connect $net
   $net setDoNotTouch $held
-  set net [odb::dbNet_create $block u_mbist.scan_head_$chain]
+  set net [odb::dbNet_create $block u_mbist.scan_head_net_$chain]
   [$head findITerm X] connect $net
   lassign [center [lindex $members 0]] x y
   $head setLocation $x $y
