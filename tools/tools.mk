@@ -33,8 +33,8 @@ pnr_run = laypnr -threads $(PNR_THREADS) -exit $(1)
 
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
 
-# Words: file list, top, seed
-sim_run = poppy sim -f $(1) --top $(2) --seed $(3)
+# One bench run, judged by its verdict line. Words: test, more plusargs
+quick_bench_run = bash tools/quick_bench.sh $(1) $(2)
 
 # ---------------------------------------------------------------------------
 # Equivalence
