@@ -28,7 +28,7 @@ PLACED_DEF   ?= $(FLOW_BUILD)/3_place.def
 ROUTED_NET   ?= $(FLOW_BUILD)/5_route.v
 SIGNOFF_CONF := signoff/mcb.toml
 
-.PHONY: $(ECO_STAGES:%=eco-%) eco-finish eco-picture eco-src eco-synth eco-equiv-synth eco-changes eco-bench eco-function all synth $(STAGES) equiv equiv-synth bench function sizes xcheck scan-shift check-floorplan check-route check-timing power-sources check-power-sources offset-table timing-record counter-crossing check-paths picture early ci signoff clean FORCE
+.PHONY: $(ECO_STAGES:%=eco-%) eco-finish eco-picture eco-src eco-synth eco-equiv-synth eco-changes eco-bench eco-function all synth $(STAGES) equiv equiv-synth bench quick-bench function sizes xcheck scan-shift check-floorplan check-route check-timing power-sources check-power-sources offset-table timing-record counter-crossing check-paths picture early ci signoff clean FORCE
 
 all: finish
 
@@ -237,6 +237,14 @@ equiv: route
 
 bench:
 	signoff run $(SIGNOFF_CONF) --only lock,design,bench
+
+# One run of the bench in the quick simulator, for example
+# make quick-bench TEST=reorder PLUSARGS=+seed=2
+TEST     ?= workload
+PLUSARGS ?=
+
+quick-bench:
+	$(call quick_bench_run,$(TEST),$(PLUSARGS))
 
 # The bench with its coverage and mutants, as CI runs it
 CI_CORES ?= 8

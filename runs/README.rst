@@ -26,6 +26,7 @@ R11   read-back, bench; S8, S9     n/a       n/a       n/a       n/a      n/a   
 R12   crossing timing, bench       n/a       n/a       n/a       n/a      n/a      n/a    n/a          r12_counter_crossing.rst
 R13   ECO synthesis, bench         n/a       n/a       n/a       n/a      n/a      91,888 3,210,460    r13_bist_rtl.rst
 R14   bench, second chip reset     n/a       n/a       n/a       n/a      n/a      n/a    n/a          r14_reset_sweep.rst
+R15   bench, simulator order       n/a       n/a       n/a       n/a      n/a      n/a    n/a          r15_simulator_race.rst
 ===== ============================ ========= ========= ========= ======== ======== ====== ============ ======================
 
 The final timing record of the signed-off database, with the slack of each

@@ -107,8 +107,21 @@ module mcb_tb;
     $finish;
   end
 
+  // Bench time in whole nanoseconds, truncated alike in every simulator. The
+  // sign-off simulator truncates $realtime to the time unit wherever it stands
+  // in an integer expression, so the time is read into a real variable first
+  // and truncated here, and the stimulus follows the same times everywhere.
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
+    real now_ns;
+    now_ns = $realtime;
+    return 1000 * longint'($floor(now_ns + 1.0e-6));
+  endfunction
+
+  // Time to the picosecond, for the phases of the counter bound checks
+  function automatic longint exact_ps();
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
   endfunction
 
   // =========================================================================
@@ -132,6 +145,11 @@ module mcb_tb;
   // receiver clock against clk_core
   real rx_shift [CARRIERS] = '{0.0, 0.0, 0.0, 0.0};
 
+  // Next falling edge of each receiver clock, and the last edge at which its
+  // demodulator driver has run
+  longint rx_fall_ps [CARRIERS] = '{-1, -1, -1, -1};
+  longint dem_driven_ps [CARRIERS] = '{-1, -1, -1, -1};
+
   for (genvar c = 0; c < CARRIERS; c++) begin : g_rx_clock
     initial begin
       real shift;
@@ -139,6 +157,8 @@ module mcb_tb;
       forever begin
         shift = rx_shift[c];
         rx_shift[c] = 0.0;
+        if (clk_rx[c])
+          rx_fall_ps[c] = exact_ps() + longint'((rx_period[c] / 2.0 + shift) * 1000.0);
         #(rx_period[c] / 2.0 + shift);
         clk_rx[c] = ~clk_rx[c];
       end
@@ -529,8 +549,9 @@ module mcb_tb;
   bit     counters_known = 1;
   int     expected_lost [CARRIERS] = '{0, 0, 0, 0};
 
-  // Core cycle count
+  // Core cycle count, and the last cycle whose inputs are driven
   longint core_cycle = 0;
+  longint driven_cycle = 0;
   longint last_mod_data_ps = 0;
 
   // Carriers switched off by ENABLE, as the bench has commanded them
@@ -1455,8 +1476,15 @@ module mcb_tb;
       queue_command(OPCODE_READ, address, 32'h0);
     endfunction
 
+    // Returns after the core clock loop has driven the inputs of the last
+    // cycle, because both wake at the same clock edge and a simulator may
+    // run either first.
     task wait_core(int cycles);
-      repeat (cycles) @(negedge clk_core);
+      repeat (cycles) begin
+        longint next_cycle;
+        next_cycle = driven_cycle + 1;
+        wait (driven_cycle >= next_cycle);
+      end
     endtask
 
     task wait_us(real time_us);
@@ -3035,14 +3063,6 @@ module mcb_tb;
     logic [15:0] bound_deciding_word;
     logic        bound_deciding_start;
 
-    // The simulator returns now_ps() in whole nanoseconds, which is too
-    // coarse for the phase, so the time is read through a real variable.
-    function longint exact_ps();
-      real now_ns;
-      now_ns = $realtime;
-      return longint'(now_ns * 1000.0);
-    endfunction
-
     function longint next_core_edge(longint time_ps);
       longint cycles;
       cycles = (time_ps - bound_core_edge_ps + bound_core_cycle_ps - 1) / bound_core_cycle_ps;
@@ -3956,6 +3976,7 @@ module mcb_tb;
         dem_valid[c] = dem_valid_drive[c];
         dem_data[c]  = dem_data_drive[c];
         dem_start[c] = dem_start_drive[c];
+        dem_driven_ps[c] = exact_ps();
       end
     end
   end
@@ -3968,6 +3989,13 @@ module mcb_tb;
     wait (settings_done);
     forever begin
       @(negedge clk_core);
+
+      // Demodulator drivers go first where a receiver clock falls with
+      // clk_core, since both draw from the one random generator
+      for (int c = 0; c < CARRIERS; c++)
+        if (rx_fall_ps[c] == exact_ps())
+          wait (dem_driven_ps[c] == rx_fall_ps[c]);
+
       core_cycle++;
       if (!rst_core_n)
         core_reset_cycles++;
@@ -3977,6 +4005,10 @@ module mcb_tb;
       bench.m_ready_update();
       for (int c = 0; c < CARRIERS; c++)
         bench.mod_update(c);
+
+      // The main sequence is released here but resumes only once this loop
+      // waits for the sampling point, after every input below is driven
+      driven_cycle = core_cycle;
       s_axis_tdata  = s_tdata_drive;
       s_axis_tkeep  = s_tkeep_drive;
       s_axis_tlast  = s_tlast_drive;
