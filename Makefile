@@ -163,7 +163,7 @@ eco-function: eco-src
 # database, stage by stage, each saving a database in build/eco.
 ECO_UNIT   := $(ECO_BUILD)/unit
 ECO_STAMPS := $(ECO_BUILD)/stamps
-ECO_STAGES := insert place scan repair route
+ECO_STAGES := insert place scan repair route timing
 ECO_FLOW   := FLOW_BUILD=$(ECO_BUILD) FLOW_SDC=$(ECO_SRC)/constraints/mcb_func.sdc \
               FLOW_SHIFT_SDC=$(ECO_SRC)/constraints/mcb_shift.sdc
 
@@ -200,14 +200,15 @@ $(eval $(call eco_stage_rules,place,$(ECO_STAMPS)/insert.done))
 $(eval $(call eco_stage_rules,scan,$(ECO_STAMPS)/place.done))
 $(eval $(call eco_stage_rules,repair,$(ECO_STAMPS)/scan.done))
 $(eval $(call eco_stage_rules,route,$(ECO_STAMPS)/repair.done))
+$(eval $(call eco_stage_rules,timing,$(ECO_STAMPS)/route.done))
 
 # Final views of the ECO by the 1.0 finish script
-$(ECO_STAMPS)/finish.hash: $(ECO_STAMPS)/route.done FORCE
-	$(call write_hash,$(ECO_STAMPS)/route.done $(FLOW_SETUP) flow/finish.tcl,$(STAGE_SETTINGS))
+$(ECO_STAMPS)/finish.hash: $(ECO_STAMPS)/timing.done FORCE
+	$(call write_hash,$(ECO_STAMPS)/timing.done $(FLOW_SETUP) flow/finish.tcl,$(STAGE_SETTINGS))
 
 $(ECO_STAMPS)/finish.done: $(ECO_STAMPS)/finish.hash
 	rm -f $@
-	$(ECO_FLOW) FLOW_FINISH_FROM=7_5_route $(call pnr_run,flow/finish.tcl) > $(ECO_BUILD)/finish.log 2>&1 \
+	$(ECO_FLOW) FLOW_FINISH_FROM=7_6_timing $(call pnr_run,flow/finish.tcl) > $(ECO_BUILD)/finish.log 2>&1 \
 	    || { tail -30 $(ECO_BUILD)/finish.log; exit 1; }
 	cp $< $@
 

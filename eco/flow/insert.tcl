@@ -63,15 +63,32 @@ foreach {name direction} $new_ports {
 # Nets of the unit's ports
 # ---------------------------------------------------------------------------
 
-# A blocked output port takes a new net from the unit, and its 1.0 driver
-# keeps the old net as the core's side of the block.
+# Every port keeps a buffer between it and the logic. A blocked output's
+# gate goes ahead of the port's 1.0 output buffer, whose input takes the
+# gate's new net, so that the buffer still drives the port alone.
 set port_net {}
-proc split_port {port core_token port_token} {
+proc port_buffer {port} {
   set bterm [[ord::get_db_block] findBTerm $port]
-  set old [$bterm getNet]
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set input [$inst findITerm A]
+    set output [$inst findITerm X]
+    if {$input ne "NULL" && $output ne "NULL" && [llength [$inst getITerms]] <= 4} {
+      return $inst
+    }
+  }
+  error "bist_insert: port $port has no buffer"
+}
+
+proc split_port {port core_token port_token} {
+  set buffer [port_buffer $port]
+  set input [$buffer findITerm A]
+  set old [$input getNet]
   release_net $old
   set new [odb::dbNet_create [ord::get_db_block] "u_mbist.port_$port"]
-  $bterm connect $new
+  $input disconnect
+  $input connect $new
   dict set ::port_net $core_token $old
   dict set ::port_net $port_token $new
 }
@@ -79,13 +96,39 @@ split_port s_axis_tready @core_s_axis_tready @s_axis_tready
 split_port m_axis_tvalid @core_m_axis_tvalid @m_axis_tvalid
 for {set k 0} {$k < 4} {incr k} {
   split_port mod${k}_valid "@core_mod_valid\[$k\]" "@mod_valid\[$k\]"
-  dict set port_net "@mod_ready\[$k\]" [[$block findBTerm mod${k}_ready] getNet]
 }
-foreach port {s_axis_tvalid m_axis_tready test_mode mbist_start mbist_done} {
-  dict set port_net "@$port" [[$block findBTerm $port] getNet]
+
+# 1.0 inputs are read behind their input buffers.
+set inputs {s_axis_tvalid @s_axis_tvalid m_axis_tready @m_axis_tready test_mode @test_mode}
+for {set k 0} {$k < 4} {incr k} {
+  lappend inputs mod${k}_ready "@mod_ready\[$k\]"
 }
-for {set bit 0} {$bit < 10} {incr bit} {
-  dict set port_net "@mbist_fail\[$bit\]" [[$block findBTerm "mbist_fail\[$bit\]"] getNet]
+foreach {port token} $inputs {
+  set net [[[port_buffer $port] findITerm X] getNet]
+  release_net $net
+  dict set port_net $token $net
+}
+
+# The new ports get buffers of the 1.0 ports' own kind.
+set input_master  [[[port_buffer test_mode] getMaster] getName]
+set output_master [[[port_buffer s_axis_tready] getMaster] getName]
+proc new_port_buffer {port master direction} {
+  set block [ord::get_db_block]
+  set name [string map {[ _ ] ""} $port]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] u_mbist.port_buffer_$name]
+  set inner [odb::dbNet_create $block u_mbist.port_net_$name]
+  set outer [[$block findBTerm $port] getNet]
+  if {$direction eq "INPUT"} {
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm X] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $outer
+  }
+  dict set ::port_net "@$port" $inner
+}
+foreach {name direction} $new_ports {
+  new_port_buffer $name [expr {$direction eq "INPUT" ? $input_master : $output_master}] $direction
 }
 
 # The unit's reset comes from the core reset's synchronized net through a

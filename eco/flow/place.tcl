@@ -136,6 +136,18 @@ foreach inst $new_cells {
   }
 }
 
+# A port buffer starts on its port.
+foreach inst $new_cells {
+  if {[string match u_mbist.port_buffer_* [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+        dict set position [$inst getName] [box_center [[lindex [$net getBTerms] 0] getBBox]]
+      }
+    }
+  }
+}
+
 # Tie cells and the unit's own buffers see only wide nets.
 foreach inst $new_cells {
   if {![dict exists $position [$inst getName]]} {
@@ -157,7 +169,7 @@ foreach inst $new_cells {
 proc cell_rank {inst} {
   set name [$inst getName]
   set register [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
-  if {[string match u_mbist.read_buffer_* $name]} {
+  if {[string match u_mbist.read_buffer_* $name] || [string match u_mbist.port_buffer_* $name]} {
     return 0
   }
   if {[string match *read_q* $name]} {

@@ -99,7 +99,11 @@ foreach scene [sta::scenes] {
       report_checks -path_delay $side -scenes [$scene name] -through $bist_pins -format end -group_path_count 1
     }
     set slack ""
-    regexp {(-?[0-9]+\.[0-9]+)\s+\((?:MET|VIOLATED)\)} $text -> slack
+    foreach {match value} [regexp -all -inline {(-?[0-9]+\.[0-9]+)\s+\((?:MET|VIOLATED)\)} $text] {
+      if {$slack eq "" || $value < $slack} {
+        set slack $value
+      }
+    }
     puts [format "bist_repair: %-12s %s worst slack through BIST cells %s ns" [$scene name] $side $slack]
   }
 }

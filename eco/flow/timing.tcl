@@ -1,0 +1,190 @@
+# ---------------------------------------------------------------------------
+# timing.tcl : repair of the routed BIST ECO with extracted parasitics
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] ../../flow/setup.tcl]
+
+read_stage 7_5_route
+read_modes
+set_dont_use $dont_use_cells
+set_routing_layers -signal ${signal_layer_min}-${signal_layer_max}
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+
+set block [ord::get_db_block]
+
+proc new_net {name} {
+  return [expr {[string match u_mbist.* $name] || [string match mbist_* $name]}]
+}
+
+# Worst slack of the paths through new cells in every scene
+proc bist_slacks {stage} {
+  set pins {}
+  foreach inst [get_cells u_mbist.*] {
+    lappend pins {*}[get_pins -of_objects $inst -filter "direction == input"]
+  }
+  set worst {max 1e9 min 1e9}
+  foreach scene [sta::scenes] {
+    foreach side {max min} {
+      with_output_to_variable text {
+        report_checks -path_delay $side -scenes [$scene name] -through $pins -format end -group_path_count 1
+      }
+      set slack ""
+      foreach {match value} [regexp -all -inline {(-?[0-9]+\.[0-9]+)\s+\((?:MET|VIOLATED)\)} $text] {
+        if {$slack eq "" || $value < $slack} {
+          set slack $value
+        }
+      }
+      if {$slack eq ""} {
+        error "bist_timing: no $side path through BIST cells in [$scene name]"
+      }
+      puts [format "bist_timing: %-7s %-12s %s worst slack through BIST cells %s ns" $stage [$scene name] $side $slack]
+      dict set worst $side [expr {min([dict get $worst $side], $slack)}]
+    }
+  }
+  return $worst
+}
+
+set before_slacks [bist_slacks routed]
+remove_fillers
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+# As in the repair stage, 1.0 cells are locked and held, and 1.0 nets held.
+set before {}
+set status {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {![string match u_mbist.* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    $inst setDoNotTouch 1
+    dict set status [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  dict set pins_before [$net getName] [lsort $pins]
+  if {![new_net [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+
+set bist_setup_margin 0.40
+global_route -start_incremental
+repair_design -cap_margin $design_margin -slew_margin $design_margin
+repair_timing -setup -setup_margin $bist_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    $inst rename "u_mbist.repair_[$inst getName]"
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![new_net [$net getName]] && ![$net isDoNotTouch]} {
+    $net rename "u_mbist.repair_[$net getName]"
+  }
+}
+dict for {name value} $status {
+  set inst [$block findInst $name]
+  $inst setPlacementStatus $value
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+
+# ---------------------------------------------------------------------------
+# Touched nets
+# ---------------------------------------------------------------------------
+
+# Nets on new, resized or moved cells and nets whose pins changed are
+# routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  if {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [lsort $pins]} {
+    dict set touched [$net getName] $net
+  }
+}
+set unwired 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
+}
+puts "bist_timing: [dict size $touched] nets touched, $unwired of them lose their wires"
+
+# ---------------------------------------------------------------------------
+# Route again
+# ---------------------------------------------------------------------------
+
+global_route -end_incremental -congestion_report_file $build_dir/7_6_congestion.rpt
+set drc_report $build_dir/7_6_timing_drc.rpt
+detailed_route -output_drc $drc_report \
+  -bottom_routing_layer $signal_layer_min \
+  -top_routing_layer $signal_layer_max \
+  -verbose 1
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+set clashes 0
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    puts "bist_timing: cell and net both named [$inst getName]"
+    incr clashes
+  }
+}
+if {$clashes > 0} {
+  error "bist_timing: $clashes names are both a cell and a net"
+}
+
+write_stage 7_6_timing
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+check_antennas
+set violations [router_violations $drc_report]
+puts "bist_timing: $violations router violations left"
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+bist_slacks final
+if {$violations > 0} {
+  error "bist_timing: $violations router violations, see $drc_report"
+}
