@@ -327,7 +327,9 @@ testbench on the patched RTL of revision 1.1.
      - serious
      - No register takes ``test_mode`` on its reset, and ``test_mode`` gates
        the start in the data path.
-     - scan shift simulation of the ECO netlist (not yet run)
+     - scan shift simulation of the ECO netlist (not yet run),
+       ``+test=mbist`` (start edge refused with ``test_mode`` high in its
+       cycle)
    * - RB2
      - An XOR and a 32-input OR tree do not fit on the reorder read path,
        which keeps 0.4 to 0.6 ns after the capture offset. The macros'
@@ -349,7 +351,8 @@ testbench on the patched RTL of revision 1.1.
        its last core reset, and is ignored otherwise (Ljutomer-MCB Interface
        Specification, section 12.3).
      - ``+test=mbist`` (start in mid-traffic ignored with no valid
-       withdrawn, start after reset accepted)
+       withdrawn, start after reset accepted, egress word offered by the
+       core during a run kept off the port)
    * - RB4
      - Gated BIST clocks arrive about 0.2 ns after the leaf, which takes
        0.2 ns off the input offset against 0.85 to 0.92 ns of macro input
@@ -360,7 +363,9 @@ testbench on the patched RTL of revision 1.1.
        the existing input offset groups, and the BIST memory enables low for
        a cycle around each change of ``*_BIST_EN``.
      - hold-buffer share and insertion delay on the ECO database (not yet
-       run)
+       run), enables at the macro pins around each change of ``*_BIST_EN``
+       checked by the macro models in ``+test=mbist`` and
+       ``+test=mbist_faults``
    * - RB5
      - The 0.40 ns repair margin reaches 1.0 paths (+0.205 ns at sign-off in
        run S6), so repair resizes 1.0 cells and legalization moves them,

@@ -873,16 +873,17 @@ Bit    Macro                                  Contents
 12.2 Run
 --------
 
-All ten macros are tested in lock step. A run takes 10,244 ``clk_core``
-cycles: one cycle with ``*_BIST_EN`` raised and the memory enables low, 10,240
-operation cycles, and three cycles for the pin register, the read register
-and the compare. ``mbist_done`` rises at the 10,244th ``clk_core`` edge after
-the accept edge, 78.8 us at 130 MHz, and the count is the same in every run.
+All ten macros are tested in lock step. A run takes 10,245 ``clk_core``
+cycles: one cycle in which the acceptance reaches the sequence, one cycle
+with ``*_BIST_EN`` raised and the memory enables low, 10,240 operation
+cycles, and three cycles for the pin register, the read register and the
+compare. ``mbist_done`` rises at the 10,245th ``clk_core`` edge after the
+accept edge, 78.8 us at 130 MHz, and the count is the same in every run.
 
-The accept edge clears ``mbist_done`` and every bit of ``mbist_fail``. A fail
-bit is set when a read of its macro returns a word that differs from the
-expected word in any bit, and it stays set until the next accept edge or core
-reset. During a run the fail bits may already show errors, but they are the
+The accept edge clears ``mbist_done``, and the edge after it clears every bit
+of ``mbist_fail``. A fail bit is set when a read of its macro returns a word
+that differs from the expected word in any bit, and it stays set until the
+edge after the next accept edge, or a core reset. During a run the fail bits may already show errors, but they are the
 result of the run only while ``mbist_done`` is high. A run on good macros
 ends with ``mbist_fail`` all zero.
 

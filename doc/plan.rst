@@ -931,8 +931,10 @@ takes 2 x 5,120 = 10,240 operation cycles.
 Each macro is driven through its own BIST inputs, so no mux is added on the
 functional inputs, which stay as in 1.0. A reorder macro is written through
 port A and read through port B, and a packet buffer bank is written and read
-through port A. The bit masks are all ones in a run, as in function. The
-BIST inputs are driven from the registers of the macro's lane as listed below.
+through port A. The bit masks of the written ports are all ones in a run, as
+in function. Port B of a reorder macro only reads, so its BIST bit mask keeps
+the 1.0 tie of zero. The BIST inputs are driven from the registers of the
+macro's lane as listed below.
 
 =============================  ==================================  ===============================
 Lane register                  Reorder macro (2P 512x32)           Packet buffer bank (1P 512x64)
@@ -944,9 +946,9 @@ Lane register                  Reorder macro (2P 512x32)           Packet buffer
 ``addr_q[8:0]``                ``A_BIST_ADDR``, ``B_BIST_ADDR``    ``A_BIST_ADDR``
 ``din_even_q``, ``din_odd_q``  even and odd bits of                even and odd bits of
                                ``A_BIST_DIN[31:0]``                ``A_BIST_DIN[63:0]``
-Constant                       ``A_BIST_REN``, ``B_BIST_WEN`` and  ``A_BIST_BM`` all ones
-                               ``B_BIST_DIN`` low, both BIST bit
-                               masks all ones
+Constant                       ``A_BIST_REN``, ``B_BIST_WEN``,     ``A_BIST_BM`` all ones
+                               ``B_BIST_DIN`` and ``B_BIST_BM``
+                               low, ``A_BIST_BM`` all ones
 =============================  ==================================  ===============================
 
 The ECO removes the 1.0 tie cells on the BIST inputs that a register or a
@@ -1010,8 +1012,14 @@ against the 5.85 ns that they keep (section 5.2).
 ----------------------------
 
 A rising edge on ``mbist_start`` starts a run when the acceptance rule of the
-Ljutomer-MCB Interface Specification, section 12.3, holds. In the cycle after
-the accept edge the lanes take ``en_q`` high with ``wr_q`` and ``rd_q`` low,
+Ljutomer-MCB Interface Specification, section 12.3, holds. The accept edge
+sets ``active_q``, clears ``mbist_done`` and blocks the ports, and a register
+(``accept_q``) carries the acceptance to the sequence and the ten lanes one
+cycle later. The start rule reads the streams' ports, whose input budget
+leaves about 3.6 ns of the cycle, and the lanes stand up to 2 mm apart, so
+the acceptance drives only the few registers beside the ports in its own
+cycle. In the cycle after ``accept_q`` the lanes take ``en_q`` high with
+``wr_q`` and ``rd_q`` low,
 then the 10,240 operations follow, then one more cycle with ``en_q`` high and
 ``wr_q`` and ``rd_q`` low, and then ``en_q`` falls. The BIST memory enables
 are therefore low in the cycles before and after each change of
@@ -1024,7 +1032,8 @@ cycles take 10,240 x 7.692 ns = 78.8 us. The earlier estimate of about
 
 From the accept edge until the next core reset, ``s_axis_tready``,
 ``m_axis_tvalid`` and ``mod0_valid`` to ``mod3_valid`` are forced low by an
-AND gate beside each port. Each of these 1.0 output paths thus gains one gate.
+AND gate ahead of each port's 1.0 output buffer. Each of these 1.0 output
+paths thus gains one gate, and the buffer still drives the port alone.
 
 11.5 Size
 ---------
@@ -1165,7 +1174,7 @@ joined to a 1.0 net found by query: the reset tree of ``rst_core_sync_n``,
 nets that drive the six blocked ports (whose ports then take the blocking
 gates' outputs) and the macros' BIST pins, whose tie cells go. The change
 list of the two synthesized netlists gives 620 BIST pin bits that go from a
-constant to a signal, so 620 tie cells are removed, and 640 bit-mask bits that
+constant to a signal, so 620 tie cells are removed, and 384 bit-mask bits that
 go from 0 to 1, whose tie cells turn over in place. The stages are: ports,
 insertion and placement with every 1.0 cell locked, clock and scan
 connections, repair, incremental routing, filler and GDS.
