@@ -63,6 +63,18 @@ foreach {name direction} $new_ports {
 # Nets of the unit's ports
 # ---------------------------------------------------------------------------
 
+# Each 1.0 net that the unit reads gets a buffer of its own beside its
+# driver, so that the 1.0 paths see one small load and no long wire.
+proc read_buffer {net name} {
+  set block [ord::get_db_block]
+  release_net $net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] u_mbist.read_buffer_$name]
+  [$buffer findITerm A] connect $net
+  set out [odb::dbNet_create $block u_mbist.read_$name]
+  [$buffer findITerm X] connect $out
+  return $out
+}
+
 # Every port keeps a buffer between it and the logic. A blocked output's
 # gate goes ahead of the port's 1.0 output buffer, whose input takes the
 # gate's new net, so that the buffer still drives the port alone.
@@ -104,9 +116,7 @@ for {set k 0} {$k < 4} {incr k} {
   lappend inputs mod${k}_ready "@mod_ready\[$k\]"
 }
 foreach {port token} $inputs {
-  set net [[[port_buffer $port] findITerm X] getNet]
-  release_net $net
-  dict set port_net $token $net
+  dict set port_net $token [read_buffer [[[port_buffer $port] findITerm X] getNet] $port]
 }
 
 # The new ports get buffers of the 1.0 ports' own kind.
@@ -145,19 +155,7 @@ set unit_reset [odb::dbNet_create $block u_mbist.rst_n]
 [$reset_buffer findITerm X] connect $unit_reset
 dict set port_net @rst_n $unit_reset
 
-# Read data: bank outputs and reorder capture registers. Each 1.0 net that
-# the unit reads gets a buffer of its own beside its driver, so that the 1.0
-# read and capture paths see one small load and no long wire.
-proc read_buffer {net name} {
-  set block [ord::get_db_block]
-  release_net $net
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] u_mbist.read_buffer_$name]
-  [$buffer findITerm A] connect $net
-  set out [odb::dbNet_create $block u_mbist.read_$name]
-  [$buffer findITerm X] connect $out
-  return $out
-}
-
+# Read data: bank outputs and reorder capture registers
 set banks [list [find_macro u_bank0.u_macro] [find_macro u_bank1.u_macro]]
 for {set b 0} {$b < 2} {incr b} {
   for {set i 0} {$i < 64} {incr i} {
