@@ -163,7 +163,7 @@ import sys
 
 netlist_path, work, chain_count, case_path = sys.argv[1], sys.argv[2], int(sys.argv[3]), sys.argv[4]
 
-NAME = r"(?:\\\S+\s|[A-Za-z_][\w$]*(?:\[\d+\])?)"
+NAME = r"(?:\\\S+\s(?:\s*\[\d+\])?|[A-Za-z_][\w$]*(?:\[\d+\])?)"
 statement_pattern = re.compile(r"(?:\\\S+\s|[^;\\])+;")
 instance_pattern = re.compile(r"\s*(\w+)\s+(" + NAME + r")\s*\((.*)\)\s*;\s*$", re.S)
 pin_pattern = re.compile(r"\.(\w+)\(\s*(" + NAME + r"|\{(?:\\\S+\s|[^}\\])*\}|1'b[01])?\s*\)", re.S)
@@ -197,7 +197,7 @@ def parse(text):
             continue
         alias = alias_pattern.match(words)
         if alias:
-            aliases[alias.group(1).strip()] = alias.group(2).strip()
+            aliases[re.sub(r"\s+\[", "[", alias.group(1).strip())] = re.sub(r"\s+\[", "[", alias.group(2).strip())
             continue
         instance = instance_pattern.match(words)
         if instance is None:
@@ -205,7 +205,8 @@ def parse(text):
         name = instance.group(2).strip()
         pins = {}
         for pin, net in pin_pattern.findall(instance.group(3)):
-            pins[pin] = net.strip()
+            # A bit of an escaped bus is written "\\name [3]"
+            pins[pin] = re.sub(r"\s+\[", "[", net.strip())
         cells[name] = (instance.group(1), pins)
         spans[name] = (match.start(), match.end())
     return cells, spans, aliases
