@@ -24,6 +24,12 @@ PIN_RE = re.compile(r"\.(\w+)\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]+)\s*\)", re.S)
 TIE_RE = re.compile(r"^\s*sg13g2_tie(lo|hi)\s+\S+\s*\(\s*\.L_(?:LO|HI)\(\s*(\\\S+\s|[^\s)]+)\s*\)", re.M)
 
 
+def escaped(name):
+    # The 1.0 database holds a bracket inside a name as \[ and \], as read
+    # from the netlist, and only a port's own bit index bare.
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 def net_name(text):
     return text.strip().lstrip("\\").strip()
 
@@ -47,14 +53,14 @@ def read_unit(path):
     register_q = {}
     for master, name, body in CELL_RE.findall(text):
         name = name.lstrip("\\")
-        cells.append((PREFIX + name, master))
+        cells.append((PREFIX + escaped(name), master))
         for pin, net in PIN_RE.findall(body):
             net = net_name(net)
             if net.startswith("1'"):
                 fail(f"constant on {name}/{pin}, which the unit's synthesis should tie")
             base = re.match(r"^(\w+)(?:\[\d+\])?$", net)
-            token = "@" + net if base and base.group(1) in ports else PREFIX + net
-            connections.append((PREFIX + name, pin, token))
+            token = "@" + net if base and base.group(1) in ports else PREFIX + escaped(net)
+            connections.append((PREFIX + escaped(name), pin, token))
             if pin == "Q" and "$" in name:
                 register_q[name.split("$")[0]] = token
     if not cells:

@@ -164,8 +164,8 @@ reason = "each reset port reaches only its own domain's reset synchronizer"
 [frozen]
 start  = "build/mcb/6_final.def"
 keep   = ["placement", "outline", "pins"]
-except = ["u_mapper.u_pktbuf.u_bank*.u_macro_*", "u_reorder*.u_macro_*"]
-reason = "the BIST ECO adds cells in free sites and removes only the tie cells on the macros' BIST inputs that it drives"
+except = ["u_mapper.u_pktbuf.u_bank*.u_macro_*", "u_reorder*.u_macro_*", "mbist_*"]
+reason = "the BIST ECO adds cells in free sites, removes only the tie cells on the macros' BIST inputs that it drives, and adds the twelve mbist_* ports beside the test ports"
 
 [[goal]]
 figure = "cells_moved"

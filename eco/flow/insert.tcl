@@ -274,7 +274,8 @@ foreach entry $bist_macro_pins {
   }
 
   if {![dict exists $unit_outputs $token]} {
-    dict set unit_outputs $token [odb::dbNet_create $block "u_mbist.[string range $token 1 end]"]
+    set name [string map {[ \\[ ] \\]} [string range $token 1 end]]
+    dict set unit_outputs $token [odb::dbNet_create $block "u_mbist.$name"]
   }
   macro_pin_to $iterm [dict get $unit_outputs $token]
 }

@@ -187,7 +187,7 @@ set ordered {}
 foreach inst $new_cells {
   set name [$inst getName]
   set bit 0
-  regexp {read_q\[(\d+)\]|_(\d+)$} $name -> bit other
+  regexp {read_q\\?\[(\d+)\\?\]|_(\d+)$} $name -> bit other
   if {$bit eq ""} {
     set bit [expr {$other eq "" ? 0 : $other}]
   }
@@ -501,7 +501,7 @@ foreach inst $logic {
 # Each lane register's distance to the nearest pin of its macro that its
 # own net reaches, directly or through a read buffer (Manhattan, um).
 proc lane_of {name} {
-  if {[regexp {^u_mbist\.g_(bank|reorder)\[(\d+)\]} $name -> kind index]} {
+  if {[regexp {^u_mbist\.g_(bank|reorder)\\?\[(\d+)\\?\]} $name -> kind index]} {
     return "$kind$index"
   }
   return controller

@@ -6,8 +6,12 @@ source [file join [file dirname [info script]] ../../flow/setup.tcl]
 
 read_stage 7_4_repair
 set_routing_layers -signal ${signal_layer_min}-${signal_layer_max}
+
+# The 1.0 wires are already in place, so the capacity that the adjustments
+# keep back for a full route shows as overflow around every new net, and the
+# router then moves 1.0 nets out of its way. The ECO routes with none.
 foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+  set_global_routing_layer_adjustment $layer [env_or BIST_ROUTE_ADJUSTMENT 0]
 }
 
 set block [ord::get_db_block]

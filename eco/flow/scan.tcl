@@ -172,8 +172,9 @@ foreach entry [lsort -integer -index 0 $plan] {
   lassign $entry chain group link cost
   lassign $link previous pin
   set members [lindex $groups $group]
-  # The run starts behind a buffer of its own, so that hold repair can
-  # delay the step onto the first new register without a 1.0 net.
+  # The run starts behind a buffer of its own beside the 1.0 driver, so
+  # that the 1.0 net stays short and hold repair can delay the step onto the
+  # first new register on a new net.
   set net [$pin getNet]
   set held [$net isDoNotTouch]
   $net setDoNotTouch 0
@@ -183,7 +184,12 @@ foreach entry [lsort -integer -index 0 $plan] {
   $net setDoNotTouch $held
   set net [odb::dbNet_create $block u_mbist.scan_head_net_$chain]
   [$head findITerm X] connect $net
-  lassign [center [lindex $members 0]] x y
+  set source [$net getFirstOutput]
+  if {$source ne "NULL"} {
+    lassign [center [$source getInst]] x y
+  } else {
+    lassign [center [lindex $members 0]] x y
+  }
   $head setLocation $x $y
   $head setPlacementStatus PLACED
   foreach inst $members {
@@ -196,8 +202,8 @@ foreach entry [lsort -integer -index 0 $plan] {
     [expr {double($cost) / $dbu}]]
 }
 
-# The head buffers sit on their first register and are legalized with only
-# new cells free to move.
+# The head buffers sit on their drivers and are legalized with only new
+# cells free to move.
 set status {}
 foreach inst [$block getInsts] {
   if {![string match u_mbist.* [$inst getName]] && ![[$inst getMaster] isBlock]} {
