@@ -176,6 +176,7 @@ foreach entry [lsort -integer -index 0 $plan] {
   # that the 1.0 net stays short and hold repair can delay the step onto the
   # first new register on a new net.
   set net [$pin getNet]
+  set source [$net getFirstOutput]
   set held [$net isDoNotTouch]
   $net setDoNotTouch 0
   $pin disconnect
@@ -184,7 +185,6 @@ foreach entry [lsort -integer -index 0 $plan] {
   $net setDoNotTouch $held
   set net [odb::dbNet_create $block u_mbist.scan_head_net_$chain]
   [$head findITerm X] connect $net
-  set source [$net getFirstOutput]
   if {$source ne "NULL"} {
     lassign [center [$source getInst]] x y
   } else {
