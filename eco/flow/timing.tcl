@@ -80,9 +80,16 @@ foreach net [$block getNets] {
   }
 }
 
-set bist_setup_margin 0.40
+# Sign-off found the routed compare paths of the bank lanes 0.6 ns slower
+# than this stage's extraction does (long wires from read registers spread
+# over 1 mm, run R16), so the routed repair keeps a wider setup margin.
+set bist_setup_margin [env_or BIST_ROUTED_SETUP_MARGIN 1.0]
 global_route -start_incremental
-repair_design -cap_margin $design_margin -slew_margin $design_margin
+# Sign-off's compare paths were slow in weak cells driving long wires
+# (an and2_1 into 215 fF), which the new nets can buffer, so design repair
+# keeps half of each limit in hand here.
+set bist_design_margin [env_or BIST_ROUTED_DESIGN_MARGIN 50]
+repair_design -cap_margin $bist_design_margin -slew_margin $bist_design_margin
 repair_timing -setup -setup_margin $bist_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
