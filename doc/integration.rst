@@ -312,8 +312,8 @@ The chip's test controller drives ``mbist_start`` from a register on
    low, assert ``rst_core_n`` and every ``rst_rxN_n``.
 2. Release ``rst_core_n`` and raise ``mbist_start`` within 200 ``clk_core``
    cycles, before the block's first marker closes the start window.
-3. Read ``mbist_fail`` when ``mbist_done`` rises, 10,240 operation cycles
-   and a few cycles of pipeline after the start (about 78.8 us at 130 MHz).
+3. Read ``mbist_fail`` when ``mbist_done`` rises, exactly 10,245
+   ``clk_core`` cycles after the accepting edge (78.8 us at 130 MHz).
 4. Assert ``rst_core_n`` and every ``rst_rxN_n`` before any traffic.
 
 The chip must assert every reset after a run, because the contents of the
@@ -328,5 +328,13 @@ they draw about 60 mW at the typical corner, against 78.4 mW for the whole
 block in the workload run, which is a calculation. The static IR drop of a
 run is to be measured on the ECO database and has not been measured yet. The
 scan chains of revision 1.1 keep the numbering of section 7, and the twelve
-``clk_core`` chains grow by the new registers, balanced within one register.
-Their lengths come from the ECO's scan stage.
+``clk_core`` chains grow by the 355 new registers to 1,588 or 1,589
+registers each (run R16), so a full shift takes 1,589 cycles of the test
+clock. The receiver chains stay at 548.
+
+A second chip reset during the restart of the first needs no spacing: the
+block restarts within 1 us of the later release in every case of the bench's
+sweep (run R14). Data that the far ends sent before a core reset, and that
+arrives after it, can stall the demapper until the silence timeout, so the
+chip should keep the modem links quiet from the reset until 1 us after its
+release.

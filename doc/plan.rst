@@ -1147,13 +1147,29 @@ hops into offset groups (section 7).
 ----------------------
 
 The twelve new ports are placed on the south edge beside the test ports,
-within the south range of section 8.3, without moving any 1.0 pin. The new
-cells are placed in free sites near what they serve. The reorder lanes stand
-in the pair channel of their macro pair, the packet buffer lanes in the
-packet buffer's pair channel, the blocking gates beside their ports, and the
-controller near the south test ports. No 1.0 cell moves or is removed except
-the tie cells on the BIST inputs that a register or a clock net now drives,
-which the ECO lists.
+within the south range of section 8.3, without moving any 1.0 pin. No 1.0
+cell moves or is removed except the tie cells on the BIST inputs that a
+register or a clock net now drives, which the ECO lists. The new cells take
+the sites of the 1.0 filler nearest their start points, the mean of the pins
+that they connect to with macro pins weighted eightfold, registers first.
+Each new register joins a copy of the nearest ``clk_core`` leaf buffer of
+its offset group, on that buffer's input net, for up to eight registers
+(and a copy of its parent where every leaf's input net is full), so that
+its arrival follows its twin's.
+
+The lanes' binding path is the packet buffer read, from ``A_DOUT`` through a
+buffer beside the pin to the bare read register. Of the +0.496 ns that the
+table of section 11.3 gives it with 0.021 ns of wire, the 0.40 ns margin
+leaves 0.117 ns for the buffer and the wire. A small buffer takes about
+0.08 ns, so the read register may stand some 50 um of routed wire from its
+pin at most. The free sites do not allow that: a scan register is 16.8 um
+wide, and the free runs of 13 um or more in the packet buffer's pair channel
+hold only 5,031 um2 against the 128 read registers' 8,100 um2. The read
+registers therefore stand 403 and 417 um from their pins on average (up to
+1.04 mm, run R16), and the router gives them +0.30 and +0.37 ns, which is
+under the margin and is judged by sign-off. The reorder lanes compare the
+existing capture registers and have no such path; their input registers
+keep more than 3 ns of setup at any distance on the die.
 
 The router's setup timing was up to 0.385 ns more optimistic than sign-off's
 on the 1.0 database (Ljutomer-MCB timing record, section 4). The ECO
@@ -1175,9 +1191,11 @@ nets that drive the six blocked ports (whose ports then take the blocking
 gates' outputs) and the macros' BIST pins, whose tie cells go. The change
 list of the two synthesized netlists gives 620 BIST pin bits that go from a
 constant to a signal, so 620 tie cells are removed, and 384 bit-mask bits that
-go from 0 to 1, whose tie cells turn over in place. The stages are: ports,
-insertion and placement with every 1.0 cell locked, clock and scan
-connections, repair, incremental routing, filler and GDS.
+go from 0 to 1, whose tie cells turn over in place. The stages (``eco/flow``,
+run by ``make eco-finish``) are: insertion of ports, cells and macro pins;
+placement with clock leaves; scan; repair with placement parasitics;
+incremental routing and filler; repair with extracted parasitics and a
+second incremental route; and the 1.0 finish for the DEF, netlist and GDS.
 
 All ten macros are active in every cycle of a run. Their typical Liberty
 views give 80.0 pJ for a write and 68.9 pJ for a read of a bank, and
