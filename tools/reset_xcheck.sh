@@ -44,6 +44,11 @@ mkdir -p "$build" || fail "cannot make $build"
 # judged 3 us after the last release, past the restart of every carrier.
 # Every ready input is held low, so that a register that lost its reset and
 # loads only on a handshake keeps its unknown value and shows.
+# The BIST ports of revision 1.1, where the RTL has them, are held and judged
+# too: the start low, as the chip holds it outside a test.
+defines=()
+grep -q "mbist_start" "$rtl/mcb.sv" && defines=(-DMCB_MBIST)
+
 cat > "$build/reset_xcheck_tb.sv" << 'EOF'
 `timescale 1ns/1ps
 module tb;
@@ -57,6 +62,8 @@ module tb;
   wire [15:0] mod_data [4];
   wire [3:0]  mod_start, mod_valid;
   wire [15:0] scan_out;
+  wire        mbist_done;
+  wire [9:0]  mbist_fail;
   int         unknown = 0;
 
   always #3.846 clk_core = ~clk_core;
@@ -81,6 +88,9 @@ module tb;
     .dem1_data (16'h0), .dem1_start (1'b0), .dem1_valid (1'b0),
     .dem2_data (16'h0), .dem2_start (1'b0), .dem2_valid (1'b0),
     .dem3_data (16'h0), .dem3_start (1'b0), .dem3_valid (1'b0),
+`ifdef MCB_MBIST
+    .mbist_start (1'b0), .mbist_done (mbist_done), .mbist_fail (mbist_fail),
+`endif
     .scan_en (1'b0), .test_mode (1'b0), .scan_in (16'h0), .scan_out (scan_out));
 
   task automatic judge(string name, logic [63:0] value, int width);
@@ -101,6 +111,10 @@ module tb;
     judge("mod_valid", 64'(mod_valid), 4);
     judge("mod_start", 64'(mod_start), 4);
     judge("scan_out", 64'(scan_out), 16);
+`ifdef MCB_MBIST
+    judge("mbist_done", 64'(mbist_done), 1);
+    judge("mbist_fail", 64'(mbist_fail), 10);
+`endif
   endtask
 
   initial begin
@@ -138,7 +152,7 @@ EOF
 # Run
 # ---------------------------------------------------------------------------
 
-(cd "$build" && timeout 900 poppy sim -DFUNCTIONAL -nospecify -f files.f --top tb --seed $seed) \
+(cd "$build" && timeout 900 poppy sim -DFUNCTIONAL "${defines[@]}" -nospecify -f files.f --top tb --seed $seed) \
     > "$build/sim.log" 2>&1
 code=$?
 grep "XCHECK" "$build/sim.log" | head -40
