@@ -182,6 +182,12 @@ trace had first lost every chain at the first new register, since it did
 not read an escaped bus bit; the reader was fixed and the 1.0 netlist and
 its damaged cases give the same verdicts as before.
 
+The four-state check after reset (``tools/reset_xcheck.sh`` on the patched
+RTL) passed once its harness held ``mbist_start`` low and judged
+``mbist_done`` and ``mbist_fail``. With the start left open the blocked
+outputs went unknown, and a copy whose done register loses its reset fails
+on ``mbist_done``. It was run on the RTL, not on the ECO netlist.
+
 6 Sign-off S13 and S14
 ======================
 
