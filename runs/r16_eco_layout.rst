@@ -232,8 +232,13 @@ the bank lanes, away from those nets. The three attempts of this record
 Sign-off's IR drop check passed in S13 on the activity of the throughput
 workload, which is the activity that its configuration names. The static
 IR drop on the BIST run's own activity, with all ten macros active, was not
-measured. The hand-off
-views of the ECO database (``make handoff`` and ``make check-handoff``) and
-the project's own clock, hold-buffer and offset scripts on it were not run.
+measured. The project's
+hold-buffer script on the S13 database (``scripts/hold_share.tcl`` with
+``FLOW_BUILD=build/eco``) passed with 7,421 um2 of hold buffers, 0.332% of
+the cell area against the 2% limit. The clock report failed on its first
+item, because the ECO writes no offset-group list of its own
+(``3_offset_groups.tcl``), and the offset table was not run. The hand-off
+views of the ECO database (``make handoff`` and ``make check-handoff``) were
+not run.
 CI does not build the ECO layout, because it needs the 1.0 finish stages,
 which CI leaves out.
