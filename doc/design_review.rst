@@ -327,7 +327,7 @@ testbench on the patched RTL of revision 1.1.
      - serious
      - No register takes ``test_mode`` on its reset, and ``test_mode`` gates
        the start in the data path.
-     - scan shift simulation of the ECO netlist (not yet run),
+     - scan shift simulation of the ECO netlist (passed, run R16),
        ``+test=mbist`` (start edge refused with ``test_mode`` high in its
        cycle)
    * - RB2
@@ -340,8 +340,9 @@ testbench on the patched RTL of revision 1.1.
        register of a reorder macro, a new read register at a bank), with the
        compare in the next cycle. Every BIST clock is connected ungated to
        the leaf net of the same macro's functional ``clk_core`` pin.
-     - ECO sign-off timing, func slow, and the offset table of the ECO
-       database (not yet run)
+     - ECO sign-off timing, func slow (run S13: six compare paths of the
+       bank lanes missed setup by up to 0.33 ns; S14: every BIST path
+       passed), and the offset table of the ECO database (not yet run)
    * - RB3
      - A start while traffic flows. ``m_axis_tvalid`` is high with
        ``m_axis_tready`` low, the run forces it low, and the switch joins the
@@ -362,10 +363,10 @@ testbench on the patched RTL of revision 1.1.
      - Ungated BIST clocks on the functional leaf, BIST input registers in
        the existing input offset groups, and the BIST memory enables low for
        a cycle around each change of ``*_BIST_EN``.
-     - hold-buffer share and insertion delay on the ECO database (not yet
-       run), enables at the macro pins around each change of ``*_BIST_EN``
-       checked by the macro models in ``+test=mbist`` and
-       ``+test=mbist_faults``
+     - hold-buffer share on the ECO database (0.332%, run R16), insertion
+       delay on it (not yet run), enables at the macro pins around each
+       change of ``*_BIST_EN`` checked by the macro models in
+       ``+test=mbist``
    * - RB5
      - The 0.40 ns repair margin reaches 1.0 paths (+0.205 ns at sign-off in
        run S6), so repair resizes 1.0 cells and legalization moves them,
@@ -373,7 +374,8 @@ testbench on the patched RTL of revision 1.1.
      - minor
      - Every 1.0 instance and net is kept from repair (``dont_touch``), and
        the margin applies to paths through new cells.
-     - ``[frozen]`` check of the ECO sign-off (not yet run)
+     - ``[frozen]`` check of the ECO sign-off (passed with
+       ``cells_moved`` = 0, run S13)
    * - RB6
      - With the edge detector's previous-value register reset to 0, a start
        held across a reset starts a run on every reset. Reset to 1 without a
@@ -395,7 +397,7 @@ testbench on the patched RTL of revision 1.1.
      - ``A_BIST_CLK`` of a reorder macro is on the ``clk_core`` leaf of
        ``B_CLK``, so every BIST input is on the clock of its registers.
      - ECO sign-off timing, func slow, and its clock-domain crossing check
-       (not yet run)
+       (crossings passed, run S13)
    * - RB8
      - Carrier 2 offers a marker with ``mod2_ready`` low and no transfer
        has been made since the reset, so the rule of RB3 accepts a start.
