@@ -27,7 +27,7 @@ R12   crossing timing, bench       n/a       n/a       n/a       n/a      n/a   
 R13   ECO synthesis, bench         n/a       n/a       n/a       n/a      n/a      91,888 3,210,460    r13_bist_rtl.rst
 R14   bench, second chip reset     n/a       n/a       n/a       n/a      n/a      n/a    n/a          r14_reset_sweep.rst
 R15   bench, simulator order       n/a       n/a       n/a       n/a      n/a      n/a    n/a          r15_simulator_race.rst
-R16   ECO routed; S10 to S13       -0.331    -1.247    -0.006    0        0        93,183 2,236,000    r16_eco_layout.rst
+R16   ECO routed; S10 to S14       -0.331    -1.247    -0.006    n/a      0        92,148 2,236,536    r16_eco_layout.rst
 ===== ============================ ========= ========= ========= ======== ======== ====== ============ ======================
 
 The final timing record of the signed-off database, with the slack of each

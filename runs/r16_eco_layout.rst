@@ -191,11 +191,24 @@ on ``mbist_done``. It was run on the RTL, not on the ECO netlist.
 6 Sign-off S13 and S14
 ======================
 
-S13 ran every check on the build of commit 8983467. The frozen table,
-equivalence of the layout's netlist with the patched RTL, the bench at gate
-level with the BIST run, structure, crossings, parasitics, electrical rules,
-clocks, power and IR drop, routing, DRC and LVS passed, with ``cells_moved``
-= 0. Timing failed:
+S13 ran every check on the build of commit 8983467 and ended SIGNOFF FAIL
+with 28 checks passed. The frozen table, equivalence of the layout's netlist
+with the patched RTL, the bench at gate level with the BIST run, structure,
+crossings, parasitics, electrical rules, power (82.7 mW) and IR drop (0.24%,
+2.9 mV, on the workload's activity), routing, DRC, LVS, mutants and the
+goals passed, with ``cells_moved`` = 0 and ``cells_added`` = 2,147. The
+clock check failed on the copied leaf buffers, which drive the new
+registers' clock pins with too slow an edge, and on one scan-input register
+whose clock arrives late in shift:
+
+.. code-block:: text
+
+   fail slew/func/typ_1p20V_25C: 514.58 ps (at most 150), u_mbist.op_read_q$_DFF_PN0_/CLK; 110 of 21396 pins over
+   fail port_skew/shift/slow_1p08V_125C/clk_core: 0.83379 ns (at most 0.6), u_mbist.g_bank[0].u_lane.addr_q[4]$_DFF_PN0_/CLK at 3.115, mean 2.281
+
+The copies stand beside their twins and drive up to eight registers spread
+over several hundred um, so their output wires are long. The timing check
+failed as below:
 
 .. code-block:: text
 
@@ -213,7 +226,7 @@ routed repair keeps 1.0 ns of setup and half of the slew and capacitance
 limits in hand on the new nets (commit a9d036b). Every BIST path and every
 hold check passed, and the 1.0 paths from ``u_config`` to ``u_counters``,
 which pass the packet buffer's channel where the bank lanes' new wires run,
-missed setup again:
+missed setup again (the clock check failed as in S13, 527 ps):
 
 .. code-block:: text
 
