@@ -18,8 +18,8 @@ S10    first build                 SIGNOFF FAIL, 18 checks passed; the netlist
 S11    ports buffered, routed      SIGNOFF FAIL, 24 checks passed; frozen, power,
        repair, acceptance          ir, parasitics, slack and clocks failed
        registered
-S12    names escaped, no route     stopped after the timing checks: parasitics,
-       adjustments                 hold and clocks passed; a scan head at the die's
+S12    names escaped, no route     stopped after the timing checks: parasitics
+       adjustments                 and hold passed; a scan head at the die's
                                    corner broke the capacitance limit, and six 1.0
                                    setup paths missed by up to 0.26 ns
 S13    scan heads at their         see section 6
@@ -140,10 +140,10 @@ crossings, electrical rules, routing, DRC and LVS, with
 
 The new cells' names held bare brackets, which the netlist writer turned
 into bits of buses that the extracted names did not match. The unannotated
-clock nets also explain the 460 ps clock slew at ``u_mbist.op_read_q`` and
-the scan hold misses of up to -0.39 ns that S11 reported, since both were
-timed without wires. New names now escape their brackets as the 1.0
-database does. The frozen table's ``pins`` item counted the twelve new ports
+clock nets were taken to explain the scan hold misses of up to -0.39 ns
+that S11 reported, and S12 bore that out. The 460 ps clock slew at
+``u_mbist.op_read_q`` was taken the same way, but S13 still shows it
+(section 6). New names now escape their brackets as the 1.0 database does. The frozen table's ``pins`` item counted the twelve new ports
 as changes, and they are now excepted by name.
 
 S11 also found four 1.0 paths from ``u_config`` to ``u_counters`` short by
@@ -155,9 +155,9 @@ the layer adjustments of the full route hide capacity that the 1.0 wires
 already use, and it moved 1.0 nets around every new net. The ECO now routes
 without them (overflow 3,282).
 
-S12 passed parasitics, every hold check and the clock checks, so the
-escaped names cured the unannotated nets and the misses that followed from
-them. Its electrical check found two 1.0 buffers on scan paths over the
+S12 passed parasitics and every hold check, so the escaped names cured the
+unannotated nets and the hold misses that followed from them. It was stopped
+before its clock check. Its electrical check found two 1.0 buffers on scan paths over the
 capacitance limit:
 
 .. code-block:: text
