@@ -277,12 +277,14 @@ foreach item $ordered {
 # Clock leaves
 # ---------------------------------------------------------------------------
 
-# Each new register joins the leaf of its kind nearest to it: a lane's input
-# registers the input offset group of its macro, a bank lane's read
-# registers the packet buffer's capture group, and the others a plain
-# clk_core leaf. A leaf is joined by a copy of its buffer on the same input
-# net, beside the registers, for up to eight of them, which the kit's fanout
-# limit allows. The copy's arrival then matches its twin's.
+# Each new register joins the clock of its kind: a lane's input registers
+# the input offset group of its macro, a bank lane's read registers the
+# packet buffer's capture group, and the others a plain clk_core leaf. The
+# registers stand in small clusters, each on a strong leaf buffer of its own
+# amid them, because the free sites spread a lane over up to a millimetre. A
+# copy of the nearest 1.0 leaf buffer of the kind, on the same input net and
+# beside its twin, drives up to eight of those leaves, so that their arrival
+# follows the group's, one buffer later.
 source [file join $flow_dir scan.tcl]
 source [env_or BIST_BASE_GROUPS build/mcb/3_offset_groups.tcl]
 
@@ -361,17 +363,30 @@ foreach inst $new_cells {
   }
 }
 
-# Clusters of at most eight by halving along the longer spread
-proc clusters {items size} {
-  if {[llength $items] <= $size} {
-    return [list $items]
-  }
+# Clusters of at most eight, halved along the longer side until each also
+# spans at most the given half perimeter (0 for any)
+proc clusters {items size spread} {
   set xs [lmap item $items { lindex $item 1 }]
   set ys [lmap item $items { lindex $item 2 }]
-  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] == 1 || ([llength $items] <= $size && ($spread == 0 || $width + $height <= $spread))} {
+    return [list $items]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $index $items]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $size] [clusters [lrange $sorted $half end] $size]]
+  return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $size $spread] [clusters [lrange $sorted $half end] $size $spread]]
+}
+
+proc cluster_center {cluster} {
+  set sum_x 0
+  set sum_y 0
+  foreach item $cluster {
+    incr sum_x [lindex $item 1]
+    incr sum_y [lindex $item 2]
+  }
+  return [list [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]]
 }
 
 # Loads that a clock net can still take
@@ -384,42 +399,61 @@ proc net_room {net} {
   return [expr {$::cts_cluster_size - [dict get $::net_loads $name]}]
 }
 
-# A copy of a clock buffer on an input net, with a new output net
-set leaf_count 0
-proc copy_buffer {twin input_net x y} {
+# A clock buffer on an input net, with a new output net
+set clock_count 0
+proc clock_buffer {master input_net x y} {
   set block [ord::get_db_block]
-  set name [format "u_mbist.clock_%d" $::leaf_count]
-  incr ::leaf_count
-  set copy [odb::dbInst_create $block [$twin getMaster] $name]
-  set output [odb::dbNet_create $block [format "u_mbist.clock_net_%d" [expr {$::leaf_count - 1}]]]
+  set name [format "u_mbist.clock_%d" $::clock_count]
+  set output [odb::dbNet_create $block [format "u_mbist.clock_net_%d" $::clock_count]]
+  incr ::clock_count
+  set buffer [odb::dbInst_create $block $master $name]
   $output setSigType CLOCK
-  net_room $input_net
-  dict incr ::net_loads [$input_net getName]
-  set held [$input_net isDoNotTouch]
-  $input_net setDoNotTouch 0
-  [$copy findITerm A] connect $input_net
-  $input_net setDoNotTouch $held
-  [$copy findITerm X] connect $output
-  lappend ::new_cells $copy
-  legalize $copy $x $y
-  return $copy
+  if {$input_net ne ""} {
+    net_room $input_net
+    dict incr ::net_loads [$input_net getName]
+    set held [$input_net isDoNotTouch]
+    $input_net setDoNotTouch 0
+    [$buffer findITerm A] connect $input_net
+    $input_net setDoNotTouch $held
+  }
+  [$buffer findITerm X] connect $output
+  lappend ::new_cells $buffer
+  legalize $buffer $x $y
+  return $buffer
 }
-set parent_copy {}
+
+# A branch copy drives a long wire, so it is never weaker than the leaves.
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+proc branch_master {twin} {
+  if {[regexp {sg13g2_buf_(1|2|4)$} [[$twin getMaster] getName]]} {
+    return $::leaf_master
+  }
+  return [$twin getMaster]
+}
+
+# Leaves amid their registers
+set leaf_spread [expr {round([env_or BIST_LEAF_SPREAD 120] * $dbu)}]
+set leaves {}
 dict for {kind items} $by_kind {
   if {![dict exists $leaf_sources $kind]} {
     error "bist_place: no 1.0 clock leaf of kind $kind"
   }
-  foreach cluster [clusters $items $cts_cluster_size] {
-    set sum_x 0
-    set sum_y 0
+  foreach cluster [clusters $items $cts_cluster_size $leaf_spread] {
+    set leaf [clock_buffer $leaf_master "" {*}[cluster_center $cluster]]
+    set leaf_net [[$leaf findITerm X] getNet]
     foreach item $cluster {
-      incr sum_x [lindex $item 1]
-      incr sum_y [lindex $item 2]
+      [[lindex $item 0] findITerm CLK] connect $leaf_net
     }
-    set x [expr {$sum_x / [llength $cluster]}]
-    set y [expr {$sum_y / [llength $cluster]}]
+    dict lappend leaves $kind [list $leaf {*}[box_center [$leaf getBBox]]]
+  }
+}
 
-    # Nearest twin whose input net has room for one more load
+# Branches: the leaves of a kind in groups of eight, each on a copy of the
+# nearest twin whose input net has room for one more load
+set parent_copy {}
+dict for {kind items} $leaves {
+  foreach cluster [clusters $items $cts_cluster_size 0] {
+    lassign [cluster_center $cluster] x y
     set best ""
     foreach source [dict get $leaf_sources $kind] {
       lassign $source buffer point
@@ -434,7 +468,7 @@ dict for {kind items} $by_kind {
     }
 
     # Where every twin's input net is full, the nearest twin's parent is
-    # copied as well, and the copy of the twin hangs on the parent's copy.
+    # copied as well, and the branch hangs on the parent's copy.
     if {$best eq ""} {
       if {[dict exists $parent_copy $kind] && [net_room [[[dict get $parent_copy $kind] findITerm X] getNet]] > 0} {
         set parent [dict get $parent_copy $kind]
@@ -460,27 +494,33 @@ dict for {kind items} $by_kind {
         error "bist_place: every $kind leaf's input net and its parent's are full"
       }
       if {$parent eq ""} {
-        lassign [box_center [[lindex $best 2] getBBox]] parent_x parent_y
-        set parent [copy_buffer [lindex $best 2] [[[lindex $best 2] findITerm A] getNet] $parent_x $parent_y]
+        set twin_parent [lindex $best 2]
+        set parent [clock_buffer [$twin_parent getMaster] [[$twin_parent findITerm A] getNet] {*}[box_center [$twin_parent getBBox]]]
         dict set parent_copy $kind $parent
-        puts [format "bist_place: %s parent %s copied for its full leaves" $kind [[lindex $best 2] getName]]
+        puts [format "bist_place: %s parent %s copied for its full leaves" $kind [$twin_parent getName]]
       }
       set input_net [[$parent findITerm X] getNet]
     } else {
       set input_net [[[lindex $best 0] findITerm A] getNet]
     }
+
     # The copy stands beside its twin, so that the weak end of a delay
-    # chain drives no long wire, and its own strong output reaches out.
+    # chain drives no long wire.
     set twin [lindex $best 0]
-    lassign [box_center [$twin getBBox]] twin_x twin_y
-    set leaf [copy_buffer $twin $input_net $twin_x $twin_y]
-    set leaf_net [[$leaf findITerm X] getNet]
+    set branch [clock_buffer [branch_master $twin] $input_net {*}[box_center [$twin getBBox]]]
+    set branch_net [[$branch findITerm X] getNet]
     foreach item $cluster {
-      [[lindex $item 0] findITerm CLK] connect $leaf_net
+      [[lindex $item 0] findITerm A] connect $branch_net
     }
-    puts [format "bist_place: %-20s %-16s %d registers, twin %s at %.0f um" [$leaf getName] $kind [llength $cluster] [$twin getName] [expr {[lindex $best 1] / double($dbu)}]]
+    lassign [box_center [$twin getBBox]] twin_x twin_y
+    set far 0
+    foreach item $cluster {
+      set far [expr {max($far, abs([lindex $item 1] - $twin_x) + abs([lindex $item 2] - $twin_y))}]
+    }
+    puts [format "bist_place: %-20s %-16s %d leaves, twin %s, farthest leaf %.0f um" [$branch getName] $kind [llength $cluster] [$twin getName] [expr {$far / double($dbu)}]]
   }
 }
+puts "bist_place: [dict size $by_kind] register kinds, $clock_count clock buffers"
 
 # ---------------------------------------------------------------------------
 # Logic

@@ -115,18 +115,19 @@ foreach size $sizes {
 # ---------------------------------------------------------------------------
 
 # A run goes between two registers of a chain where it adds the least wire.
-proc port_point {name} {
-  set box [[[ord::get_db_block] findBTerm $name] getBBox]
-  return [list [$box xMin] [$box yMin]]
-}
-
+# It never starts at scan_in: its first register would then be timed
+# against the port in shift, with a clock one leaf buffer later than the
+# 1.0 registers and, in an input offset group, 0.7 ns later still.
 proc best_link {chain group} {
   set head [center [lindex $group 0]]
   set tail [center [lindex $group end]]
   set best ""
   foreach link [dict get $::chains $chain] {
     lassign $link previous pin
-    set from [expr {$previous eq "" ? [port_point scan_in\[$chain\]] : [center $previous]}]
+    if {$previous eq ""} {
+      continue
+    }
+    set from [center $previous]
     set to [center [$pin getInst]]
     set cost [expr {[distance $from $head] + [distance $tail $to] - [distance $from $to]}]
     if {$best eq "" || $cost < [lindex $best 0]} {
@@ -162,6 +163,34 @@ foreach option [lsort -integer -index 0 $options] {
 }
 if {[llength $plan] != [llength $groups]} {
   error "bist_scan: [llength $plan] of [llength $groups] runs found a chain"
+}
+
+# The greedy match leaves the last runs far from their chains. Two runs of
+# one length trade chains while that shortens the wire.
+set option_of {}
+foreach option $options {
+  lassign $option cost link group chain
+  dict set option_of $group,$chain [list $cost $link]
+}
+set improved 1
+while {$improved} {
+  set improved 0
+  for {set i 0} {$i < [llength $plan]} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $plan]} {incr j} {
+      lassign [lindex $plan $i] chain_i group_i link_i cost_i
+      lassign [lindex $plan $j] chain_j group_j link_j cost_j
+      if {![dict exists $option_of $group_i,$chain_j] || ![dict exists $option_of $group_j,$chain_i]} {
+        continue
+      }
+      lassign [dict get $option_of $group_i,$chain_j] swap_i swap_link_i
+      lassign [dict get $option_of $group_j,$chain_i] swap_j swap_link_j
+      if {$swap_i + $swap_j < $cost_i + $cost_j} {
+        lset plan $i [list $chain_j $group_i $swap_link_i $swap_i]
+        lset plan $j [list $chain_i $group_j $swap_link_j $swap_j]
+        set improved 1
+      }
+    }
+  }
 }
 
 # ---------------------------------------------------------------------------
