@@ -28,7 +28,7 @@ PLACED_DEF   ?= $(FLOW_BUILD)/3_place.def
 ROUTED_NET   ?= $(FLOW_BUILD)/5_route.v
 SIGNOFF_CONF := signoff/mcb.toml
 
-.PHONY: $(ECO_STAGES:%=eco-%) eco-finish eco-picture eco-src eco-synth eco-equiv-synth eco-changes eco-bench eco-function all synth $(STAGES) equiv equiv-synth bench quick-bench function sizes xcheck scan-shift check-floorplan check-route check-timing power-sources check-power-sources offset-table timing-record counter-crossing check-paths picture early ci signoff clean FORCE
+.PHONY: $(ECO_STAGES:%=eco-%) eco-round eco-finish eco-picture eco-scan-shift eco-xcheck eco-src eco-synth eco-equiv-synth eco-changes eco-bench eco-function all synth $(STAGES) equiv equiv-synth bench quick-bench function sizes xcheck scan-shift check-floorplan check-route check-timing power-sources check-power-sources offset-table timing-record counter-crossing check-paths picture early ci signoff clean FORCE
 
 all: finish
 
@@ -150,7 +150,7 @@ eco-equiv-synth: eco-synth
 	$(call equiv_run_in,$(ECO_SRC),$(ECO_SYNTH)/mcb.v,$(ECO_SYNTH)/stages,build/equiv/eco_synth,$(SB_ENTRIES))
 
 # The ECO's bench, coverage and mutants on the patched copy
-ECO_CONF := signoff/mcb_eco.toml
+ECO_CONF ?= signoff/mcb_eco.toml
 
 eco-bench: eco-src
 	signoff run $(ECO_CONF) --only lock,design,bench --out build/signoff/mcb_eco_bench
@@ -199,16 +199,50 @@ $(eval $(call eco_stage_rules,insert,$(STAMPS)/finish.done $(ECO_BUILD)/bist_lis
 $(eval $(call eco_stage_rules,place,$(ECO_STAMPS)/insert.done))
 $(eval $(call eco_stage_rules,scan,$(ECO_STAMPS)/place.done))
 $(eval $(call eco_stage_rules,repair,$(ECO_STAMPS)/scan.done))
-$(eval $(call eco_stage_rules,route,$(ECO_STAMPS)/repair.done))
-$(eval $(call eco_stage_rules,timing,$(ECO_STAMPS)/route.done))
+$(eval $(call eco_stage_rules,route,$(ECO_STAMPS)/repair.done eco/flow/guard.tcl))
+$(eval $(call eco_stage_rules,timing,$(ECO_STAMPS)/route.done eco/flow/guard.tcl))
 
-# Final views of the ECO by the 1.0 finish script
-$(ECO_STAMPS)/finish.hash: $(ECO_STAMPS)/timing.done FORCE
+# Draft views by the 1.0 finish script, for sign-off's parasitics
+$(ECO_STAMPS)/draft.hash: $(ECO_STAMPS)/timing.done FORCE
 	$(call write_hash,$(ECO_STAMPS)/timing.done $(FLOW_SETUP) flow/finish.tcl,$(STAGE_SETTINGS))
+
+$(ECO_STAMPS)/draft.done: $(ECO_STAMPS)/draft.hash
+	rm -f $@
+	$(ECO_FLOW) FLOW_FINISH_FROM=7_6_timing $(call pnr_run,flow/finish.tcl) > $(ECO_BUILD)/draft.log 2>&1 \
+	    || { tail -30 $(ECO_BUILD)/draft.log; exit 1; }
+	cp $< $@
+
+# The router's extraction times the long new wires up to 0.6 ns faster than
+# sign-off (run R16), so a second round of repair reads the sign-off
+# command's own parasitics of the draft. Only its parasitics item is judged.
+ECO_ROUND_OUT ?= $(ECO_BUILD)/round_parasitics
+
+$(ECO_STAMPS)/parasitics.done: $(ECO_STAMPS)/draft.done
+	rm -f $@
+	signoff run $(ECO_CONF) --only parasitics -j $(PNR_THREADS) --out $(ECO_ROUND_OUT) > $(ECO_BUILD)/parasitics.log 2>&1; \
+	grep -q "^PASS  parasitics" $(ECO_BUILD)/parasitics.log \
+	    || { tail -20 $(ECO_BUILD)/parasitics.log; exit 1; }
+	cp $< $@
+
+$(ECO_STAMPS)/round.hash: $(ECO_STAMPS)/parasitics.done FORCE
+	$(call write_hash,$(ECO_STAMPS)/parasitics.done $(ECO_STAGE_COMMON) eco/flow/timing.tcl eco/flow/guard.tcl,$(STAGE_SETTINGS))
+
+$(ECO_STAMPS)/round.done: $(ECO_STAMPS)/round.hash
+	rm -f $@
+	$(ECO_FLOW) BIST_TIMING_FROM=7_6_timing BIST_TIMING_TO=7_7_round BIST_SPEF_DIR=$(ECO_ROUND_OUT)/parasitics \
+	    $(call pnr_run,eco/flow/timing.tcl) > $(ECO_BUILD)/round.log 2>&1 \
+	    || { tail -30 $(ECO_BUILD)/round.log; exit 1; }
+	cp $< $@
+
+eco-round: $(ECO_STAMPS)/round.done
+
+# Final views of the ECO
+$(ECO_STAMPS)/finish.hash: $(ECO_STAMPS)/round.done FORCE
+	$(call write_hash,$(ECO_STAMPS)/round.done $(FLOW_SETUP) flow/finish.tcl,$(STAGE_SETTINGS))
 
 $(ECO_STAMPS)/finish.done: $(ECO_STAMPS)/finish.hash
 	rm -f $@
-	$(ECO_FLOW) FLOW_FINISH_FROM=7_6_timing $(call pnr_run,flow/finish.tcl) > $(ECO_BUILD)/finish.log 2>&1 \
+	$(ECO_FLOW) FLOW_FINISH_FROM=7_7_round $(call pnr_run,flow/finish.tcl) > $(ECO_BUILD)/finish.log 2>&1 \
 	    || { tail -30 $(ECO_BUILD)/finish.log; exit 1; }
 	cp $< $@
 
@@ -221,6 +255,16 @@ ECO_PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 
 eco-picture: eco-finish
 	$(PYTHON_EXE) scripts/eco_picture.py $(ECO_BUILD)/6_final.def doc/images/mcb_eco_layout.png u_mbist. $(ECO_PICTURE_LEFS)
+
+# Scan flush of the ECO's final netlist, and the four-state check of the
+# patched RTL with the BIST ports judged
+eco-scan-shift: eco-finish
+	FLOW_BUILD=$(ECO_BUILD) SCAN_WORK=build/scan_eco bash tools/scan_shift.sh $(ECO_BUILD)/6_final.v
+
+eco-xcheck: eco-src
+	bash tools/reset_xcheck.sh $(ECO_SRC)/rtl build/reset_xcheck_eco
+
+include flow/eco_checks.mk
 
 # ---------------------------------------------------------------------------
 # Equivalence
@@ -403,21 +447,29 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Sign-off rebuilds every stage from nothing, then runs the sign-off command
-# and the project's own checks. A failed check does not stop the others.
-SIGNOFF_ARGS   ?= -j 8
-SIGNOFF_CHECKS := sizes xcheck scan-shift check-floorplan check-route check-timing check-power-sources offset-table timing-record counter-crossing check-paths
+# Sign-off rebuilds every stage of 1.0 and of the ECO from nothing, then runs
+# the sign-off command on both, side by side with seven threads each, and
+# the project's own checks. A failed check does not stop the others.
+SIGNOFF_ARGS       ?= -j 7
+ECO_SIGNOFF_OUT    ?= build/signoff/mcb_eco
+SIGNOFF_CHECKS     := sizes xcheck scan-shift check-floorplan check-route check-timing check-power-sources offset-table timing-record counter-crossing check-paths
+ECO_SIGNOFF_CHECKS := eco-changes eco-xcheck eco-scan-shift eco-check-timing eco-offset-table
 
 signoff: clean
 	$(MAKE) finish
+	$(MAKE) eco-finish
 	status=0; \
-	signoff run $(SIGNOFF_CONF) $(SIGNOFF_ARGS) || status=1; \
-	for check in $(SIGNOFF_CHECKS); do \
+	mkdir -p build/signoff; \
+	signoff run $(SIGNOFF_CONF) $(SIGNOFF_ARGS) > build/signoff/mcb.log 2>&1 & main=$$!; \
+	signoff run $(ECO_CONF) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	wait $$main || status=1; \
+	cat build/signoff/mcb.log; \
+	for check in $(SIGNOFF_CHECKS) $(ECO_SIGNOFF_CHECKS); do \
 	    $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_BUILD) $(ECO_BUILD) build/equiv build/handoff build/counter_crossing $(TIMING_WORK)
+	rm -rf $(SYNTH_DIR) $(FLOW_BUILD) $(ECO_BUILD) build/equiv build/handoff build/counter_crossing build/scan_eco build/reset_xcheck_eco $(TIMING_WORK)
 
 FORCE:

@@ -1124,7 +1124,9 @@ Compare, fail and controller           none                        none     Ordi
 =====================================  ==========================  =======  ============================================
 
 The input registers join the existing groups, so no new offset group is
-built and the tree latency plus the largest offset stays as in 1.0. The paths
+built. Each new register's clock comes one leaf buffer (about 0.1 ns at the
+slow corner) after its group's, which adds to its offset and leaves the 1.0
+registers' arrivals as they were. The paths
 from the controller's operation register to the lane input registers gain the
 +0.7 ns offset, which leaves 7.692 + 0.7 - 0.230 - 0.342 = 7.82 ns for up to
 about 1.8 mm of wire from the controller to the farthest lane.
@@ -1152,10 +1154,16 @@ cell moves or is removed except the tie cells on the BIST inputs that a
 register or a clock net now drives, which the ECO lists. The new cells take
 the sites of the 1.0 filler nearest their start points, the mean of the pins
 that they connect to with macro pins weighted eightfold, registers first.
-Each new register joins a copy of the nearest ``clk_core`` leaf buffer of
-its offset group, on that buffer's input net, for up to eight registers
-(and a copy of its parent where every leaf's input net is full), so that
-its arrival follows its twin's.
+The new registers stand in clusters of up to eight within 120 um (half
+perimeter), each on a ``sg13g2_buf_8`` leaf at its centre, because the free
+sites spread a lane over up to a millimetre and a leaf that reaches that far
+breaks the clock slew limit of 150 ps. Up to eight leaves of one offset
+group hang on a copy of the nearest 1.0 leaf buffer of that group, placed
+beside its twin on the same input net (and on a copy of its parent where
+every such net is full), so that a new register's arrival follows its
+group's, one leaf buffer later. A scan run of new registers never starts at
+``scan_in``, where its first register would be timed against the port in
+``shift``.
 
 The lanes' binding path is the packet buffer read, from ``A_DOUT`` through a
 buffer beside the pin to the bare read register. Of the +0.496 ns that the
@@ -1180,6 +1188,23 @@ fail is fixed on the new side, by the place or size of the new cell, or
 listed with its figure. New nets and changed nets (the BIST clock pins on the
 leaf nets, the restitched scan connections and the blocked port outputs) are
 routed incrementally.
+
+New wires beside a 1.0 net add coupling that no repair of the ECO may take
+back, and a weak 1.0 driver on a long net turns a few fF into tenths of a
+ns (run R16: 0.75 ns on a path from ``u_config`` to ``u_counters``). While
+the ECO routes, the free tracks within two pitches of every sensitive 1.0
+net on Metal3 to Metal5 are therefore blocked, and freed after the detailed
+route. A 1.0 net is sensitive when it lies on a setup path with less than
+1.2 ns of slack in the router's own timing (0.8 ns with sign-off's
+parasitics) and its driver's edge is slower than 0.4 ns at the slow corner.
+The limits cover the 0.385 ns by which the router's timing ran ahead of
+sign-off on the 1.0 database, and the 0.75 ns that coupling took.
+
+The router's extraction timed the long new wires of the lanes up to 0.6 ns
+faster than sign-off. The routed repair therefore runs a second round on a
+draft of the final views, with the sign-off command's own parasitics of that
+draft, to a setup margin of 0.15 ns in the func mode, and routes the
+changed nets again before the final views are written.
 
 The ECO is a sequence of scripted stages on the routed 1.0 database, each of
 which saves a database. The functional patch is the netlist of ``u_mbist``

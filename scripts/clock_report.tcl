@@ -124,7 +124,35 @@ puts "clock_report: $stage, $parasitics, func mode"
 # ---------------------------------------------------------------------------
 
 # Registers behind an offset cell must be in a group, or the skew among the
-# others would hide them.
+# others would hide them. The whole clock path is searched, because the ECO
+# hangs copies of offset drivers under new names on the same delay chains.
+set offset_above [dict create]
+proc offset_cell_above {net} {
+  set name [$net getName]
+  if {[dict exists $::offset_above $name]} {
+    return [dict get $::offset_above $name]
+  }
+  set found ""
+  dict set ::offset_above $name $found
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
+    set inst [$driver getInst]
+    if {[string match offset_* [$inst getName]]} {
+      set found [$inst getName]
+    } else {
+      set input [$inst findITerm A]
+      if {$input eq "NULL"} {
+        set input [$inst findITerm CLK]
+      }
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set found [offset_cell_above [$input getNet]]
+      }
+    }
+  }
+  dict set ::offset_above $name $found
+  return $found
+}
+
 foreach pin [all_registers -clock_pins] {
   set inst [$block findInst [get_full_name [$pin instance]]]
   set full [get_full_name $pin]
@@ -132,10 +160,9 @@ foreach pin [all_registers -clock_pins] {
   if {[[$inst getMaster] isBlock] || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     continue
   }
-  set driver [[$iterm getNet] getFirstOutput]
-  if {$driver ne "NULL" && [string match offset_* [[$driver getInst] getName]] \
-        && ![dict exists $offset_members [$inst getName]]} {
-    fail offsets "[$inst getName] is behind [[$driver getInst] getName] but in no offset group"
+  set offset_cell [offset_cell_above [$iterm getNet]]
+  if {$offset_cell ne "" && ![dict exists $offset_members [$inst getName]]} {
+    fail offsets "[$inst getName] is behind $offset_cell but in no offset group"
   }
 }
 

@@ -55,7 +55,10 @@ if {$case ne ""} {
 # ---------------------------------------------------------------------------
 
 # Hold buffers are the cells that hold repair names, and every delay cell
-# that builds no clock offset.
+# that builds no clock offset. The ECO's repair puts the unit's prefix before
+# the names of the cells that it adds, so its hold buffers carry that prefix.
+lappend hold_buffer_patterns {*}[lmap pattern $hold_buffer_patterns { string cat u_mbist.repair_ $pattern }]
+
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set cell_area 0.0

@@ -172,7 +172,7 @@ proc cell_rank {inst} {
   if {[string match u_mbist.read_buffer_* $name] || [string match u_mbist.port_buffer_* $name]} {
     return 0
   }
-  if {[string match *read_q* $name]} {
+  if {[string match *.g_capture.read_q* $name]} {
     return 1
   }
   if {[string match u_mbist.g_* $name]} {
@@ -336,7 +336,7 @@ proc macro_group {macro_name} {
 }
 set input_pins {*_ADDR* *_DIN* *_MEN *_WEN *_REN}
 proc register_kind {inst} {
-  if {[string match *read_q* [$inst getName]]} {
+  if {[string match *.g_capture.read_q* [$inst getName]]} {
     return pktbuf_capture
   }
   set net [[$inst findITerm Q] getNet]
@@ -422,14 +422,7 @@ proc clock_buffer {master input_net x y} {
   return $buffer
 }
 
-# A branch copy drives a long wire, so it is never weaker than the leaves.
 set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
-proc branch_master {twin} {
-  if {[regexp {sg13g2_buf_(1|2|4)$} [[$twin getMaster] getName]]} {
-    return $::leaf_master
-  }
-  return [$twin getMaster]
-}
 
 # Leaves amid their registers
 set leaf_spread [expr {round([env_or BIST_LEAF_SPREAD 120] * $dbu)}]
@@ -448,76 +441,57 @@ dict for {kind items} $by_kind {
   }
 }
 
-# Branches: the leaves of a kind in groups of eight, each on a copy of the
-# nearest twin whose input net has room for one more load
-set parent_copy {}
+# Branches: the leaves of a kind in groups of eight. A new leaf stands in
+# for a 1.0 leaf buffer of the kind (the twin), so its branch stands in for
+# the twin's parent: it hangs on the parent's input net, beside the parent,
+# and the new registers' arrival follows the twin's registers'. A branch is
+# never weaker than the leaves, because it drives their long wires. Where
+# the parent is the last delay cell of an offset chain, the branch and the
+# leaf take the time of that cell and the group's driver.
+proc parent_of {buffer} {
+  set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+    return ""
+  }
+  return [$driver getInst]
+}
+
+set branch_spread [expr {round([env_or BIST_BRANCH_SPREAD 500] * $dbu)}]
 dict for {kind items} $leaves {
-  foreach cluster [clusters $items $cts_cluster_size 0] {
+  foreach cluster [clusters $items $cts_cluster_size $branch_spread] {
     lassign [cluster_center $cluster] x y
     set best ""
     foreach source [dict get $leaf_sources $kind] {
-      lassign $source buffer point
-      set input_net [[$buffer findITerm A] getNet]
-      if {[net_room $input_net] <= 0} {
+      lassign $source twin point
+      set parent [parent_of $twin]
+      if {$parent eq "" || [net_room [[$parent findITerm A] getNet]] <= 0} {
         continue
       }
-      set d [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+      lassign [box_center [$parent getBBox]] parent_x parent_y
+      set d [expr {abs($parent_x - $x) + abs($parent_y - $y)}]
       if {$best eq "" || $d < [lindex $best 1]} {
-        set best [list $buffer $d]
+        set best [list $twin $d $parent]
       }
     }
-
-    # Where every twin's input net is full, the nearest twin's parent is
-    # copied as well, and the branch hangs on the parent's copy.
     if {$best eq ""} {
-      if {[dict exists $parent_copy $kind] && [net_room [[[dict get $parent_copy $kind] findITerm X] getNet]] > 0} {
-        set parent [dict get $parent_copy $kind]
-      } else {
-        set parent ""
-      }
-      foreach source [dict get $leaf_sources $kind] {
-        lassign $source buffer point
-        set d [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-        if {$best ne "" && $d >= [lindex $best 1]} {
-          continue
-        }
-        set twin_parent [[[$buffer findITerm A] getNet] getFirstOutput]
-        if {$twin_parent eq "NULL" || [[$twin_parent getInst] findITerm A] eq "NULL"} {
-          continue
-        }
-        if {$parent eq "" && [net_room [[[$twin_parent getInst] findITerm A] getNet]] <= 0} {
-          continue
-        }
-        set best [list $buffer $d [$twin_parent getInst]]
-      }
-      if {$best eq ""} {
-        error "bist_place: every $kind leaf's input net and its parent's are full"
-      }
-      if {$parent eq ""} {
-        set twin_parent [lindex $best 2]
-        set parent [clock_buffer [$twin_parent getMaster] [[$twin_parent findITerm A] getNet] {*}[box_center [$twin_parent getBBox]]]
-        dict set parent_copy $kind $parent
-        puts [format "bist_place: %s parent %s copied for its full leaves" $kind [$twin_parent getName]]
-      }
-      set input_net [[$parent findITerm X] getNet]
-    } else {
-      set input_net [[[lindex $best 0] findITerm A] getNet]
+      error "bist_place: no $kind leaf has a parent with room for a branch"
     }
-
-    # The copy stands beside its twin, so that the weak end of a delay
-    # chain drives no long wire.
-    set twin [lindex $best 0]
-    set branch [clock_buffer [branch_master $twin] $input_net {*}[box_center [$twin getBBox]]]
+    lassign $best twin distance parent
+    set input_net [[$parent findITerm A] getNet]
+    lassign [box_center [$parent getBBox]] parent_x parent_y
+    set master [$parent getMaster]
+    if {![regexp {sg13g2_buf_(8|16)$} [$master getName]]} {
+      set master $leaf_master
+    }
+    set branch [clock_buffer $master $input_net $parent_x $parent_y]
     set branch_net [[$branch findITerm X] getNet]
-    foreach item $cluster {
-      [[lindex $item 0] findITerm A] connect $branch_net
-    }
-    lassign [box_center [$twin getBBox]] twin_x twin_y
     set far 0
     foreach item $cluster {
-      set far [expr {max($far, abs([lindex $item 1] - $twin_x) + abs([lindex $item 2] - $twin_y))}]
+      [[lindex $item 0] findITerm A] connect $branch_net
+      set far [expr {max($far, abs([lindex $item 1] - $parent_x) + abs([lindex $item 2] - $parent_y))}]
     }
-    puts [format "bist_place: %-20s %-16s %d leaves, twin %s, farthest leaf %.0f um" [$branch getName] $kind [llength $cluster] [$twin getName] [expr {$far / double($dbu)}]]
+    puts [format "bist_place: %-20s %-16s %d leaves, parent %s (%s), farthest leaf %.0f um" [$branch getName] $kind \
+      [llength $cluster] [$parent getName] [[$parent getMaster] getName] [expr {$far / double($dbu)}]]
   }
 }
 puts "bist_place: [dict size $by_kind] register kinds, $clock_count clock buffers"

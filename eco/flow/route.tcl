@@ -5,7 +5,13 @@
 source [file join [file dirname [info script]] ../../flow/setup.tcl]
 
 read_stage 7_4_repair
+read_modes
 set_routing_layers -signal ${signal_layer_min}-${signal_layer_max}
+source [file join [file dirname [info script]] guard.tcl]
+
+# The 1.0 wires are extracted as they stand, for the choice of sensitive nets.
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+set sensitive [guard_nets]
 
 # The 1.0 wires are already in place, so the capacity that the adjustments
 # keep back for a full route shows as overflow around every new net, and the
@@ -57,12 +63,14 @@ puts "bist_route: [dict size $touched] nets touched, $unwired of them lose their
 # Routing
 # ---------------------------------------------------------------------------
 
+set guards [guard_place $sensitive]
 global_route -end_incremental -congestion_report_file $build_dir/7_5_congestion.rpt
 set drc_report $build_dir/7_5_route_drc.rpt
 detailed_route -output_drc $drc_report \
   -bottom_routing_layer $signal_layer_min \
   -top_routing_layer $signal_layer_max \
   -verbose 1
+guard_release $guards
 
 # Antenna diodes that routing added join the unit under its prefix.
 foreach inst [$block getInsts] {

@@ -4,14 +4,43 @@
 
 source [file join [file dirname [info script]] ../../flow/setup.tcl]
 
-read_stage 7_5_route
-read_modes
+# The stage runs twice: on the routed ECO with the router's extraction, and
+# as a second round on the draft final database with the parasitics of its
+# sign-off run (BIST_SPEF_DIR), which time the long new wires as sign-off
+# does. The round times the func mode alone, since sign-off's parasitics
+# come one file a corner.
+set source_stage [env_or BIST_TIMING_FROM 7_5_route]
+set target_stage [env_or BIST_TIMING_TO 7_6_timing]
+set spef_dir     [env_or BIST_SPEF_DIR ""]
+
+read_stage $source_stage
+if {$spef_dir eq ""} {
+  read_modes
+} else {
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+}
 set_dont_use $dont_use_cells
 set_routing_layers -signal ${signal_layer_min}-${signal_layer_max}
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+if {$spef_dir eq ""} {
+  extract_parasitics -for_timing -ext_model_file $rcx_rules
+} else {
+  foreach corner {slow fast} {
+    set spef [glob -nocomplain -directory $spef_dir ${corner}_*.spef]
+    if {[llength $spef] != 1} {
+      error "bist_timing: $spef_dir holds [llength $spef] files ${corner}_*.spef, not one"
+    }
+    read_spef -corner $corner [lindex $spef 0]
+  }
+}
+if {$spef_dir ne ""} {
+  set guard_slack [env_or BIST_GUARD_SLACK 0.8]
+}
+source [file join [file dirname [info script]] guard.tcl]
+set sensitive [guard_nets]
 
 set block [ord::get_db_block]
 
@@ -83,7 +112,7 @@ foreach net [$block getNets] {
 # Sign-off found the routed compare paths of the bank lanes 0.6 ns slower
 # than this stage's extraction does (long wires from read registers spread
 # over 1 mm, run R16), so the routed repair keeps a wider setup margin.
-set bist_setup_margin [env_or BIST_ROUTED_SETUP_MARGIN 1.0]
+set bist_setup_margin [env_or BIST_ROUTED_SETUP_MARGIN [expr {$spef_dir eq "" ? 1.0 : 0.15}]]
 global_route -start_incremental
 # Sign-off's compare paths were slow in weak cells driving long wires
 # (an and2_1 into 215 fF), which the new nets can buffer, so design repair
@@ -92,6 +121,8 @@ set bist_design_margin [env_or BIST_ROUTED_DESIGN_MARGIN 50]
 repair_design -cap_margin $bist_design_margin -slew_margin $bist_design_margin
 repair_timing -setup -setup_margin $bist_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+bist_slacks repaired
+report_worst_slack -max
 detailed_placement
 check_placement -verbose
 
@@ -160,12 +191,14 @@ puts "bist_timing: [dict size $touched] nets touched, $unwired of them lose thei
 # Route again
 # ---------------------------------------------------------------------------
 
-global_route -end_incremental -congestion_report_file $build_dir/7_6_congestion.rpt
-set drc_report $build_dir/7_6_timing_drc.rpt
+set guards [guard_place $sensitive]
+global_route -end_incremental -congestion_report_file $build_dir/${target_stage}_congestion.rpt
+set drc_report $build_dir/${target_stage}_drc.rpt
 detailed_route -output_drc $drc_report \
   -bottom_routing_layer $signal_layer_min \
   -top_routing_layer $signal_layer_max \
   -verbose 1
+guard_release $guards
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
@@ -181,7 +214,7 @@ if {$clashes > 0} {
   error "bist_timing: $clashes names are both a cell and a net"
 }
 
-write_stage 7_6_timing
+write_stage $target_stage
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -192,6 +225,8 @@ set violations [router_violations $drc_report]
 puts "bist_timing: $violations router violations left"
 extract_parasitics -for_timing -ext_model_file $rcx_rules
 bist_slacks final
+report_worst_slack -max
+report_worst_slack -min
 if {$violations > 0} {
   error "bist_timing: $violations router violations, see $drc_report"
 }

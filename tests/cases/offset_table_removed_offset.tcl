@@ -10,11 +10,24 @@ foreach inst [$block getInsts] {
     continue
   }
   set source [[$inst findITerm A] getNet]
+  set chain {}
   while {[string match offset_* [[[$source getFirstOutput] getInst] getName]]} {
-    set chain [[$source getFirstOutput] getInst]
-    lappend removed $chain
-    set source [[$chain findITerm A] getNet]
+    set cell [[$source getFirstOutput] getInst]
+    lappend chain $cell
+    set source [[$cell findITerm A] getNet]
   }
+
+  # Clock buffers that the ECO hung on the chain move to its source too.
+  foreach cell $chain {
+    foreach iterm [[[$cell findITerm X] getNet] getITerms] {
+      if {![string match offset_* [[$iterm getInst] getName]]} {
+        $iterm disconnect
+        $iterm connect $source
+      }
+    }
+  }
+  lappend removed {*}$chain
+
   set output [[$inst findITerm X] getNet]
   foreach iterm [$output getITerms] {
     if {[$iterm getInst] ne $inst} {
