@@ -265,6 +265,7 @@ eco-xcheck: eco-src
 	bash tools/reset_xcheck.sh $(ECO_SRC)/rtl build/reset_xcheck_eco
 
 include flow/eco_checks.mk
+include flow/eco_ir.mk
 
 # ---------------------------------------------------------------------------
 # Equivalence
@@ -453,7 +454,7 @@ ci:
 SIGNOFF_ARGS       ?= -j 7
 ECO_SIGNOFF_OUT    ?= build/signoff/mcb_eco
 SIGNOFF_CHECKS     := sizes xcheck scan-shift check-floorplan check-route check-timing check-power-sources offset-table timing-record counter-crossing check-paths
-ECO_SIGNOFF_CHECKS := eco-changes eco-xcheck eco-scan-shift eco-check-timing eco-offset-table
+ECO_SIGNOFF_CHECKS := eco-changes eco-xcheck eco-scan-shift eco-check-timing eco-offset-table eco-ir-bist
 
 signoff: clean
 	$(MAKE) finish
