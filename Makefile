@@ -100,8 +100,6 @@ $(eval $(call stage_rules,route,$(STAMPS)/cts.done))
 $(eval $(call stage_rules,eco,$(STAMPS)/route.done))
 $(eval $(call stage_rules,finish,$(STAMPS)/eco.done))
 
-include flow/handoff.mk
-
 # ---------------------------------------------------------------------------
 # Revision 1.1 ECO: memory BIST
 # ---------------------------------------------------------------------------
@@ -266,6 +264,9 @@ eco-xcheck: eco-src
 
 include flow/eco_checks.mk
 include flow/eco_ir.mk
+
+# Hand-off views, of the ECO database by default
+include flow/handoff.mk
 
 # ---------------------------------------------------------------------------
 # Equivalence
@@ -471,6 +472,6 @@ signoff: clean
 	exit $$status
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_BUILD) $(ECO_BUILD) build/equiv build/handoff build/counter_crossing build/scan_eco build/reset_xcheck_eco $(TIMING_WORK)
+	rm -rf $(SYNTH_DIR) $(FLOW_BUILD) $(ECO_BUILD) build/equiv build/handoff build/handoff_1.0 build/counter_crossing build/scan_eco build/reset_xcheck_eco $(TIMING_WORK)
 
 FORCE:

@@ -6,9 +6,13 @@ Ljutomer-MCB Hand-off Views
 =======
 
 The block is handed to chip integration as the views below. ``make handoff``
-builds them from the final routed database into ``build/handoff/``, and
-rebuilds them whenever the layout, the constraints or the hand-off scripts
-change.
+builds them from the final database of the revision 1.1 ECO
+(``build/eco``), with the patched constraints of the ECO, into
+``build/handoff/``. It rebuilds them whenever the layout, the constraints or
+the hand-off scripts change. ``make handoff-1.0`` builds the views of the
+1.0 database (``build/mcb``) with the committed constraints into
+``build/handoff_1.0/``, and ``make check-handoff-1.0`` reads them back. Both
+revisions use the same scripts (section 6).
 
 .. list-table::
    :header-rows: 1
@@ -20,8 +24,9 @@ change.
      - Layout with the cells and SRAM macros merged, copied from the final
        stage
    * - ``mcb.lef``
-     - Abstract with the 343 signal pins, the ``VDD`` and ``VSS`` straps on
-       TopMetal2, antenna data on each pin and the obstructions of section 3
+     - Abstract with the signal pins (355 in revision 1.1, 343 in 1.0), the
+       ``VDD`` and ``VSS`` straps on TopMetal2, antenna data on each pin and
+       the obstructions of section 3
    * - ``mcb.v``
      - Netlist of the routed block without fill cells
    * - ``mcb_slow.lib``, ``mcb_typ.lib``, ``mcb_fast.lib``
@@ -331,7 +336,109 @@ The whole target took 117 s. With four more scenes in each timing read-back,
 1.0.1, against 16 min 42 s before. Most of it is spent on the timing sessions
 of the eleven damaged cases that read Liberty, SDC, SPEF or the netlist.
 
-6 Limits of the views
+6 Revision 1.1
+==============
+
+Revision 1.1 adds the memory BIST ports ``mbist_start``, ``mbist_done`` and
+``mbist_fail[9:0]`` beside ``test_mode`` (Ljutomer-MCB Interface
+Specification, section 12). Its views are made by the scripts of section 4
+from the ECO's final database, with the patched ``mcb_func.sdc`` and
+``mcb_shift.sdc`` of the ECO's source copy. The read-back of section 5 runs
+on them against the ECO's final DEF and netlist.
+
+The read-back also compares the ports of the views with the port list of
+the RTL top that the layout was built from, bit by bit, by name and
+direction. For revision 1.1 that is the patched top, and for 1.0 the
+committed one. The port bits that the committed 1.0 top lacks are named in
+each result, and they join the sample ports of the arc comparison, so the
+list of new ports is read from the two tops and written nowhere else.
+
+===============  ==============================================================
+Item             Compared with the port list of the RTL top
+===============  ==============================================================
+``abs_rtl``      signal pins of the abstract, each of which must have a shape
+``netlist_rtl``  ports of the netlist, as linked in each corner's session
+``lib_rtl``      pins of each corner's Liberty view
+===============  ==============================================================
+
+6.1 Results
+-----------
+
+The views of run R20 were made by ``make handoff`` from the ECO database
+that sign-off run S13 checked (commit 8983467, final DEF SHA-256
+``f87fb00d...``), and read back by ``make check-handoff``. Every item
+passed at every corner. The results that differ from those of 1.0 are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Check
+     - Result on R20
+   * - Cells of the GDS against the masters of the final DEF
+     - 63 masters present, 250,126 instances as placed
+   * - Pin labels of the GDS
+     - all 355 signal pins
+   * - Signal pins of the abstract against the DEF
+     - 355, ``VDD`` and ``VSS`` besides, equal by name, direction, use and
+       shapes
+   * - Ports of the RTL top in the abstract, the netlist and each Liberty
+       view
+     - 355 each, 12 new against 1.0 (``mbist_start``, ``mbist_done``,
+       ``mbist_fail[9:0]``)
+   * - Antenna gate and diffusion area of each abstract pin
+     - equal on all 355 signal pins
+   * - Total capacitance and resistance of the slow and fast SPEF against
+       the typical one (1531.0 pF)
+     - C x 1.120 and x 0.880, R x 1.078 and x 0.922
+   * - Timing groups of each Liberty view
+     - 695, of which 24 on the new ports: a setup and a hold arc on
+       ``mbist_start``, and a latest and an earliest clock-to-output arc on
+       each output
+   * - Liberty arcs against flat timing (26 setup, 26 hold and 304
+       clock-to-output arcs a corner)
+     - setup and hold within 7.0 ps, clock-to-output within 13.4 ps
+       (``mbist_fail[0]`` falling at 200 fF, slow corner)
+   * - Clock-to-output of ``m_axis_tvalid`` at the least load, as written
+     - 5.60 ns slow, 3.36 ns typical, 2.10 ns fast (rise)
+
+The ECO gates the valid and ready outputs that a BIST run blocks, and the
+flat reference of R20 shows the cost on the sample outputs. The latest
+rising arrivals at the slow corner without external load, with the clock
+insertion delay, are listed below in ns.
+
+===================  ==========  ==========
+Output               1.0         1.1
+===================  ==========  ==========
+``m_axis_tvalid``    4.438       5.872
+``s_axis_tready``    5.024       6.056
+``mod0_valid``       2.778       5.072
+``m_axis_tdata[0]``  4.837       4.905
+``mbist_done``       none        4.803
+``mbist_fail[0]``    none        5.889
+===================  ==========  ==========
+
+Sign-off times the port budgets. On the S13 database the worst output
+setup slack at the slow corner was 0.353 ns, on ``s_axis_tready``, so the
+outputs held their budgets.
+
+6.2 Damaged cases of revision 1.1
+---------------------------------
+
+All 23 cases of section 5 fail on their items on the views of R20, and the
+three cases below fail on the new items. They damage ports that only the
+revision 1.1 top has, so ``make check-handoff-1.0`` lists them as not run.
+
+=============================================  ===========================================  ===============
+Case                                           Damage                                       Fails on
+=============================================  ===========================================  ===============
+``handoff_bist_abstract_pin_removed``          ``mbist_fail[9]`` taken out of the LEF       ``abs_rtl``
+``handoff_bist_netlist_port_renamed``          ``mbist_start`` renamed in the netlist       ``netlist_rtl``
+``handoff_bist_liberty_pin_renamed``           ``mbist_start`` renamed in the typical view  ``lib_rtl``
+=============================================  ===========================================  ===============
+
+7 Limits of the views
 =====================
 
 The following is not made or not checked:

@@ -221,9 +221,10 @@ out or a BIST controller inside it.
 8 Hand-off views
 ================
 
-The views below are built from the final routed database by ``make
-handoff`` and read back by ``make check-handoff``, as described in the
-Ljutomer-MCB Hand-off Views.
+The views below are built from the final database of the revision 1.1 ECO
+by ``make handoff`` and read back by ``make check-handoff``, as described in
+the Ljutomer-MCB Hand-off Views. ``make handoff-1.0`` builds those of the
+1.0 database.
 
 =====================  ========================================================
 View                   Content

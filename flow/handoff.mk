@@ -2,9 +2,26 @@
 # handoff.mk : hand-off views of the routed block
 # ---------------------------------------------------------------------------
 
-HANDOFF_DIR     ?= build/handoff
+# The views are made from the revision 1.1 ECO database by default.
+# HANDOFF_BUILD=$(FLOW_BUILD) makes those of the 1.0 database, with the
+# committed sources, and handoff-1.0 does so into a folder of its own.
+HANDOFF_BUILD ?= $(ECO_BUILD)
+HANDOFF_DIR   ?= build/handoff
+HANDOFF_SRC   := $(if $(filter $(FLOW_BUILD),$(HANDOFF_BUILD)),,$(HANDOFF_BUILD)/src/)
+HANDOFF_SDC   := $(HANDOFF_SRC)constraints/mcb_func.sdc $(HANDOFF_SRC)constraints/mcb_shift.sdc
+HANDOFF_STAMP := $(HANDOFF_BUILD)/stamps/finish.done
+
+# The checks expect the ports of this top, and name those that the 1.0 top
+# lacks
+HANDOFF_RTL_TOP  := $(HANDOFF_SRC)rtl/mcb.sv
+HANDOFF_BASE_TOP := rtl/mcb.sv
+
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_SCRIPTS := flow/handoff.tcl flow/handoff_timing.tcl
+
+# Layout folder and constraints of the flow scripts
+HANDOFF_FLOW := FLOW_BUILD=$(HANDOFF_BUILD) FLOW_SDC=$(word 1,$(HANDOFF_SDC)) \
+                FLOW_SHIFT_SDC=$(word 2,$(HANDOFF_SDC))
 
 export HANDOFF_DIR
 
@@ -12,10 +29,13 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/mcb.gds \
                  $(HANDOFF_DIR)/block.done \
                  $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/timing_%.done)
 
-.PHONY: handoff
+.PHONY: handoff handoff-1.0 check-handoff-1.0
 
 handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_DIR)/mcb*
+
+handoff-1.0 check-handoff-1.0:
+	$(MAKE) $(@:-1.0=) HANDOFF_BUILD=$(FLOW_BUILD) HANDOFF_DIR=build/handoff_1.0
 
 # ---------------------------------------------------------------------------
 # Input hash
@@ -25,29 +45,29 @@ handoff: $(HANDOFF_VIEWS)
 # of the last stage, because a layout rebuilt from the same inputs keeps its
 # stamp but need not be the same layout. Their own scripts and constraints
 # count too.
-HANDOFF_SOURCES := $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
+HANDOFF_SOURCES := $(HANDOFF_BUILD)/6_final.odb $(HANDOFF_BUILD)/6_final.gds
 
-$(HANDOFF_DIR)/handoff.hash: $(STAMPS)/finish.done FORCE
-	$(call write_hash,$(STAMPS)/finish.done $(HANDOFF_SOURCES) $(FLOW_SETUP) $(HANDOFF_SCRIPTS) $(SDC),$(STAGE_SETTINGS) HANDOFF_CORNERS=$(HANDOFF_CORNERS))
+$(HANDOFF_DIR)/handoff.hash: $(HANDOFF_STAMP) FORCE
+	$(call write_hash,$(HANDOFF_STAMP) $(HANDOFF_SOURCES) $(FLOW_SETUP) $(HANDOFF_SCRIPTS) $(HANDOFF_SDC),$(PNR_VERSION) HANDOFF_CORNERS=$(HANDOFF_CORNERS))
 
 # ---------------------------------------------------------------------------
 # Views
 # ---------------------------------------------------------------------------
 
 $(HANDOFF_DIR)/mcb.gds: $(HANDOFF_DIR)/handoff.hash
-	cp $(FLOW_BUILD)/6_final.gds $@
+	cp $(HANDOFF_BUILD)/6_final.gds $@
 
 # mcb.v, mcb_CORNER.spef, mcb_func.sdc, mcb_shift.sdc and mcb.lef
 $(HANDOFF_DIR)/block.done: $(HANDOFF_DIR)/handoff.hash
 	rm -f $@
-	$(call pnr_run,flow/handoff.tcl) > $(HANDOFF_DIR)/block.log 2>&1 \
+	$(HANDOFF_FLOW) $(call pnr_run,flow/handoff.tcl) > $(HANDOFF_DIR)/block.log 2>&1 \
 	    || { tail -30 $(HANDOFF_DIR)/block.log; exit 1; }
 	cp $< $@
 
 # mcb_CORNER.lib, each corner in a session of its own
 $(HANDOFF_DIR)/timing_%.done: $(HANDOFF_DIR)/block.done
 	rm -f $@
-	HANDOFF_CORNER=$* $(call pnr_run,flow/handoff_timing.tcl) > $(HANDOFF_DIR)/timing_$*.log 2>&1 \
+	HANDOFF_CORNER=$* $(HANDOFF_FLOW) $(call pnr_run,flow/handoff_timing.tcl) > $(HANDOFF_DIR)/timing_$*.log 2>&1 \
 	    || { tail -30 $(HANDOFF_DIR)/timing_$*.log; exit 1; }
 	cp $(HANDOFF_DIR)/handoff.hash $@
 
@@ -64,12 +84,17 @@ HANDOFF_FILES    = mcb.gds mcb.lef mcb.v mcb_func.sdc mcb_shift.sdc \
                    $(foreach corner,$(HANDOFF_CORNERS),mcb_$(corner).spef mcb_$(corner).lib)
 HANDOFF_CASES    = $(sort $(wildcard tests/cases/handoff_*.tcl tests/cases/handoff_*.py))
 HANDOFF_CASE_DIR = $(HANDOFF_DIR)/case
+HANDOFF_PORTS    = FLOW_BUILD=$(HANDOFF_BUILD) CHECK_RTL_TOP=$(HANDOFF_RTL_TOP) CHECK_BASE_TOP=$(HANDOFF_BASE_TOP)
+
+# The BIST cases damage ports that the 1.0 top lacks, so the 1.0 views skip
+# them
+HANDOFF_SKIPPED  = $(if $(HANDOFF_SRC),,$(filter tests/cases/handoff_bist_%,$(HANDOFF_CASES)))
 
 # Words: views folder, check (gds, views or timing), corner
 handoff_check = case $(2) in \
-    gds)    $(PYTHON_EXE) scripts/check_handoff_gds.py $(1)/mcb.gds $(FLOW_BUILD)/6_final.def $(HANDOFF_SRAM_GDS) ;; \
-    views)  HANDOFF_DIR=$(1) $(HANDOFF_READER) scripts/check_handoff_views.tcl ;; \
-    timing) HANDOFF_DIR=$(1) CHECK_CORNER=$(3) $(HANDOFF_READER) scripts/check_handoff_timing.tcl ;; \
+    gds)    $(PYTHON_EXE) scripts/check_handoff_gds.py $(1)/mcb.gds $(HANDOFF_BUILD)/6_final.def $(HANDOFF_SRAM_GDS) ;; \
+    views)  HANDOFF_DIR=$(1) $(HANDOFF_PORTS) $(HANDOFF_READER) scripts/check_handoff_views.tcl ;; \
+    timing) HANDOFF_DIR=$(1) CHECK_CORNER=$(3) $(HANDOFF_PORTS) $(HANDOFF_READER) scripts/check_handoff_timing.tcl ;; \
     *)      echo "no check $(2)"; false ;; \
     esac
 
@@ -86,7 +111,10 @@ check-handoff: handoff
 	    $(call handoff_check,$(HANDOFF_DIR),$${check%%:*},$${check#*:}) > $$log 2>&1 || status=1; \
 	    grep -E '^(PASS|FAIL)  ' $$log || { echo "FAIL  $$check: no result, see $$log"; tail -5 $$log; status=1; }; \
 	done; \
-	for case in $(HANDOFF_CASES); do \
+	for case in $(HANDOFF_SKIPPED); do \
+	    echo "$$case: not run, the 1.0 views have no BIST ports"; \
+	done; \
+	for case in $(filter-out $(HANDOFF_SKIPPED),$(HANDOFF_CASES)); do \
 	    item=$$(sed -n 's/^# expect: //p' $$case); \
 	    set -- $$(sed -n 's/^# check: //p' $$case); \
 	    if [ -z "$$item" ] || [ -z "$$1" ]; then echo "$$case: names no expected item or check"; status=1; continue; fi; \

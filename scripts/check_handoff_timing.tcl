@@ -4,7 +4,8 @@
 
 # FLOW_BUILD names the layout folder, whose 6_final.def gives the ports,
 # HANDOFF_DIR the folder of the views under test and CHECK_CORNER the one
-# corner that this session loads.
+# corner that this session loads. CHECK_RTL_TOP is the RTL top of that
+# layout and CHECK_BASE_TOP the 1.0 top.
 
 set failures 0
 set results {}
@@ -39,6 +40,7 @@ proc finish {} {
 
 if {[catch {
   source [file join [file dirname [file normalize [info script]]] .. flow setup.tcl]
+  source [file join [file dirname [file normalize [info script]]] rtl_ports.tcl]
 } message]} {
   fail settings "flow settings unreadable: $message"
   finish
@@ -46,6 +48,8 @@ if {[catch {
 
 set handoff_dir [env_or HANDOFF_DIR build/handoff]
 set corner      [env_or CHECK_CORNER slow]
+set rtl_top     [env_or CHECK_RTL_TOP rtl/mcb.sv]
+set base_top    [env_or CHECK_BASE_TOP rtl/mcb.sv]
 set work_dir    [file join $handoff_dir check]
 file mkdir $work_dir
 
@@ -66,7 +70,7 @@ set spef      [file join $handoff_dir mcb_$corner.spef]
 set func_sdc  [file join $handoff_dir mcb_func.sdc]
 set shift_sdc [file join $handoff_dir mcb_shift.sdc]
 set view_lib  [file join $handoff_dir mcb_$corner.lib]
-foreach input [list $final_def $netlist_v $spef $func_sdc $shift_sdc $view_lib {*}$libs] {
+foreach input [list $final_def $netlist_v $spef $func_sdc $shift_sdc $view_lib $rtl_top $base_top {*}$libs] {
   if {![file exists $input]} {
     fail inputs "$input is missing"
     finish
@@ -140,6 +144,27 @@ if {[llength $port_faults] > 0 || $link_warnings > 0} {
   fail netlist "$link_warnings link warnings, [llength $port_faults] port faults: [lrange $port_faults 0 2]"
 } else {
   pass netlist "$corner: links against the kit's libraries, [dict size $netlist_ports] ports equal to the DEF by name and direction"
+}
+
+# The netlist must carry the port bits of the RTL top, by name and
+# direction, and the Liberty view below the same. The bits that the 1.0 top
+# lacks are named in the result and join the sample ports of the arc
+# comparison.
+set rtl_ports {}
+set new_ports {}
+if {[catch {
+  set rtl_ports [read_rtl_ports $rtl_top]
+  set new_ports [new_rtl_ports $rtl_ports [read_rtl_ports $base_top]]
+} message]} {
+  fail netlist_rtl $message
+  finish
+}
+set new_text [expr {[llength $new_ports] ? "[llength $new_ports] of them new against 1.0 ([port_summary $new_ports])" : "none new against 1.0"}]
+set rtl_faults [rtl_port_faults $rtl_ports $netlist_ports mcb.v]
+if {[llength $rtl_faults] > 0} {
+  fail netlist_rtl "[llength $rtl_faults] faults against [file tail $rtl_top]: [lrange $rtl_faults 0 2]"
+} else {
+  pass netlist_rtl "$corner: [dict size $rtl_ports] ports equal to the RTL top by name and direction, $new_text"
 }
 
 # ---------------------------------------------------------------------------
@@ -419,6 +444,17 @@ if {[llength $pin_faults] > 0} {
   pass lib_pins "mcb_$corner.lib: [dict size [dict get $view pins]] pins equal to the ports by name and direction"
 }
 
+set view_ports {}
+dict for {name pin} [dict get $view pins] {
+  dict set view_ports $name [expr {[dict exists $pin direction] ? [dict get $pin direction] : "none"}]
+}
+set rtl_faults [rtl_port_faults $rtl_ports $view_ports mcb_$corner.lib]
+if {[llength $rtl_faults] > 0} {
+  fail lib_rtl "mcb_$corner.lib: [llength $rtl_faults] faults against [file tail $rtl_top]: [lrange $rtl_faults 0 2]"
+} else {
+  pass lib_rtl "mcb_$corner.lib: [dict size $rtl_ports] pins equal to the RTL top by name and direction, $new_text"
+}
+
 # ---------------------------------------------------------------------------
 # Liberty against flat timing
 # ---------------------------------------------------------------------------
@@ -470,6 +506,12 @@ set sample_inputs {
 set sample_outputs {
   m_axis_tvalid m_axis_tdata[0] m_axis_tdata[63] m_axis_tlast s_axis_tready
   mod0_valid mod1_data[15] mod3_start
+}
+foreach name $new_ports {
+  switch -- [dict get $rtl_ports $name] {
+    input  { lappend sample_inputs $name }
+    output { lappend sample_outputs $name }
+  }
 }
 
 # Value of a table at zero transition, linear in the load between the
