@@ -450,9 +450,10 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Sign-off rebuilds every stage of 1.0 and of the ECO from nothing, then runs
-# the sign-off command on both, side by side with seven threads each, and
-# the project's own checks. A failed check does not stop the others.
-SIGNOFF_ARGS       ?= -j 7
+# the sign-off command on each in turn, and the project's own checks. Two
+# runs side by side were killed for want of memory once their DRC and LVS
+# met (run R19). A failed check does not stop the others.
+SIGNOFF_ARGS       ?= -j 8
 ECO_SIGNOFF_OUT    ?= build/signoff/mcb_eco
 SIGNOFF_CHECKS     := sizes xcheck scan-shift check-floorplan check-route check-timing check-power-sources offset-table timing-record counter-crossing check-paths
 ECO_SIGNOFF_CHECKS := eco-changes eco-xcheck eco-scan-shift eco-check-timing eco-offset-table eco-ir-bist
@@ -461,11 +462,8 @@ signoff: clean
 	$(MAKE) finish
 	$(MAKE) eco-finish
 	status=0; \
-	mkdir -p build/signoff; \
-	signoff run $(SIGNOFF_CONF) $(SIGNOFF_ARGS) > build/signoff/mcb.log 2>&1 & main=$$!; \
 	signoff run $(ECO_CONF) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	wait $$main || status=1; \
-	cat build/signoff/mcb.log; \
+	signoff run $(SIGNOFF_CONF) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS) $(ECO_SIGNOFF_CHECKS); do \
 	    $(MAKE) $$check || status=1; \
 	done; \

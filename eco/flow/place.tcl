@@ -423,6 +423,7 @@ proc clock_buffer {master input_net x y} {
 }
 
 set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+set lag_master [[ord::get_db] findMaster [env_or BIST_LAG_CELL sg13g2_buf_2]]
 
 # Leaves amid their registers
 set leaf_spread [expr {round([env_or BIST_LEAF_SPREAD 120] * $dbu)}]
@@ -446,8 +447,9 @@ dict for {kind items} $by_kind {
 # the twin's parent: it hangs on the parent's input net, beside the parent,
 # and the new registers' arrival follows the twin's registers'. A branch is
 # never weaker than the leaves, because it drives their long wires. Where
-# the parent is the last delay cell of an offset chain, the branch and the
-# leaf take the time of that cell and the group's driver.
+# the parent is the last delay cell of an offset chain, a small lag buffer
+# goes ahead of the branch, since branch and leaf alone came up to 0.13 ns
+# short of that cell and the group's driver (run R19).
 proc parent_of {buffer} {
   set driver [[[$buffer findITerm A] getNet] getFirstOutput]
   if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
@@ -480,6 +482,10 @@ dict for {kind items} $leaves {
     set input_net [[$parent findITerm A] getNet]
     lassign [box_center [$parent getBBox]] parent_x parent_y
     set master [$parent getMaster]
+    if {[string match *dlygate* [$master getName]]} {
+      set lag [clock_buffer $lag_master $input_net $parent_x $parent_y]
+      set input_net [[$lag findITerm X] getNet]
+    }
     if {![regexp {sg13g2_buf_(8|16)$} [$master getName]]} {
       set master $leaf_master
     }
