@@ -260,7 +260,7 @@ eco-scan-shift: eco-finish
 	FLOW_BUILD=$(ECO_BUILD) SCAN_WORK=build/scan_eco bash tools/scan_shift.sh $(ECO_BUILD)/6_final.v
 
 eco-xcheck: eco-src
-	bash tools/reset_xcheck.sh $(ECO_SRC)/rtl build/reset_xcheck_eco
+	bash tools/reset_xcheck.sh $(CURDIR)/$(ECO_SRC)/rtl $(CURDIR)/build/reset_xcheck_eco
 
 include flow/eco_checks.mk
 include flow/eco_ir.mk
