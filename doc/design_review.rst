@@ -340,9 +340,10 @@ testbench on the patched RTL of revision 1.1.
        register of a reorder macro, a new read register at a bank), with the
        compare in the next cycle. Every BIST clock is connected ungated to
        the leaf net of the same macro's functional ``clk_core`` pin.
-     - ECO sign-off timing, func slow (run S13: six compare paths of the
-       bank lanes missed setup by up to 0.33 ns; S14: every BIST path
-       passed), and the offset table of the ECO database (not yet run)
+     - ECO sign-off timing, func slow (S13: six compare paths of the bank
+       lanes missed setup by up to 0.33 ns; S19 and S22, after the repair
+       round on sign-off's parasitics: every compare path passed), and the
+       offset table of the ECO database (runs R19 and S22)
    * - RB3
      - A start while traffic flows. ``m_axis_tvalid`` is high with
        ``m_axis_tready`` low, the run forces it low, and the switch joins the
@@ -363,8 +364,8 @@ testbench on the patched RTL of revision 1.1.
      - Ungated BIST clocks on the functional leaf, BIST input registers in
        the existing input offset groups, and the BIST memory enables low for
        a cycle around each change of ``*_BIST_EN``.
-     - hold-buffer share on the ECO database (0.332%, run R16), insertion
-       delay on it (not yet run), enables at the macro pins around each
+     - hold-buffer share and insertion delay on the ECO database (run
+       R19), enables at the macro pins around each
        change of ``*_BIST_EN`` checked by the macro models in
        ``+test=mbist``
    * - RB5
@@ -409,11 +410,10 @@ testbench on the patched RTL of revision 1.1.
        section 12.3).
      - ``+test=mbist`` (start while a marker is offered)
 
-The layout of revision 1.1 has not been built yet. The scan shift simulation
-of the ECO netlist, the ECO's sign-off timing and clock-domain crossing
-check, the hold-buffer share and insertion delay on the ECO database, its
-offset table and the ``[frozen]`` check have therefore not run, and rows RB1,
-RB2, RB4, RB5 and RB7 are not covered until they have. The review did not
-check standard-cell delays, the free sites in the channels, the fanout on the
-macros' leaf clock nets or the power of a run, so the static IR drop of a run
-is left to the ECO's sign-off.
+The layout of revision 1.1 was built as an ECO and checked by its own sign-off
+configuration in runs R16 to R19, where its timing,
+clock-domain crossing and ``[frozen]`` checks, its scan shift simulation,
+hold-buffer share, insertion delay and offset table were run. The review
+did not check standard-cell delays, the free sites in the channels, the
+fanout on the macros' leaf clock nets or the power of a run. The static IR
+drop of a run is measured by the project's own script (run R18).

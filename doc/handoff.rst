@@ -423,6 +423,14 @@ Sign-off times the port budgets. On the S13 database the worst output
 setup slack at the slow corner was 0.353 ns, on ``s_axis_tready``, so the
 outputs held their budgets.
 
+Run R19 made and read back the views of the S22 database (commit 650ba06),
+and every item passed at every corner. Its figures that differ from those
+above are 64 masters and 250,037 instances in the GDS, 1533.9 pF of typical
+capacitance, clock-to-output arcs within 11.5 ps of flat timing
+(``s_axis_tready`` falling at 200 fF, slow corner) and ``m_axis_tvalid`` at
+5.750, 3.444 and 2.138 ns at the least load (slow, typical and fast, rise).
+S22 met every output budget.
+
 6.2 Damaged cases of revision 1.1
 ---------------------------------
 

@@ -324,10 +324,33 @@ port transfer since the last core reset, and while a word is offered on the
 egress or a modulator stream. The exact cycle counts and the acceptance rule
 are in the Interface Specification, sections 12.2 and 12.3.
 
-All ten macros are active in every cycle of a run. By their Liberty views
-they draw about 60 mW at the typical corner, against 78.4 mW for the whole
-block in the workload run, which is a calculation. The static IR drop of a
-run is to be measured on the ECO database and has not been measured yet. The
+All ten macros are active in every cycle of a run. A gate-level run of
+the first BIST run on the ECO's final netlist, with the typical corner's
+Liberty views and parasitics, gives 48.4 mW in the macros and 115.0 mW for
+the block, against about 83 mW in the workload run, and a static IR drop of
+0.50% (5.95 mV) on VSS and 0.46% on VDD with the supply fed at the strap
+ends (run R19). The router's power report used for this gives the
+registers about half of sign-off's internal power, and OpenROAD's gave
+137 mW and 0.42% on an earlier build (run R18). These are estimates, since
+the macros' power comes from their Liberty views.
+
+A run tests the macros through their BIST pins: every word of each macro is
+written and read back by a March C- sequence, and the read data of a bank
+is taken through a buffer at its ``A_DOUT`` pins, and that of a reorder
+macro by the existing capture registers. Scan and the BIST together cover
+the logic around the macros as below.
+
+=========================================  ==========================================================
+Logic                                      Covered
+=========================================  ==========================================================
+Macro arrays, BIST pins and their wires    By the BIST
+Read data of the macros (``A_DOUT`` of a   By the BIST, up to the read registers of a bank lane and
+bank, ``B_DOUT`` of a reorder macro)       the capture registers of the reorder macros
+Functional address, data and enable pins   No. A run drives the BIST pins, and the functional pins'
+and their wires                            wires are observed neither by scan nor by the BIST
+BIST registers and compare logic           By scan, as any other register and gate
+=========================================  ==========================================================
+ The
 scan chains of revision 1.1 keep the numbering of section 7, and the twelve
 ``clk_core`` chains grow by the 355 new registers to 1,588 or 1,589
 registers each (run R16), so a full shift takes 1,589 cycles of the test

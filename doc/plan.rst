@@ -1124,9 +1124,8 @@ Compare, fail and controller           none                        none     Ordi
 =====================================  ==========================  =======  ============================================
 
 The input registers join the existing groups, so no new offset group is
-built. Each new register's clock comes one leaf buffer (about 0.1 ns at the
-slow corner) after its group's, which adds to its offset and leaves the 1.0
-registers' arrivals as they were. The paths
+built, and the new registers' offsets lie within the groups' tolerance
+(Ljutomer-MCB revision 1.1 clock offsets). The paths
 from the controller's operation register to the lane input registers gain the
 +0.7 ns offset, which leaves 7.692 + 0.7 - 0.230 - 0.342 = 7.82 ns for up to
 about 1.8 mm of wire from the controller to the farthest lane.
@@ -1158,10 +1157,12 @@ The new registers stand in clusters of up to eight within 120 um (half
 perimeter), each on a ``sg13g2_buf_8`` leaf at its centre, because the free
 sites spread a lane over up to a millimetre and a leaf that reaches that far
 breaks the clock slew limit of 150 ps. Up to eight leaves of one offset
-group hang on a copy of the nearest 1.0 leaf buffer of that group, placed
-beside its twin on the same input net (and on a copy of its parent where
-every such net is full), so that a new register's arrival follows its
-group's, one leaf buffer later. A scan run of new registers never starts at
+group hang on a ``sg13g2_buf_8`` branch that stands in for the parent of
+the nearest 1.0 leaf buffer of that group: it hangs on the parent's input
+net, beside the parent, so that branch and leaf take the time of the 1.0
+parent and leaf. Where the parent is the last delay cell of an offset
+chain, a ``sg13g2_buf_2`` goes ahead of the branch, since branch and leaf
+alone came up to 0.13 ns short of that cell and the group's driver. A scan run of new registers never starts at
 ``scan_in``, where its first register would be timed against the port in
 ``shift``.
 

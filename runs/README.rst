@@ -28,6 +28,10 @@ R13   ECO synthesis, bench         n/a       n/a       n/a       n/a      n/a   
 R14   bench, second chip reset     n/a       n/a       n/a       n/a      n/a      n/a    n/a          r14_reset_sweep.rst
 R15   bench, simulator order       n/a       n/a       n/a       n/a      n/a      n/a    n/a          r15_simulator_race.rst
 R16   ECO routed; S10 to S14       -0.331    -1.247    -0.006    n/a      0        92,148 2,236,536    r16_eco_layout.rst
+R17   ECO routed; S15 to S19       +0.059    0.000     +0.036    n/a      0        n/a    n/a          r17_eco_closure.rst
+R18   ECO, IR drop of a BIST run   n/a       n/a       n/a       n/a      n/a      n/a    n/a          r18_ir_bist.rst
+R19   make signoff 1.1; S20-S23    -0.074    -0.136    +0.034    n/a      0        n/a    2,245,200    r19_signoff_1_1.rst
+R20   ECO hand-off views, S13 DB   n/a       n/a       n/a       n/a      n/a      n/a    n/a          r20_eco_handoff.rst
 ===== ============================ ========= ========= ========= ======== ======== ====== ============ ======================
 
 The final timing record of the signed-off database, with the slack of each

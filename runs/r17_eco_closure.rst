@@ -128,5 +128,6 @@ one file a corner. Shift mode is judged by sign-off.
 
 S15 to S19 ran only the slack, electrical and clock checks. The full
 sign-off of the ECO, the project's clock, hold-buffer and offset scripts on
-the final database, the scan flush and the hand-off views were left to the
-rebuild from a clean clone that follows (R18).
+the final database, the scan flush and the hand-off views followed on the
+rebuild from a clean clone (R19), whose final DEF is identical to that of
+S19.
