@@ -134,6 +134,11 @@ clock-to-output arc lies 11.5 ps from flat timing at the slow corner, and
 4.228 ns in 1.0, because the blocking gates stand ahead of the 1.0 output
 buffers. S22 met every output budget.
 
+CI (``.ci/run``) on a clean clone of commit 51ec323 with an empty home
+folder ended ``ci: 10 passed, 0 failed`` in 24 min 43 s. It does not build
+the ECO layout, which needs the 1.0 finish stages and a sign-off parasitics
+run.
+
 5 Not run
 =========
 
