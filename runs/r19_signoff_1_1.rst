@@ -18,7 +18,8 @@ S21    c639b4a         ECO sign-off alone on the same build, stopped after
                        its slack, electrical and equivalence checks (all
                        passed) to make room for S22
 S22    650ba06         ECO sign-off of ``make signoff``; see section 4
-S23    650ba06         1.0 sign-off of ``make signoff``; see section 4
+S23    650ba06         1.0 sign-off of ``make signoff``: SIGNOFF PASS,
+                       30 checks (section 5)
 =====  ==============  ==================================================
 
 The clean rebuild of c639b4a took about 25 minutes for 1.0 and the ECO
@@ -142,9 +143,12 @@ run.
 5 Not run
 =========
 
-The 1.0 sign-off run S23 of the same ``make signoff``, and the 1.0 checks
-after it, had not ended when this record was written. The 1.0 final DEF of
-the clone is byte-identical to that of release 1.0 (SHA-256 7b2b0d45...),
-which S8 and S9 signed off. The release run of revision 1.1 was not made,
+The 1.0 sign-off run S23 of the same ``make signoff`` ended SIGNOFF PASS
+with 30 checks passed and the record of S6 compared (setup +0.205 ns, hold
++0.046 ns, 78.4 mW, DRC in 4,168 s). Its final DEF is byte-identical to that
+of release 1.0 (SHA-256 7b2b0d45...). Of the project's 1.0 checks after it,
+``make sizes`` and ``make xcheck`` passed when this record was written, and
+the others (scan flush, floorplan, route and timing checks, feed points,
+offset table, timing record, counter crossing, paths) had not ended. The release run of revision 1.1 was not made,
 and the v1.1 tag not set. DRC of the hand-off GDS, current density and the
 ECO's metal density were not checked.
