@@ -847,8 +847,8 @@ edge.
 Port                Dir   Side   Clock        Meaning
 =================== ===== ====== ============ ==============================================
 ``mbist_start``     in    south  clk_core     A start edge starts a run, if it is accepted
-``mbist_done``      out   south  clk_core     High from the end of a run until the next
-                                              accepted start or a core reset
+``mbist_done``      out   south  clk_core     High from the end of a run until the edge
+                                              after the next accept edge, or a core reset
 ``mbist_fail[9:0]`` out   south  clk_core     One sticky fail bit for each macro, valid while
                                               ``mbist_done`` is high
 =================== ===== ====== ============ ==============================================
@@ -880,12 +880,14 @@ cycles, and three cycles for the pin register, the read register and the
 compare. ``mbist_done`` rises at the 10,245th ``clk_core`` edge after the
 accept edge, 78.8 us at 130 MHz, and the count is the same in every run.
 
-The accept edge clears ``mbist_done``, and the edge after it clears every bit
-of ``mbist_fail``. A fail bit is set when a read of its macro returns a word
-that differs from the expected word in any bit, and it stays set until the
-edge after the next accept edge, or a core reset. During a run the fail bits may already show errors, but they are the
-result of the run only while ``mbist_done`` is high. A run on good macros
-ends with ``mbist_fail`` all zero.
+The edge after the accept edge clears ``mbist_done`` and every bit of
+``mbist_fail``, so that after a finished run both keep their values at the
+accept edge and change together one edge later. A fail bit is set when a read
+of its macro returns a word that differs from the expected word in any bit,
+and it stays set until the edge after the next accept edge, or a core reset.
+During a run the fail bits may already show errors, but they are the result of
+the run only while ``mbist_done`` is high. A run on good macros ends with
+``mbist_fail`` all zero.
 
 A start edge during a run is ignored, and the run goes on. After a run the
 contents of every macro and the state of the block are undefined, and the

@@ -1013,22 +1013,27 @@ against the 5.85 ns that they keep (section 5.2).
 
 A rising edge on ``mbist_start`` starts a run when the acceptance rule of the
 Ljutomer-MCB Interface Specification, section 12.3, holds. The accept edge
-sets ``active_q``, clears ``mbist_done`` and blocks the ports, and a register
-(``accept_q``) carries the acceptance to the sequence and the ten lanes one
-cycle later. The start rule reads the streams' ports, whose input budget
-leaves about 3.6 ns of the cycle, and the lanes stand up to 2 mm apart, so
-the acceptance drives only the few registers beside the ports in its own
-cycle. In the cycle after ``accept_q`` the lanes take ``en_q`` high with
-``wr_q`` and ``rd_q`` low,
-then the 10,240 operations follow, then one more cycle with ``en_q`` high and
-``wr_q`` and ``rd_q`` low, and then ``en_q`` falls. The BIST memory enables
-are therefore low in the cycles before and after each change of
-``*_BIST_EN``. ``mbist_done`` rises in the cycle after the last compare. A
-run takes 10,240 operation cycles and the cycles of the pipeline above, and
-the exact count from the accept edge to ``mbist_done`` is stated in the
-Ljutomer-MCB Interface Specification, section 12.2. At 130 MHz the operation
-cycles take 10,240 x 7.692 ns = 78.8 us. The earlier estimate of about
-160 us in the reviewed plan counted the two backgrounds twice.
+blocks the ports, and a register (``accept_q``) carries the acceptance to the
+sequence, the ten lanes, ``active_q`` and ``mbist_done`` one cycle later. The
+start rule reads the streams' ports, whose input budget leaves about 3.6 ns of
+the cycle, and the lanes stand up to 2 mm apart, so the acceptance drives only
+the few registers beside the ports in its own cycle. The first layout ECO of
+revision 1.1 set ``active_q`` and ``mbist_done`` from the acceptance itself.
+Both registers sit near the middle of the die, and these two paths missed
+setup at the slow corner (sign-off run S22, record R19). No second start can
+be taken before ``active_q`` rises, because an accepted edge has
+``mbist_start`` high, and the previous-value register then shows no rising
+edge at the next edge. In the cycle after ``accept_q`` the lanes take ``en_q``
+high with ``wr_q`` and ``rd_q`` low, then the 10,240 operations follow, then
+one more cycle with ``en_q`` high and ``wr_q`` and ``rd_q`` low, and then
+``en_q`` falls. The BIST memory enables are therefore low in the cycles before
+and after each change of ``*_BIST_EN``. ``mbist_done`` rises in the cycle
+after the last compare. A run takes 10,240 operation cycles and the cycles of
+the pipeline above, and the exact count from the accept edge to ``mbist_done``
+is stated in the Ljutomer-MCB Interface Specification, section 12.2. At 130
+MHz the operation cycles take 10,240 x 7.692 ns = 78.8 us. The earlier
+estimate of about 160 us in the reviewed plan counted the two backgrounds
+twice.
 
 From the accept edge until the next core reset, ``s_axis_tready``,
 ``m_axis_tvalid`` and ``mod0_valid`` to ``mod3_valid`` are forced low by an
