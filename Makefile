@@ -452,19 +452,31 @@ ci:
 # Sign-off rebuilds every stage of 1.0 and of the ECO from nothing, then runs
 # the sign-off command on each in turn, and the project's own checks. Two
 # runs side by side were killed for want of memory once their DRC and LVS
-# met (run R19). A failed check does not stop the others.
-SIGNOFF_ARGS       ?= -j 8
-ECO_SIGNOFF_OUT    ?= build/signoff/mcb_eco
-SIGNOFF_CHECKS     := sizes xcheck scan-shift check-floorplan check-route check-timing check-power-sources offset-table timing-record counter-crossing check-paths
-ECO_SIGNOFF_CHECKS := eco-changes eco-xcheck eco-scan-shift eco-check-timing eco-offset-table eco-ir-bist
+# met (run R19), so the 1.0 run waits for the ECO's. The checks that do not
+# read the 1.0 run's output go beside it, at a raised OOM score so that the
+# kernel ends a check rather than the sign-off run. A failed check does not
+# stop the others.
+SIGNOFF_ARGS          ?= -j 8
+ECO_SIGNOFF_OUT       ?= build/signoff/mcb_eco
+SIGNOFF_LOG           := build/signoff/mcb.log
+SIGNOFF_BESIDE_CHECKS := sizes xcheck scan-shift check-floorplan check-route check-timing check-power-sources check-paths
+SIGNOFF_AFTER_CHECKS  := offset-table timing-record counter-crossing
+SIGNOFF_CHECKS        := $(SIGNOFF_BESIDE_CHECKS) $(SIGNOFF_AFTER_CHECKS)
+ECO_SIGNOFF_CHECKS    := eco-changes eco-xcheck eco-scan-shift eco-check-timing eco-offset-table eco-ir-bist
 
 signoff: clean
 	$(MAKE) finish
 	$(MAKE) eco-finish
 	status=0; \
 	signoff run $(ECO_CONF) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	signoff run $(SIGNOFF_CONF) $(SIGNOFF_ARGS) || status=1; \
-	for check in $(SIGNOFF_CHECKS) $(ECO_SIGNOFF_CHECKS); do \
+	mkdir -p $(dir $(SIGNOFF_LOG)); \
+	signoff run $(SIGNOFF_CONF) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1 & base=$$!; \
+	for check in $(ECO_SIGNOFF_CHECKS) $(SIGNOFF_BESIDE_CHECKS); do \
+	    (echo 500 > /proc/self/oom_score_adj && exec $(MAKE) $$check) || status=1; \
+	done; \
+	wait $$base || status=1; \
+	cat $(SIGNOFF_LOG); \
+	for check in $(SIGNOFF_AFTER_CHECKS); do \
 	    $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
