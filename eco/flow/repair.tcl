@@ -42,6 +42,15 @@ foreach net [$block getNets] {
 }
 puts "bist_repair: $held_cells cells and $held_nets nets of 1.0 kept from repair"
 
+# The new ports keep the buffers that insertion gave them. Repair had
+# removed every one, which left mbist_start driving logic straight from its
+# port, against the rule that each port has a buffer.
+foreach inst [$block getInsts] {
+  if {[string match u_mbist.port_buffer_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------

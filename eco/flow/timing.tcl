@@ -93,6 +93,9 @@ foreach inst [$block getInsts] {
     dict set status [$inst getName] [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   }
+  if {[string match u_mbist.port_buffer_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
 }
 set pins_before {}
 foreach net [$block getNets] {
@@ -140,6 +143,11 @@ dict for {name value} $status {
   set inst [$block findInst $name]
   $inst setPlacementStatus $value
   $inst setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+  if {[string match u_mbist.port_buffer_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
 }
 foreach net [$block getNets] {
   $net setDoNotTouch 0
