@@ -354,6 +354,45 @@ foreach inst $unused_buffers {
   odb::dbInst_destroy $inst
 }
 
+# The start rule also reads the 1.0 nets ahead of the blocked outputs, far
+# from their drivers. Its loads move behind a read buffer beside the driver,
+# and only the blocking gate stays on the 1.0 net, whose wire repair must
+# leave as it is.
+set blocked_pairs {@core_s_axis_tready @s_axis_tready s_axis_tready @core_m_axis_tvalid @m_axis_tvalid m_axis_tvalid}
+for {set k 0} {$k < 4} {incr k} {
+  lappend blocked_pairs "@core_mod_valid\[$k\]" "@mod_valid\[$k\]" mod${k}_valid
+}
+set moved_readers 0
+foreach {core_token port_token name} $blocked_pairs {
+  set net [dict get $port_net $core_token]
+  set gated [dict get $port_net $port_token]
+  set readers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match u_mbist.* [$inst getName]]} {
+      continue
+    }
+    set gate 0
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] eq $gated} {
+        set gate 1
+      }
+    }
+    if {!$gate} {
+      lappend readers $iterm
+    }
+  }
+  if {[llength $readers] > 0} {
+    set out [read_buffer $net core_$name]
+    foreach iterm $readers {
+      $iterm disconnect
+      $iterm connect $out
+      incr moved_readers
+    }
+  }
+}
+puts "bist_insert: $moved_readers loads of the blocked outputs' 1.0 nets moved behind read buffers"
+
 foreach name [lsort -unique $held_nets] {
   set net [$block findNet $name]
   if {$net ne "NULL"} {

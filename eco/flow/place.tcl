@@ -119,15 +119,125 @@ proc anchor_mean {inst {cap 0}} {
   return [list [expr {round($sum_x / $weight)}] [expr {round($sum_y / $weight)}]]
 }
 
+# Gates that drive 1.0 cells, the port blocking, start at the mean of the
+# 1.0 cells that they connect to, since the 1.0 nets keep their wires.
+set pinned {}
+foreach inst $new_cells {
+  if {[[$inst getMaster] findMTerm CLK] ne "NULL"} {
+    continue
+  }
+  set drives_base 0
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $fanout_cap} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {[string match u_mbist.* [$other_inst getName]] || [[$other_inst getMaster] isBlock]} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        set drives_base 1
+      }
+      lassign [box_center [$other_inst getBBox]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {$drives_base} {
+    set point [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+    dict set pinned [$inst getName] $point
+    dict set position [$inst getName] $point
+  }
+}
+puts "bist_place: [dict size $pinned] gates start beside the 1.0 cells that they drive"
+
 # Cells reach their neighbours' start points over a few passes.
 for {set pass 0} {$pass < 8} {incr pass} {
   foreach inst $new_cells {
+    if {[dict exists $pinned [$inst getName]]} {
+      continue
+    }
     set point [anchor_mean $inst]
     if {$point ne ""} {
       dict set position [$inst getName] $point
     }
   }
 }
+
+# Start rule
+# The start rule reads ports on three die edges in one cycle. Its gates and
+# the registers that it loads start at one point, the mean of their start
+# points, so that legalization packs them together. Placed one by one, each
+# at the mean of its placed neighbours, they had spread over 550 x 300 um
+# and put about 3.5 mm of wire on the path from mod3_ready (run R21). Gates
+# that also feed 1.0 cells, such as the port blocking, stay by those cells.
+proc start_rule_cone {} {
+  set cone {}
+  set queue {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^u_mbist\.(accept|blocked|seen)_q} [$inst getName]]} {
+      dict set cone [$inst getName] $inst
+      lappend queue [[$inst findITerm D] getNet]
+    }
+  }
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set inst [[$net getFirstOutput] getInst]
+    set name [$inst getName]
+    if {[dict exists $cone $name] || ![string match u_mbist.* $name]
+        || [string match u_mbist.read_buffer_* $name] || [string match u_mbist.port_buffer_* $name]
+        || [[$inst getMaster] findMTerm CLK] ne "NULL"} {
+      continue
+    }
+    set shared 0
+    foreach load [$net getITerms] {
+      if {![string match u_mbist.* [[$load getInst] getName]]} {
+        set shared 1
+      }
+    }
+    if {$shared} {
+      continue
+    }
+    dict set cone $name $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend queue [$iterm getNet]
+      }
+    }
+  }
+  return $cone
+}
+
+set cone [start_rule_cone]
+set sum_x 0.0
+set sum_y 0.0
+set count 0
+dict for {name inst} $cone {
+  if {[dict exists $position $name]} {
+    lassign [dict get $position $name] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+}
+if {$count == 0} {
+  error "bist_place: no start point for the start rule"
+}
+set cone_point [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+dict for {name inst} $cone {
+  dict set position $name $cone_point
+}
+puts "bist_place: start rule of [dict size $cone] cells from ([expr {[lindex $cone_point 0] / $dbu}], [expr {[lindex $cone_point 1] / $dbu}]) um"
 # A read buffer starts on the pin that it reads.
 foreach inst $new_cells {
   if {[string match u_mbist.read_buffer_* [$inst getName]]} {
@@ -141,7 +251,7 @@ foreach inst $new_cells {
   if {[string match u_mbist.port_buffer_* [$inst getName]]} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getBTerms]] > 0} {
         dict set position [$inst getName] [box_center [[lindex [$net getBTerms] 0] getBBox]]
       }
     }
@@ -507,7 +617,13 @@ puts "bist_place: [dict size $by_kind] register kinds, $clock_count clock buffer
 # ---------------------------------------------------------------------------
 
 foreach inst $logic {
-  set point [anchor_mean $inst]
+  if {[dict exists $cone [$inst getName]]} {
+    set point $cone_point
+  } elseif {[dict exists $pinned [$inst getName]]} {
+    set point [dict get $pinned [$inst getName]]
+  } else {
+    set point [anchor_mean $inst]
+  }
   if {$point eq ""} {
     set point [dict get $position [$inst getName]]
   }
