@@ -321,8 +321,11 @@ The chip must assert every reset after a run, because the contents of the
 macros and the state of the block are then undefined and the data ports stay
 blocked until the next core reset. A start is ignored in test mode, after a
 port transfer since the last core reset, and while a word is offered on the
-egress or a modulator stream. The exact cycle counts and the acceptance rule
-are in the Interface Specification, sections 12.2 and 12.3.
+egress or a modulator stream. A start accepted after a finished run leaves
+``mbist_done`` and ``mbist_fail`` at that run's values for one more edge,
+and the edge after the accepting edge clears both. The exact cycle counts and
+the acceptance rule are in the Interface Specification, sections 12.2 and
+12.3.
 
 All ten macros are active in every cycle of a run. A gate-level run of
 the first BIST run on the ECO's final netlist, with the typical corner's

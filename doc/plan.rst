@@ -1167,9 +1167,21 @@ the nearest 1.0 leaf buffer of that group: it hangs on the parent's input
 net, beside the parent, so that branch and leaf take the time of the 1.0
 parent and leaf. Where the parent is the last delay cell of an offset
 chain, a ``sg13g2_buf_2`` goes ahead of the branch, since branch and leaf
-alone came up to 0.13 ns short of that cell and the group's driver. A scan run of new registers never starts at
-``scan_in``, where its first register would be timed against the port in
-``shift``.
+alone came up to 0.13 ns short of that cell and the group's driver. A scan
+run of new registers never starts at ``scan_in``, where its first register
+would be timed against the port in ``shift``.
+
+The start rule of section 11.4 reads ports on the east, west and south edges
+in one cycle, with 3.8 ns of input delay on the modulator streams. Its gates
+and the registers that it loads (``accept_q``, ``blocked_q``, ``seen_q``)
+start at one point, the mean of their start points, so that the
+legalization packs them together. Placed one by one they had spread over
+550 x 300 um and put about 3.5 mm of wire on the path from ``mod3_ready``
+(run R21). A blocking gate starts beside the 1.0 cells that it drives, and
+the start rule reads the 1.0 nets ahead of the blocking gates through read
+buffers beside their drivers, since those nets keep their 1.0 wires. Each
+new port keeps the buffer that the insertion gives it, beside the port, and
+repair leaves the twelve port buffers alone.
 
 The lanes' binding path is the packet buffer read, from ``A_DOUT`` through a
 buffer beside the pin to the bare read register. Of the +0.496 ns that the
