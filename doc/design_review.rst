@@ -341,9 +341,9 @@ testbench on the patched RTL of revision 1.1.
        compare in the next cycle. Every BIST clock is connected ungated to
        the leaf net of the same macro's functional ``clk_core`` pin.
      - ECO sign-off timing, func slow (S13: six compare paths of the bank
-       lanes missed setup by up to 0.33 ns; S19 and S22, after the repair
-       round on sign-off's parasitics: every compare path passed), and the
-       offset table of the ECO database (runs R19 and S22)
+       lanes missed setup by up to 0.33 ns; S19, S22 and S29, after the
+       repair round on sign-off's parasitics: every compare path passed),
+       and the offset table of the ECO database (runs R19 and R21)
    * - RB3
      - A start while traffic flows. ``m_axis_tvalid`` is high with
        ``m_axis_tready`` low, the run forces it low, and the switch joins the

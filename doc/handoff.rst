@@ -431,6 +431,13 @@ capacitance, clock-to-output arcs within 11.5 ps of flat timing
 5.750, 3.444 and 2.138 ns at the least load (slow, typical and fast, rise).
 S22 met every output budget.
 
+Run R21 made and read back the views of the S29 database (release 1.1,
+commit de0f573), and every item passed at every corner. The GDS holds 63
+masters and 250,002 instances, the clock-to-output arcs lie within 10.1 ps
+of flat timing (``m_axis_tvalid`` rising at 0.05 pF, slow corner), and
+``m_axis_tvalid`` leaves at 4.881, 2.920 and 1.835 ns at the least load
+(slow, typical and fast, rise). S29 met every output budget.
+
 6.2 Damaged cases of revision 1.1
 ---------------------------------
 

@@ -329,10 +329,10 @@ the acceptance rule are in the Interface Specification, sections 12.2 and
 
 All ten macros are active in every cycle of a run. A gate-level run of
 the first BIST run on the ECO's final netlist, with the typical corner's
-Liberty views and parasitics, gives 48.4 mW in the macros and 115.0 mW for
-the block, against about 83 mW in the workload run, and a static IR drop of
-0.50% (5.95 mV) on VSS and 0.46% on VDD with the supply fed at the strap
-ends (run R19). The router's power report used for this gives the
+Liberty views and parasitics, gives 48.4 mW in the macros and 114.8 mW for
+the block, against 84.0 mW in the workload run, and a static IR drop of
+0.48% (5.80 mV) on VSS and 0.46% on VDD with the supply fed at the strap
+ends (run R21, on the database of release 1.1). The router's power report used for this gives the
 registers about half of sign-off's internal power, and OpenROAD's gave
 137 mW and 0.42% on an earlier build (run R18). These are estimates, since
 the macros' power comes from their Liberty views.

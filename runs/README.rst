@@ -32,9 +32,11 @@ R17   ECO routed; S15 to S19       +0.059    0.000     +0.036    n/a      0     
 R18   ECO, IR drop of a BIST run   n/a       n/a       n/a       n/a      n/a      n/a    n/a          r18_ir_bist.rst
 R19   make signoff 1.1; S20-S23    -0.074    -0.136    +0.034    n/a      0        n/a    2,245,200    r19_signoff_1_1.rst
 R20   ECO hand-off views, S13 DB   n/a       n/a       n/a       n/a      n/a      n/a    n/a          r20_eco_handoff.rst
+R21   release 1.1; S24 to S30      +0.053    0.000     +0.021    n/a      0        91,944 2,242,832    r21_signoff_1_1.rst
 ===== ============================ ========= ========= ========= ======== ======== ====== ============ ======================
 
 The final timing record of the signed-off database, with the slack of each
 scene, the worst path of each class, the correlation between the router and
 sign-off and the clock figures at both corners, is ``timing_record.rst``.
-``signoff.csv`` holds the figures that sign-off recorded in S6.
+``signoff.csv`` holds the figures that sign-off recorded in S6 for 1.0 and in
+S28 for the ECO (``mcb_eco``).
