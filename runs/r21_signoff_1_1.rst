@@ -210,6 +210,10 @@ Check                                    Result
                                          items
 =======================================  ==========================================
 
+CI (``.ci/run``) on a clean clone of commit 4eb0c62 with an empty home
+folder ended ``ci: 10 passed, 0 failed`` in about 20 minutes. The commits
+after it change documents only.
+
 6 Not run
 =========
 
