@@ -353,8 +353,8 @@ Functional address, data and enable pins   No. A run drives the BIST pins, and t
 and their wires                            wires are observed neither by scan nor by the BIST
 BIST registers and compare logic           By scan, as any other register and gate
 =========================================  ==========================================================
- The
-scan chains of revision 1.1 keep the numbering of section 7, and the twelve
+
+The scan chains of revision 1.1 keep the numbering of section 7, and the twelve
 ``clk_core`` chains grow by the 355 new registers to 1,588 or 1,589
 registers each (run R16), so a full shift takes 1,589 cycles of the test
 clock. The receiver chains stay at 548.
