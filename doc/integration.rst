@@ -289,9 +289,10 @@ offsets and supply feed in these notes come from the final routed run.
 Revision 1.1 adds a memory BIST of the ten SRAM macros, specified in the
 Ljutomer-MCB Interface Specification, section 12. It is built as an ECO on
 the routed database of release 1.0, with the outline, the 1.0 pins and the
-place of every 1.0 cell unchanged. Until revision 1.1 is released, the views
-of section 8 and the figures of these notes are those of releases 1.0 and
-1.0.1, which stay as they are.
+place of every 1.0 cell unchanged. It is release 1.1, commit de0f573, and
+the hand-off views of section 8 are built from its database. The figures of
+sections 1 to 9 are those of release 1.0, and this section gives those that
+revision 1.1 changes.
 
 The new pins are listed below. They sit on the south edge beside the test
 pins and are timed on ``clk_core`` with the switch side's budgets of
