@@ -65,3 +65,47 @@ eco-offset-table: $(ECO_GROUPS)
 	@test -d $(ECO_SIGNOFF_OUT)/parasitics || { echo "eco-offset-table: no sign-off parasitics in $(ECO_SIGNOFF_OUT)"; exit 1; }
 	CHECK_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics OFFSET_TABLE=doc/offsets_eco.rst $(ECO_OFFSET_TEXT) $(ECO_CHECK_FLOW) \
 	    $(call pnr_run,scripts/offset_table.tcl)
+
+# ---------------------------------------------------------------------------
+# Worst path and 1.0 wiring
+# ---------------------------------------------------------------------------
+
+# Both inputs are read where they stand, so the targets name no stamp and
+# never rebuild a layout. Each output goes to ECO_PATH_WORK.
+ECO_PATH_WORK   ?= build/eco_path
+ECO_WIRING_BASE ?= $(FLOW_BUILD)/6_final.def
+ECO_WIRING_ECO  ?= $(ECO_BUILD)/6_final.def
+
+.PHONY: eco-path eco-wiring
+
+# The ECO's worst setup path in both databases, each with its own sign-off
+# parasitics, one session a database
+eco-path:
+	@mkdir -p $(ECO_PATH_WORK)
+	CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics PATH_OUT=$(ECO_PATH_WORK)/path_1_0.rpt \
+	    $(call pnr_run,scripts/eco_path.tcl) > $(ECO_PATH_WORK)/path_1_0.log 2>&1 \
+	    || { tail -20 $(ECO_PATH_WORK)/path_1_0.log; exit 1; }
+	CHECK_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics PATH_OUT=$(ECO_PATH_WORK)/path_eco.rpt $(ECO_FLOW) \
+	    $(call pnr_run,scripts/eco_path.tcl) > $(ECO_PATH_WORK)/path_eco.log 2>&1 \
+	    || { tail -20 $(ECO_PATH_WORK)/path_eco.log; exit 1; }
+	@grep -h "^eco_path:" $(ECO_PATH_WORK)/path_1_0.log $(ECO_PATH_WORK)/path_eco.log
+
+# 1.0 nets whose wiring the ECO changed, with each net of the worst path
+# by layer, then once on each damaged DEF in tests/cases, each of which must
+# fail on the message that it names
+ECO_PATH_NETS ?= _019487_ net27798 net27799 net26085
+
+eco-wiring:
+	@mkdir -p $(ECO_PATH_WORK)
+	python3 scripts/eco_wiring.py $(ECO_WIRING_BASE) $(ECO_WIRING_ECO) --nets $(ECO_PATH_WORK)/wiring_nets.tsv \
+	    $(ECO_PATH_NETS:%=--show %) | tee $(ECO_PATH_WORK)/wiring.txt; exit $${PIPESTATUS[0]}
+	@set -e; for case in $(sort $(wildcard tests/cases/eco_wiring_*.def)); do \
+	    message=$$(sed -n 's/^# expect: //p' $$case); \
+	    [ -n "$$message" ] || { echo "$$case: names no expected message"; exit 1; }; \
+	    if python3 scripts/eco_wiring.py $$case $(ECO_WIRING_ECO) > $(ECO_PATH_WORK)/case.log 2>&1; then \
+	        echo "$$case: passed, a failure was expected"; exit 1; \
+	    fi; \
+	    grep -qF "$$message" $(ECO_PATH_WORK)/case.log \
+	        || { echo "$$case: did not fail on '$$message'"; cat $(ECO_PATH_WORK)/case.log; exit 1; }; \
+	    echo "$$case: fails as expected: $$(cat $(ECO_PATH_WORK)/case.log)"; \
+	done
