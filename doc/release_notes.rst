@@ -165,12 +165,12 @@ runs for scan registers (R16, section 3).
 
 * The worst setup and hold paths of the ECO database are 1.0 paths. The
   setup path from ``u_resequencer.onehot_q[160]`` has +0.053 ns against
-  +0.205 ns in 1.0 (run R23 traces it).
+  +0.205 ns in 1.0, and its loss lies in three 1.0 nets whose wires gained
+  capacitance (R23).
 * The ECO's incremental global route also gives new routes to 1.0 nets that
-  the ECO did not change. Sign-off counts 6,115 rerouted nets in S29, and
-  ``make eco-wiring`` counts the 1.0 nets whose wiring changed (R23). The
-  ``[frozen]`` check compares placement, pins and the outline, and does not
-  see wires.
+  the ECO did not change: 2,149 of them by ``make eco-wiring``, within the
+  6,115 nets that sign-off counts as rerouted in S29 (R23). The ``[frozen]``
+  check compares placement, pins and the outline, and does not see wires.
 * The clock report's offsets item does not see new input registers left out
   of their offset group, since no offset cell lies on their clock path. The
   damaged case that drops them fails on the ``clk_core`` skew item instead.
