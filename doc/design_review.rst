@@ -12,8 +12,9 @@ Each finding was worked through as a concrete case. The plan was then fixed,
 and the Ljutomer-MCB Block Specification and the Ljutomer-MCB Interface
 Specification carry the fixes. A second review of the revised plan found the
 cases R2-1 to R2-5. Rows S1 and S2 were found when the interface and the
-budgets were specified, and row S3 when the testbench's mutant survivors were
-traced. The protocol models add their findings as rows PM1 and PM2.
+budgets were specified, row S3 when the testbench's mutant survivors were
+traced, and rows S4 and S5 when the bench trials of run R14 were traced. The
+protocol models add their findings as rows PM1 and PM2.
 
 2 Findings
 ==========
@@ -85,9 +86,15 @@ finding until it has.
        on a lightly loaded link.
      - serious
      - Segments and markers ``SB_ENTRIES`` or more behind E do not restart
-       the silence timer or move the floor, and when every carrier is lost
-       the next arrival sets E.
-     - ``+test=carrier``
+       the silence timer or move the floor. A late one less than
+       ``SB_ENTRIES`` behind E restarts the timer only if E has advanced
+       since the carrier's previous one, so late traffic behind an E that
+       stands restarts it at most once. When every carrier is lost, the
+       next arrival sets E (Ljutomer-MCB Interface Specification,
+       sections 8.3 and 9.5).
+     - ``+test=carrier`` (DR6 phase, numbers 64 laps behind E, and a phase
+       in which E stands half a window above the numbering, which fails
+       with ``tests/cases/sign_of_life_any_late.patch``, run R24)
    * - DR7
      - The reorder buffers, not the scoreboard, bound the differential
        delay. The 64 slots of a carrier hold 64.5 us at 500 Mb/s and 55.1 us
@@ -172,9 +179,10 @@ finding until it has.
        lost. Everything it delivers afterwards is behind E. It does not
        restart its silence timer and does not rejoin while traffic flows.
      - serious
-     - A lost carrier rejoins with a fresh silence timer when it delivers
-       anything less than ``SB_ENTRIES`` behind E, and every carrier rejoins
-       when E is set again.
+     - A lost carrier rejoins with a fresh silence timer when it gives a
+       sign of life, which is anything at or above E, or a late delivery
+       less than ``SB_ENTRIES`` behind E once E has advanced since the
+       carrier's previous one. Every carrier rejoins when E is set again.
      - ``+test=carrier``
    * - R2-2
      - A long egress stall stops the issue queue, the carriers deliver
@@ -262,6 +270,35 @@ finding until it has.
        mutant 25 and with the four ``counter_bound_late_*.patch`` cases, each
        on its own event. Run R12 times the count crossings on the routed
        database against the 2 ns allowance.
+   * - S4
+     - A core reset of a looped-back block leaves marker 0x2D, numbered
+       before the reset, in a channel of 2.0 to 3.1 us. It arrives after the
+       restart and sets E above the new numbering, which starts again at 0.
+       The new numbers are late, and the traffic is lost until every carrier
+       is declared lost and the drain sets E again, 128.6 us after the
+       marker.
+     - serious
+     - None in the design, which cannot tell an old number from a new one.
+       The Interface Specification states the outage, its bound of
+       SILENCE_TIMEOUT + ``SB_ENTRIES`` + 8 cycles and its counts
+       (section 9.5). The Integration Notes state what a core reset of
+       either end costs and the receiver reset or reset spacing that avoids
+       it (section 3.3).
+     - ``+test=reset_sweep`` (a marker two laps above the new numbering
+       after a core reset: the packets behind it lost and counted as late,
+       each carrier lost once, SKIPS moved by ``SB_ENTRIES`` + 1, and the
+       packets sent at the stated bound intact), runs R14 and R24
+   * - S5
+     - After a core reset the first two packets leave together, each as one
+       segment. Number 1 reaches its receiver first and sets E, number 0 is
+       late, and packet 0 is lost on a lossless link.
+     - minor
+     - None in the design, since the first arrival must set E. The
+       Interface Specification states the loss and its counts
+       (section 9.5).
+     - ``+test=reset_sweep`` (a packet of two full segments and a short
+       last one after a core reset: two late segments and one discard for
+       lacking SOP counted, the packets after it intact), runs R14 and R24
    * - PM1
      - A carrier with little traffic sends markers that arrive a few numbers
        behind E, because the faster carriers have already delivered those
@@ -269,12 +306,15 @@ finding until it has.
        carrier is declared lost every SILENCE_TIMEOUT, and a segment that it
        has in flight is skipped on a lossless link.
      - serious
-     - Any segment or marker less than ``SB_ENTRIES`` behind E restarts the
-       silence timer. Only numbers ``SB_ENTRIES`` or more behind E, which only
-       a far-end restart of the numbering sends, leave it running. The rule
-       holds while the differential delay times the aggregate rate stays
-       below ``SB_ENTRIES`` numbers (Ljutomer-MCB Interface Specification,
-       section 8.3).
+     - A segment or marker less than ``SB_ENTRIES`` behind E restarts the
+       silence timer if E has advanced since the carrier's previous late
+       one, which a moving E always has. Numbers ``SB_ENTRIES`` or more
+       behind E, which only a far-end restart of the numbering sends, never
+       restart it (row DR6). The rule holds while the differential delay
+       times the aggregate rate stays below ``SB_ENTRIES`` numbers
+       (Ljutomer-MCB Interface Specification, section 8.3). The segments
+       model keeps the simpler rule in which every such delivery restarts
+       the timer.
      - ``make model`` (segments model, with a broken variant in
        ``make model-bad``), ``+test=models`` (phases PM1, one carrier live
        on late markers for 3.2 silence timeouts, then its segments

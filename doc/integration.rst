@@ -105,6 +105,55 @@ switch must discard that packet, and it must start the ingress on a packet
 boundary after the reset. ``test_mode`` and ``scan_en`` must be held low in
 operation.
 
+3.3 Core reset of one end of a link
+-----------------------------------
+
+A core reset restarts the block's numbering at {0, 0}, while the numbers it
+gave out before the reset are still on their way to the far end. What this
+costs each end is given in the Ljutomer-MCB Interface Specification,
+section 9.5, and summarized below for the reset values of the registers and
+320 entries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - End
+     - Cost of a core reset of one end
+   * - The end that is reset
+     - Its demapper sets E from the first number that arrives from the far
+       end. A far-end packet whose segments lie below that number on slower
+       carriers is lost, which takes at most the differential delay of the
+       link.
+   * - The far end
+     - Its demapper still holds E in the old numbering. If E is in laps 0 to
+       64 of the old numbering, every packet sent after the reset is lost
+       until the far end declares its carriers lost and drains, at most
+       16,712 ``clk_core`` cycles (128.6 us) after the last old number, or
+       the first new one after it, reaches the far end. If E is in laps 65 to 127, E is skipped forward to the
+       new numbers in up to 20,160 cycles (155 us) while the new segments
+       wait, and a carrier under full load drops segments once its 64
+       reorder slots are held.
+   * - A looped-back block
+     - As the far end, for every old number still in the loop after the
+       restart.
+
+The outage at the far end is avoided when its demapper starts again after
+the last old number has arrived, so that the first arrival is a new number.
+The far end does so by asserting every ``rst_rxN_n`` from the moment that it
+learns of the reset until the largest channel delay has passed since the
+resetting end asserted ``rst_core_n``, and at least for the minimum length
+of section 3.2. With every carrier down its demapper drains, and the first
+arrival after the release sets E. The packets that arrive while its
+receivers are in reset or restarting are lost, and after the release it
+loses at most what the first row of the table gives. A looped-back block
+does the same
+with its own ``rst_rxN_n``, which keeps the channel quiet for the receivers,
+or it follows the core reset with a second one no earlier than the largest
+channel delay after the first. The loss at the end that is reset needs no
+action. It is limited to segments given out less than one segment time plus
+the differential delay before the first arrival.
+
 4 Port timing budgets
 =====================
 
@@ -362,7 +411,6 @@ clock. The receiver chains stay at 548.
 
 A second chip reset during the restart of the first needs no spacing: the
 block restarts within 1 us of the later release in every case of the bench's
-sweep (run R14). Data that the far ends sent before a core reset, and that
-arrives after it, can stall the demapper until the silence timeout, so the
-chip should keep the modem links quiet from the reset until 1 us after its
-release.
+sweep (run R14). Numbers given out before a chip reset still cost the far
+end, or a looped-back block, the outage of section 3.3, which the spacing or
+the quiet channel described there avoids.

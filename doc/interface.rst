@@ -558,16 +558,22 @@ is up (section 9.3) and not lost.
    cycles since the last advance in which E is empty and a later segment is
    in the scoreboard or waiting, and it restarts at each advance. A skip is held off in any cycle in which a carrier writes entry E,
    and that entry is then issued.
-3. A live carrier that delivers no segment or marker less than
-   ``SB_ENTRIES`` behind E for SILENCE_TIMEOUT cycles is declared lost and
-   counted, and it leaves rule 2. A waiting segment counts as a delivery in
-   every cycle that it waits, and segments and markers farther behind do not
-   count. The silence timer runs only while E is in operation, not during
-   the drain and the wait for E of section 8.4. It is frozen while the issue
-   queue is full or the carrier's receiver has no free slot, to avoid
-   declaring healthy carriers lost in a long egress stall.
-4. A lost carrier rejoins rule 2 with a fresh silence timer when it delivers
-   any segment or marker less than ``SB_ENTRIES`` behind E.
+3. A live carrier that gives no sign of life for SILENCE_TIMEOUT cycles is
+   declared lost and counted, and it leaves rule 2. A segment or marker at or
+   above E is a sign of life, and a waiting segment is one in every cycle
+   that it waits. A late segment or marker less than ``SB_ENTRIES`` behind E
+   is a sign of life only if E has advanced since E was last set and since
+   the carrier last started, and in or after the cycle of the carrier's
+   previous late delivery of this kind. Segments and markers farther behind
+   never are. The rule keeps a slow idle carrier live on markers that arrive
+   a few numbers behind a moving E, while late traffic cannot keep an E that
+   stands from being set again (section 9.5). The silence timer runs only
+   while E is in operation, not during the drain and the wait for E of
+   section 8.4. It is frozen while the issue queue is full or the carrier's
+   receiver has no free slot, to avoid declaring healthy carriers lost in a
+   long egress stall.
+4. A lost carrier rejoins rule 2 with a fresh silence timer when it gives a
+   sign of life as defined in rule 3.
 
 8.4 Resynchronization
 ---------------------
@@ -668,10 +674,11 @@ does alone is listed below.
        packet partly accepted on the ingress is lost, and the first word
        accepted after the reset starts a packet. A packet open on the egress
        is abandoned without tlast. A segment in progress on a modulator stream
-       ends, and the far end drops it as cut. Numbering restarts at {0, 0}, so
-       the far end resynchronizes (section 8.4). All receivers restart, and
-       the segments in the reorder buffers are abandoned. The demapper starts
-       by setting E from the first arrival.
+       ends, and the far end drops it as cut. Numbering restarts at {0, 0},
+       and the far end's E reaches the new numbering as section 9.5
+       describes. All receivers restart, and the segments in the reorder
+       buffers are abandoned. The demapper starts by setting E from the first
+       arrival, with the outcomes of section 9.5.
    * - ``rst_rxN_n``
      - Clears receiver N and the write side of its descriptor FIFO. A segment
        in progress is lost without counting. The core side flushes carrier N:
@@ -747,6 +754,62 @@ segment, and the registers read their reset values. A segment that starts on
 ``demN`` in the first cycle after ``rst_rxN_n`` is released is ignored,
 because the restart has not completed.
 
+9.5 Numbering across a core reset
+---------------------------------
+
+After a core reset the mapper numbers from {0, 0} again, and the demapper
+sets E from the first number that arrives (section 8.4). Numbers given out
+before the reset can still be in the channels. The outcomes below follow
+from sections 5, 8.3 and 8.4, for a core reset of either end of a link and
+for a block whose modulators are looped back to its own demodulators.
+
+A number that arrives after the one that set E, and is lower than it, is
+late. After a core reset of the receiving end, the far end's segments can
+reach the block out of number order, for example a short last segment on one
+carrier ahead of the full segments of its packet on others. Each late
+segment is discarded and counted in the late counter of its carrier, and its
+packet is lost. The segments of that packet at or above E are issued and
+then discarded for lacking SOP (section 8.5, rule 2), each counted in
+NOSOP_DISCARDS. SKIPS does not move, and the packets that follow are
+delivered.
+
+E can also lie in the numbering from before a core reset of the sending end.
+The first arrival after a core reset of a looped-back block, or of both ends
+of a link, can be such an old number, and after a core reset of the far end
+alone E stays where the old numbering left it. The new numbers are then
+classified against that E as in section 5. With E in laps 65 to 127 they are
+waiting or in the window, and rule 2 of section 8.3 skips E forward to them,
+one number per cycle once every live carrier has a floor above E. That takes
+up to 63 x ``SB_ENTRIES`` skips (20,160 at 320 entries), each counted in
+SKIPS. The new segments wait in their receivers meanwhile, and a receiver
+whose 64 slots are held drops segments as in section 8.1, fault 3.
+
+With E in laps 0 to 64 the new numbers are late. Every segment numbered after
+the reset is then discarded and counted as late until the new numbering
+reaches E, which it can do only when E is in lap 0, or until E is set again.
+While E stands, at most one late delivery of each carrier is a sign of life
+(section 8.3, rule 3), so each carrier is declared lost SILENCE_TIMEOUT cycles
+after E was set or after its last sign of life, whichever came later. That
+sign of life is its last old number at or above E, or its first late delivery
+after E last advanced. The drain and the close of section 8.4 then set E again
+from the next arrival, ``SB_ENTRIES`` + 4 cycles after the last carrier is
+declared lost, provided the scoreboard holds no valid entry, the issue queue
+has room and a carrier holds a descriptor. When a single old number sets E and
+no other follows it, E stands for at most SILENCE_TIMEOUT + ``SB_ENTRIES`` + 8
+``clk_core`` cycles, which is 16,712 cycles (128.6 us) at the reset value of
+SILENCE_TIMEOUT and 320 entries. The counters move as listed below.
+
+==========================  ==================================================
+Counter                     Moves by
+==========================  ==================================================
+lost, each live carrier     1
+late, each carrier          Its segments numbered after the reset that arrive
+                            while E stands
+SKIPS                       ``SB_ENTRIES`` + 1, less the entries that the
+                            drain issues
+TRUNCATED                   1 if the drain ends an open packet, otherwise 0
+==========================  ==================================================
+
 10 Ordering
 ===========
 
@@ -798,9 +861,10 @@ either order can occur and both are correct.
    * - A carrier disabled between the choice and the number of a segment
      - The carrier takes nothing, no number is used, and the segment is
        given out again.
-   * - The silence timeout and a delivery on that carrier less than
-       ``SB_ENTRIES`` behind E
-     - The delivery wins, and the carrier is not declared lost.
+   * - The silence timeout and a sign of life on that carrier (section 8.3,
+       rule 3)
+     - The sign of life wins, and the carrier is not declared lost. A late
+       delivery that is not a sign of life leaves the timeout to act.
    * - A counter event in the cycle in which the counter is read
      - The order is free. The event is either in the reply or only in the
        next read.

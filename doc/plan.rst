@@ -147,7 +147,12 @@ boundaries that the entry has waited through, up to 3, so that a wait of
 65,536 cycles or more is still seen after the arrival time has wrapped. The expected number is held both as a one-hot vector of
 ``SB_ENTRIES`` bits and as binary lap and index. The lookup of entry E is then
 an AND-OR tree. The resequencer rules are given in the Ljutomer-MCB Interface
-Specification, section 8.3.
+Specification, section 8.3. Each carrier core keeps one flag that records
+whether E has advanced since the carrier's last late delivery, and a late
+delivery restarts the silence timer only with that flag set. Late traffic
+behind an E that stands then cannot keep the carriers live, and the drain
+sets E again after a restart of the numbering (Interface Specification,
+section 9.5).
 
 The expected-sequence advance, including its lookup, closes in one
 ``clk_core`` cycle. The first-order estimate below assumes the one-hot form,
@@ -832,7 +837,7 @@ resequencer pipeline cycle by cycle. Their results and the cases drawn from
 them are recorded in the Ljutomer-MCB Design Review Record, rows PM1 and PM2.
 The self-checking testbench is written from
 the interface specification by someone other than the RTL's author. The
-sign-off bench runs it ten times, as listed below, and the Design Review
+sign-off bench runs it eleven times, as listed below, and the Design Review
 Record names the run that covers each finding.
 
 =============================  ================================================================
@@ -844,11 +849,14 @@ Run                            Content
                                gap timeout against a late write
 ``+test=reorder``              Back-to-back delivery, differential delay at the stated bound,
                                late copies, numbering jumps at the window edges
-``+test=carrier``              Carrier silence, loss and rejoin, far-end renumbering
+``+test=carrier``              Carrier silence, loss and rejoin, far-end renumbering, E
+                               standing on late deliveries
 ``+test=backpressure``         Every port throttled, receiver reset under a stalled egress,
                                egress stall past 65,536 cycles
 ``+test=mapper``               Stuck modulator, disabled carriers, weights, full timeout,
                                single packets swept across the marker interval
+``+test=reset_sweep``          A second reset of every domain in each cycle of the restart,
+                               first arrival after a core reset, a number from before it
 ``+test=config``               Registers, counters, bad commands, replies among data packets,
                                port latency, counter read bound at 40 and 20 MHz
 ``+test=resets``               Each reset alone and together at minimum length, resets swept

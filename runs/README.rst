@@ -34,6 +34,7 @@ R19   make signoff 1.1; S20-S23    -0.074    -0.136    +0.034    n/a      0     
 R20   ECO hand-off views, S13 DB   n/a       n/a       n/a       n/a      n/a      n/a    n/a          r20_eco_handoff.rst
 R21   release 1.1; S24 to S30      +0.053    0.000     +0.021    n/a      0        91,944 2,242,832    r21_signoff_1_1.rst
 R23   ECO path, wiring; S29, S30   +0.053    0.000     +0.021    n/a      n/a      n/a    n/a          r23_eco_worst_path.rst
+R24   bench, restart rules         n/a       n/a       n/a       n/a      n/a      n/a    n/a          r24_restart_rules.rst
 ===== ============================ ========= ========= ========= ======== ======== ====== ============ ======================
 
 The final timing record of the signed-off database, with the slack of each

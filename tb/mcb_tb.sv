@@ -2429,6 +2429,7 @@ module mcb_tb;
       descriptor_fifo_full(2);
       descriptor_fifo_full(0);
       resync_past_window();
+      sign_of_life();
     endtask
 
     // The silence timeout acts no earlier than SILENCE_TIMEOUT cycles, so
@@ -2601,6 +2602,64 @@ module mcb_tb;
       drain(2.0);
       check_phase("resynchronized after a core reset");
       read_counters("resynchronization counters");
+    endtask
+
+    // The far end's numbering steps back by half a window while the link is
+    // idle, so E stands above every later segment and marker, each of them
+    // less than SB_ENTRIES behind it. Only a carrier's first late delivery
+    // after E last moved restarts its silence timer, so every carrier must
+    // still be declared lost, and the drain sets E again from the next
+    // marker. Were every late delivery a sign of life, E would stand until
+    // the numbering caught up with it.
+    task sign_of_life();
+      value_queue_t measured_before;
+      value_queue_t measured_after;
+      count_queue_t expected_before;
+      count_queue_t expected_after;
+      longint       step_ps;
+      real          slowest;
+      real          first_late_us;
+      real          bound_us;
+      counter_snapshot(measured_before, expected_before);
+
+      // Late packets while E stands
+      begin_phase(1);
+      step_ps = now_ps();
+      late_below_pos = far_next_pos;
+      renumber_offset -= sb_entries / 2;
+      for (int index = 0; index < 2; index++)
+        void'(queue_data(random_range(200, 400)));
+      drain(1.0);
+      check_phase("late packets while E stands");
+
+      // Lost SILENCE_TIMEOUT after the first late marker or segment, then
+      // SB_ENTRIES + 1 skips, and E set again within the stated bound. The
+      // first late arrival on a carrier ends at most a marker interval and
+      // a full segment after the step, plus the channel.
+      slowest = rx_period[0];
+      for (int c = 1; c < CARRIERS; c++)
+        if (rx_period[c] > slowest)
+          slowest = rx_period[c];
+      first_late_us = longest_delay_us() + real'(marker_cycles) * core_period / 1000.0
+                      + 35.0 * slowest / 1000.0 + 0.5;
+      bound_us = first_late_us + real'(silence_cycles + sb_entries + 8) * core_period / 1000.0;
+      while (now_ps() - step_ps < longint'(bound_us * 1.0e6))
+        wait_core(16);
+      for (int c = 0; c < CARRIERS; c++)
+        bump_counter(carrier_counter_address(c, COUNTER_LOST));
+      bump_counter(ADDR_SKIPS, sb_entries + 1);
+      late_below_pos = -(longint'(1) << 40);
+      far_next_pos = epoch_reference + renumber_offset;
+
+      // Whole packets once E is set again
+      begin_phase(1);
+      for (int index = 0; index < 4; index++)
+        void'(queue_data(random_range(64, 256)));
+      drain(2.0);
+      check_phase("after E stood on late deliveries");
+      counter_snapshot(measured_after, expected_after);
+      check_counter_moves("late deliveries while E stands", measured_before, expected_before,
+                          measured_after, expected_after);
     endtask
 
     // Backpressure on every port, DR5, DR15, R2-2
@@ -3754,6 +3813,111 @@ module mcb_tb;
         for (int offset = 0; offset <= last_offset; offset++)
           reset_pair(offset, offset % 2);
       end
+      first_arrival_after_reset();
+      stale_number_after_reset();
+    endtask
+
+    // Three segments of one packet leave together after a core reset, two
+    // full ones on carriers 0 and 1 and a short last one on carrier 2. The
+    // short one arrives first and sets E to its own number, so the two full
+    // ones are late and the packet is lost. Its last segment is issued and
+    // discarded for lacking SOP.
+    task first_arrival_after_reset();
+      value_queue_t measured;
+      count_queue_t expected;
+      value_queue_t measured_zero;
+      count_queue_t expected_zero;
+      all_silent(1);
+      wait_us(longest_delay_us() + 1.0);
+      core_reset(31.0);
+      all_silent(0);
+      wait_us(1.0);
+
+      begin_phase(1);
+      late_below_pos = 2;
+      phase_far_start = 2;
+      void'(queue_data(2 * SEGMENT_BYTES + random_range(1, 8)));
+      drain(1.0, 40.0);
+      check_phase("short last segment first after a core reset");
+      late_below_pos = -(longint'(1) << 40);
+
+      begin_phase(1);
+      for (int index = 0; index < 4; index++)
+        void'(queue_data(random_range(1, 200)));
+      drain(1.0, 40.0);
+      check_phase("after the short last segment");
+      counter_snapshot(measured, expected);
+      foreach (measured[k]) begin
+        measured_zero.push_back(32'd0);
+        expected_zero.push_back(0);
+      end
+      check_counter_moves("short last segment first after a core reset", measured_zero, expected_zero,
+                          measured, expected);
+    endtask
+
+    // A marker numbered before a core reset reaches dem3 after the restart
+    // and sets E two laps above the new numbering. Packets numbered after
+    // the reset are late and none restarts a silence timer, so every carrier
+    // is declared lost SILENCE_TIMEOUT cycles after E was set, and E is set
+    // again after the drain. Packets sent from then on must come out whole.
+    task stale_number_after_reset();
+      value_queue_t measured;
+      count_queue_t expected;
+      value_queue_t measured_zero;
+      count_queue_t expected_zero;
+      byte_queue_t  no_payload;
+      logic [15:0]  stale_seq;
+      longint       stale_ps;
+      real          bound_us;
+      all_silent(1);
+      wait_us(longest_delay_us() + 1.0);
+      core_reset(31.0);
+      wait_us(1.0);
+      quick_link();
+
+      stale_seq = seq_from_linear(2 * sb_entries + random_range(0, sb_entries - 1), sb_entries);
+      note($sformatf("marker %h (lap %0d index %0d) from before the core reset on carrier 3", stale_seq,
+                     stale_seq[15:9], stale_seq[8:0]));
+      stale_ps = now_ps();
+      inject_frame(3, segment_words(stale_seq, 0, 0, 1, no_payload));
+      wait_injected(3);
+      all_silent(0);
+
+      // Lost while E stands
+      begin_phase(1);
+      late_below_pos = longint'(1) << 40;
+      for (int index = 0; index < 3; index++)
+        void'(queue_data(random_range(64, 256)));
+      drain(1.0, 40.0);
+      // E stands above these numbers, so none of them is skipped
+      phase_far_start = far_next_pos;
+      check_phase("packets behind a number from before the core reset");
+
+      // Packets sent at the stated bound after the marker's last word on dem3
+      // reach the core side after E must have been set again
+      bound_us = 3.0 * rx_period[3] / 1000.0
+                 + real'(silence_cycles + sb_entries + 8) * core_period / 1000.0;
+      while (now_ps() - stale_ps < longint'(bound_us * 1.0e6))
+        wait_core(16);
+      for (int c = 0; c < CARRIERS; c++)
+        bump_counter(carrier_counter_address(c, COUNTER_LOST));
+      bump_counter(ADDR_SKIPS, sb_entries + 1);
+      late_below_pos = -(longint'(1) << 40);
+      far_next_pos = epoch_reference + renumber_offset;
+
+      // Whole packets once E is set again
+      begin_phase(1);
+      for (int index = 0; index < 4; index++)
+        void'(queue_data(random_range(64, 256)));
+      drain(1.0, 40.0);
+      check_phase("after the drain that follows a number from before the core reset");
+      counter_snapshot(measured, expected);
+      foreach (measured[k]) begin
+        measured_zero.push_back(32'd0);
+        expected_zero.push_back(0);
+      end
+      check_counter_moves("number from before the core reset", measured_zero, expected_zero,
+                          measured, expected);
     endtask
 
     // Directed cases from the protocol models' counterexamples
