@@ -98,16 +98,20 @@ finding until it has.
    * - DR7
      - The reorder buffers, not the scoreboard, bound the differential
        delay. The 64 slots of a carrier hold 64.5 us at 500 Mb/s and 55.1 us
-       at 585 Mb/s, and entries above 256 add no tolerance.
+       at 585 Mb/s, and entries above 256 add no tolerance. A bound stated
+       in time does not hold when short segments are among those held,
+       because each one takes a whole slot.
      - serious
-     - Both bounds are stated in the specification, the reorder buffer bound
-       as 60 x 512 bits over the rate of the fastest carrier, which allows
-       for the slot check, the spread of numbers over the carriers and the
-       release path. The macro count is fixed by the requirements.
-     - ``+test=reorder`` (DR7 phase, one carrier delayed by the stated
-       bound, 52.5 us at 585 Mb/s). Runs of the same phase at other delays
-       passed at 52.4 us and lost a segment at 52.9 us (60.5 slots), so the
-       margin is about half a segment time.
+     - Both bounds are stated in the specification in segments of any
+       length, the reorder buffer bound as 60 segments of another carrier,
+       which allows for the slot check, the segment received with the late
+       one, one short segment and the spread of numbers over the carriers.
+       Its times (61.4 us, 52.5 us) hold for 64-byte segments. The slot
+       scheme stays, and the macro count is fixed by the requirements.
+     - ``+test=reorder`` (DR7 phase, every segment of one carrier held until
+       another carrier has started 60 segments). It delivered every packet
+       intact on 30 of 30 seeds, and with 61 segments a slot was refused on
+       1 of 30 seeds (R22).
    * - DR8
      - Cut-through delivery meets the 7-cycle bound but drops
        ``m_axis_tvalid`` inside a packet while its next segment is still in

@@ -30,9 +30,11 @@ listed below with the defaults.
    * - Rule
      - Defaults at 320 entries
    * - GAP_TIMEOUT here exceeds the largest differential delay, which must
-       stay below the bound of the Ljutomer-MCB Interface Specification,
-       section 8.7
-     - 65.0 us against 61.4 us
+       stay within the bounds of the Ljutomer-MCB Interface Specification,
+       section 8.7, counted in segments (60 segments of any one other
+       carrier at 320 entries)
+     - 65.0 us against 61.4 us, the bound with 64-byte segments at
+       500 Mb/s per carrier
    * - SILENCE_TIMEOUT here exceeds MARKER_INTERVAL of the far end plus the
        largest differential delay plus one segment time
      - 126.0 us against 1.97 + 61.4 + 1.0 us

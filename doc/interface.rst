@@ -640,16 +640,57 @@ at least 2000 Mb/s.
 8.7 Differential delay
 ----------------------
 
-Packets are delivered intact and in order while the differential delay between
-any two carriers stays below the lesser of two bounds, and GAP_TIMEOUT exceeds
-it. The scoreboard bound is ``SB_ENTRIES`` x 512 bits over the aggregate
-payload rate (81.9 us at 320 entries and 2 Gb/s). The reorder buffer bound is
-60 x 512 bits over the payload rate of the fastest carrier (61.4 us at
-500 Mb/s per carrier, 52.5 us with one carrier at 40 MHz, 585 Mb/s). At 320
-entries the reorder buffer sets the bound. The delay counts from the start of
-each segment on its modulator stream, so when the carriers run at different
-rates, the wait of a segment in its transmit queue of four adds to the delay
-of its channel.
+Packets are delivered intact and in order while the differential delay of
+every late segment stays within the two bounds below, and GAP_TIMEOUT exceeds
+that delay in time. Counted in segments, the delay of a late segment is the
+number of data segments started on the other modulator streams from the
+start of the late segment on its own stream until the delay has passed.
+Segments of any length count alike, and markers do not count. The reorder
+buffer bound counts the segments of each other carrier alone, and the
+scoreboard bound counts the numbers given to all carriers from the late
+segment on. The delay counts from the start of each segment on its modulator
+stream, so when the carriers run at different rates, the wait of a segment
+in its transmit queue of four adds to the delay of its channel.
+
+The bounds are listed below, with the times that they give when every
+segment is 64 bytes long.
+
+==============  ===========================================  ==============================================
+Bound           Limit                                        Time with 64-byte segments
+==============  ===========================================  ==============================================
+Reorder buffer  60 segments of any one other carrier         61.4 us at 500 Mb/s per carrier, 52.5 us at
+                                                             585 Mb/s (one carrier at 40 MHz)
+Scoreboard      ``SB_ENTRIES`` numbers of all carriers       81.9 us at 320 entries and 2 Gb/s
+==============  ===========================================  ==============================================
+
+With equal weights, 60 segments of one carrier come with about 240 of all
+four, so at 320 entries the reorder buffer sets the bound.
+
+The reorder buffer bound follows from the 64 slots of a receiver. A data
+segment needs a free slot at its first payload word (section 8.1), so at most
+63 may be held when a segment is checked. While E waits for the late segment,
+the receiver of another carrier holds every segment numbered above it that it
+has completed. Besides the 60 segments started within the delay, the bound
+allows for three more:
+
+1. The segment that the carrier starts as the late segment arrives. With
+   both carriers at the same rate and 64-byte segments, it is complete when
+   the late segment is. The first of the carrier's slots that is freed once E
+   passes the late segment reaches the receiver's slot check about 15
+   ``clk_rxN`` cycles after the late segment's last word, after the
+   descriptor push, the crossing to ``clk_core``, the issue, the reads and
+   the crossing of the release count back. The next segment is checked three
+   cycles after its start and still finds the completed segment's slot held.
+2. One short segment among those that the carrier completes before the
+   release arrives, which lets one more segment complete in that time.
+3. One segment numbered above the late segment that starts before it,
+   because consecutive numbers go to carriers whose transmit queues drain at
+   their own pace.
+
+More short segments in that span, or a wider spread of numbers, are not
+covered by the bound. Beyond it, a segment that finds 64 slots held is
+refused and counted (section 8.1), and its packet is truncated or lost
+(section 8.5).
 
 9 Resets
 ========

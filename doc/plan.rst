@@ -372,17 +372,14 @@ The scoreboard window holds ``SB_ENTRIES`` segments ahead of E, and one
 segment of 512 bits lasts 0.256 us at 2 Gb/s.
 
 The reorder buffer of the early carrier fills while another carrier is late.
-A segment needs a free slot at its first payload word, 31 words before its
-end, so the 64 slots cover the segments that the early carrier has received
-in the last 63.1 of its segment times. Up to one segment time is lost to the
-order in which the scheduler spreads consecutive numbers over the carriers.
-The late carrier's segment is received in full and its CRC checked before E
-can pass it, which costs one more segment time, and about half a segment time
-goes to the release path (the reads, the in-order release and its crossing
-back to the receiver). That leaves about 60.6 segment times. The
-specification states 60 x 512 bits at the rate of the fastest carrier, which
-keeps about half a segment time in hand. The bounds are listed below for two
-carrier rates.
+Each slot holds one segment of any length, so this bound is counted in
+segments. Of the 64 slots, one must be free at each slot check, and three
+more go to the segment received with the late one, one short segment and the
+spread of numbers over the carriers. That leaves 60 segments that another
+carrier may start within the delay (Ljutomer-MCB Interface Specification,
+section 8.7, derives the margin). Only with 64-byte segments does this equal
+60 segment times, and shorter segments reach it sooner. The bounds are listed
+below for two carrier rates and 64-byte segments.
 
 ==================================  ====================  ====================
 Bound                               500 Mb/s per carrier  585 Mb/s per carrier
@@ -391,7 +388,7 @@ Aggregate payload rate              2000 Mb/s             2340.6 Mb/s
 Scoreboard, 64 entries              16.4 us               14.0 us
 Scoreboard, 256 entries             65.5 us               56.0 us
 Scoreboard, 320 entries             81.9 us               70.0 us
-Reorder buffer, 60 x 512 bits       61.4 us               52.5 us
+Reorder buffer, 60 segments         61.4 us               52.5 us
 Absorbed at 320 entries             61.4 us               52.5 us
 ==================================  ====================  ====================
 
@@ -847,7 +844,7 @@ Run                            Content
                                ``FIGURE egress_mbps``
 ``+test=loss``                 Lost, corrupted and cut segments, core reset in mid-packet,
                                gap timeout against a late write
-``+test=reorder``              Back-to-back delivery, differential delay at the stated bound,
+``+test=reorder``              Back-to-back delivery, differential delay at the bound of 60 segments,
                                late copies, numbering jumps at the window edges
 ``+test=carrier``              Carrier silence, loss and rejoin, far-end renumbering, E
                                standing on late deliveries

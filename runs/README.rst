@@ -33,6 +33,7 @@ R18   ECO, IR drop of a BIST run   n/a       n/a       n/a       n/a      n/a   
 R19   make signoff 1.1; S20-S23    -0.074    -0.136    +0.034    n/a      0        n/a    2,245,200    r19_signoff_1_1.rst
 R20   ECO hand-off views, S13 DB   n/a       n/a       n/a       n/a      n/a      n/a    n/a          r20_eco_handoff.rst
 R21   release 1.1; S24 to S30      +0.053    0.000     +0.021    n/a      0        91,944 2,242,832    r21_signoff_1_1.rst
+R22   bench, DR7 in segments       n/a       n/a       n/a       n/a      n/a      n/a    n/a          r22_reorder_segments.rst
 R23   ECO path, wiring; S29, S30   +0.053    0.000     +0.021    n/a      n/a      n/a    n/a          r23_eco_worst_path.rst
 R24   bench, restart rules         n/a       n/a       n/a       n/a      n/a      n/a    n/a          r24_restart_rules.rst
 ===== ============================ ========= ========= ========= ======== ======== ====== ============ ======================

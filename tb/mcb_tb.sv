@@ -38,6 +38,7 @@ module mcb_tb;
   // =========================================================================
 
   localparam int CARRIERS = 4;
+  localparam int REORDER_BOUND_SEGMENTS = 60;
 
   string       test_name   = "workload";
   int unsigned seed        = 1;
@@ -52,7 +53,8 @@ module mcb_tb;
   // Trace bits of +verbose: 1 modulator words, 4 egress words, 8 ingress
   // words, 32 egress stalls, 64 commands and replies
   int          verbose = 0;
-  int          dr7_percent = 100;
+  // Segments beyond the reorder buffer bound for the DR7 phase
+  int          dr7_extra = 0;
   bit          settings_done = 0;
 
   initial begin
@@ -67,8 +69,8 @@ module mcb_tb;
       sb_entries = 320;
     if (!$value$plusargs("verbose=%d", verbose))
       verbose = 0;
-    if (!$value$plusargs("dr7_percent=%d", dr7_percent))
-      dr7_percent = 100;
+    if (!$value$plusargs("dr7_extra=%d", dr7_extra))
+      dr7_extra = 0;
     rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
     settings_done = 1;
   end
@@ -2287,6 +2289,7 @@ module mcb_tb;
     // DR7, late and far-ahead segments, DR8
     task test_reorder();
       real bound_us;
+      real hold_cap_us;
       set_delays_us(2.0, 2.0, 2.0, 2.0);
       quick_link();
 
@@ -2309,21 +2312,28 @@ module mcb_tb;
       check_phase("DR8 no bubble");
 
       // DR7: differential delay at the stated bound, with no loss
-      bound_us = real'(dr7_percent) / 100.0 * reorder_bound_us();
-      set_delays_us(2.0, 2.0, 2.0, 2.0 + bound_us);
+      bound_us = reorder_bound_us();
+      hold_segments = REORDER_BOUND_SEGMENTS + dr7_extra;
+      hold_numbers = sb_entries + dr7_extra;
+      hold_cap_us = bound_us + real'(1 + dr7_extra) * segment_time_us();
+      set_delays_us(2.0, 2.0, 2.0, 2.0 + hold_cap_us);
       quick_link();
       begin_phase(1);
-      note($sformatf("DR7: carrier 3 delayed by %0.1f us", bound_us));
+      start_hold();
+      note($sformatf("DR7: each segment of carrier 3 held for %0d segments of another carrier or %0d numbers",
+                     hold_segments, hold_numbers));
       queue_packets(4, 1000);
       while (ingress_log.size() < phase_first_packet + 2)
         wait_core(64);
-      // Load the link for as long as the delay, so that the other carriers'
-      // reorder buffers fill to the bound
+
+      // Load the link for as long as the bound lasts in full segments
       while (now_ps() - ingress_log[phase_first_packet].accepted_ps < longint'(bound_us * 1.0e6)) begin
         if (ingress_queue.size() < 2)
           queue_packets(2, 1000);
+        release_held();
         wait_core(64);
       end
+      finish_hold();
       drain(2.0);
       check_phase("DR7 differential delay at the bound");
       set_delays_us(2.0, 2.6, 2.3, 2.1);
@@ -2347,26 +2357,158 @@ module mcb_tb;
       read_counters("reorder counters");
     endtask
 
-    // Stated delay bound: the lesser of the scoreboard window over the
-    // aggregate payload rate and 60 reorder slots over the fastest carrier
-    function real reorder_bound_us();
+    // Time of one 64-byte segment on the fastest carrier
+    function real segment_time_us();
       real fastest_mbps;
-      real total_mbps;
       real carrier_mbps;
-      real window_us;
-      real slots_us;
       fastest_mbps = 0.0;
-      total_mbps = 0.0;
       for (int c = 0; c < CARRIERS; c++) begin
         carrier_mbps = 16.0 * 1000.0 / rx_period[c] * 32.0 / 35.0;
-        total_mbps += carrier_mbps;
         if (carrier_mbps > fastest_mbps)
           fastest_mbps = carrier_mbps;
       end
+      return 512.0 / fastest_mbps;
+    endfunction
+
+    // Stated delay bound for 64-byte segments: the lesser of the scoreboard
+    // window over the aggregate payload rate and the reorder buffer bound
+    // over the fastest carrier
+    function real reorder_bound_us();
+      real total_mbps;
+      real window_us;
+      real slots_us;
+      total_mbps = 0.0;
+      for (int c = 0; c < CARRIERS; c++)
+        total_mbps += 16.0 * 1000.0 / rx_period[c] * 32.0 / 35.0;
       window_us = real'(sb_entries) * 512.0 / total_mbps;
-      slots_us = 60.0 * 512.0 / fastest_mbps;
+      slots_us = real'(REORDER_BOUND_SEGMENTS) * segment_time_us();
       return (window_us < slots_us) ? window_us : slots_us;
     endfunction
+
+    // =======================================================================
+    // DR7 hold of carrier 3
+    // =======================================================================
+
+    // Each data segment of carrier 3 waits in its channel until another
+    // carrier has started hold_segments data segments since it started, or
+    // until a segment numbered hold_numbers above it starts on another
+    // carrier. It then reaches its demodulator together with that segment. A
+    // segment for which neither happens leaves at the channel delay.
+    int             hold_segments;
+    int             hold_numbers;
+    longint         hold_first_pos;
+    longint         hold_base_ps;
+    bit             hold_released [longint];
+    int             hold_by_count;
+    longint         hold_least_ps;
+    longint         hold_most_ps;
+
+    function void start_hold();
+      longint pos;
+      hold_first_pos = seg_by_pos.last(pos) ? pos + 1 : 0;
+      hold_base_ps = carrier[0].delay_ps;
+      hold_released.delete();
+      hold_by_count = 0;
+      hold_least_ps = 0;
+      hold_most_ps = 0;
+    endfunction
+
+    function void release_held();
+      segment_record others[$];
+      longint pos;
+      carrier_state late;
+
+      // Data segments of the other carriers in this phase
+      if (seg_by_pos.first(pos)) begin
+        do begin
+          if (pos >= hold_first_pos && seg_by_pos[pos].carrier < CARRIERS - 1)
+            others.push_back(seg_by_pos[pos]);
+        end while (seg_by_pos.next(pos));
+      end
+
+      late = carrier[CARRIERS - 1];
+      foreach (late.line[index]) begin
+        segment_record record;
+        longint release_ps;
+        if (!late.line[index].has_record || late.line[index].record.marker)
+          continue;
+        record = late.line[index].record;
+        if (record.pos < hold_first_pos || hold_released.exists(record.pos))
+          continue;
+
+        // Start of segment hold_segments + 1 on the first carrier to reach it
+        release_ps = -1;
+        for (int c = 0; c < CARRIERS - 1; c++) begin
+          int count;
+          count = 0;
+          foreach (others[k]) begin
+            if (others[k].carrier != c || others[k].mod_ps < record.mod_ps)
+              continue;
+            if (count == hold_segments) begin
+              if (release_ps < 0 || others[k].mod_ps < release_ps)
+                release_ps = others[k].mod_ps;
+              break;
+            end
+            count++;
+          end
+        end
+
+        // The scoreboard window ends first at small entry counts
+        foreach (others[k])
+          if (others[k].pos >= record.pos + hold_numbers)
+            if (release_ps < 0 || others[k].mod_ps < release_ps)
+              release_ps = others[k].mod_ps;
+        if (release_ps < 0)
+          break;
+
+        hold_released[record.pos] = 1;
+        if (release_ps + hold_base_ps >= record.mod_ps + late.delay_ps)
+          continue;
+        // The 2 us channel delay of the other carriers covers the segment
+        // that sets the release, which is seen only at its end, and the 64
+        // cycles between calls
+        if (release_ps + hold_base_ps < now_ps())
+          error($sformatf("DR7: seq %h of carrier 3 was due at %0.3f us, before its release was found",
+                          record.seq, real'(release_ps + hold_base_ps) / 1.0e6));
+        for (int item = index; item < late.line.size() && late.line[item].record == record; item++)
+          late.line[item].due_ps = late.line[item].due_ps - late.delay_ps - record.mod_ps
+                                   + release_ps + hold_base_ps;
+
+        // Markers ahead of it in the channel leave no later than it does
+        for (int item = 0; item < index; item++)
+          if (late.line[item].due_ps > late.line[index].due_ps)
+            late.line[item].due_ps = late.line[index].due_ps;
+        if (hold_by_count == 0 || release_ps - record.mod_ps < hold_least_ps)
+          hold_least_ps = release_ps - record.mod_ps;
+        if (release_ps - record.mod_ps > hold_most_ps)
+          hold_most_ps = release_ps - record.mod_ps;
+        hold_by_count++;
+      end
+    endfunction
+
+    // Holds go on until carrier 3 has no data segment left in its channel
+    task finish_hold(real limit_us = 150.0);
+      longint deadline;
+      bit holding;
+      carrier_state late;
+      late = carrier[CARRIERS - 1];
+      deadline = now_ps() + longint'(limit_us * 1.0e6);
+      do begin
+        release_held();
+        wait_core(64);
+        holding = ingress_busy || ingress_queue.size() > 0 || now_ps() - last_mod_data_ps < 1000000;
+        foreach (late.line[index])
+          if (late.line[index].has_record && !late.line[index].record.marker)
+            holding = 1;
+      end while (holding && now_ps() < deadline);
+      if (holding)
+        error($sformatf("DR7: carrier 3 still holds data after %0.0f us", limit_us));
+      if (hold_by_count == 0)
+        error("DR7: no segment of carrier 3 was held up to the bound");
+      else
+        note($sformatf("DR7: %0d segments of carrier 3 released at the bound, %0.1f to %0.1f us late",
+                       hold_by_count, real'(hold_least_ps) / 1.0e6, real'(hold_most_ps) / 1.0e6));
+    endtask
 
     // Far end numbering moves by a jump between packets. Jumps inside the
     // window and a step back by one resolve without loss, apart from the
