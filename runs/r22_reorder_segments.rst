@@ -202,7 +202,12 @@ The points below were not run or not closed.
 * Coverage, mutants and the netlist runs were not run. Only the DR7 phase
   changed. The later phases of the run printed the same packet counts on
   seed 1, but their traffic was not compared.
-* The revision 1.1 bench was not built. ``eco/mbist.patch`` applies to the
-  changed bench with line offsets only (``patch --dry-run``).
+* The revision 1.1 bench carries the same phase once ``eco/mbist.patch`` is
+  regenerated from the changed bench, and it passed sign-off's bench check
+  (``make eco-bench``, 19 of 19 items). Its seeds were not swept.
+* The reorder run reads its counters only at its end, after a relaxed phase.
+  A relaxed phase sets the bench's counter model aside until the counters
+  are next cleared, so that read checks only the SENT counters. This was
+  found by reading the bench and was not changed.
 * Run R15 quotes ``+dr7_percent=105`` as a quick run that fails. The bench
   no longer takes that setting, and ``+dr7_extra=3`` fails in its place.
