@@ -17,7 +17,7 @@ The releases are listed below, newest first.
 =========  =======  ===================================================  ====================
 Release    Commit   Change                                               Deciding runs
 =========  =======  ===================================================  ====================
-1.1.1      (1)      Specification brought to the resequencer and         R22, R23, R24, R25
+1.1.1      5553783  Specification brought to the resequencer and         S31, S32, R22 to R25
                     restart behaviour, the differential-delay bound
                     counted in segments, new bench cases
 1.1        de0f573  Memory BIST of the ten SRAM macros, as an ECO on     S29, S30, R21
@@ -27,9 +27,6 @@ Release    Commit   Change                                               Decidin
 1.0        6fb1b04  First release                                        S6, S7, R10
 =========  =======  ===================================================  ====================
 
-(1) The commit of release 1.1.1 is named in section 2 once its release run
-has been made.
-
 The sign-off figures of each release are those of its runs. Figures of one
 release are never carried over to another unless its runs repeated them, as
 said in each section.
@@ -37,10 +34,14 @@ said in each section.
 2 Release 1.1.1
 ===============
 
-Release 1.1.1 changes the Ljutomer-MCB Interface Specification, the plan, the
-Integration Notes, the design review and the bench. The RTL, the constraints,
-the RTL of the ECO patch and every layout script of 1.0 and 1.1 are those of
-release 1.1, so both final DEFs must be byte-identical to those of 1.1.
+2.1 Changes
+-----------
+
+Release 1.1.1 is commit 5553783. It changes the Ljutomer-MCB Interface
+Specification, the plan, the Integration Notes, the design review and the
+bench. The RTL, the constraints, the RTL of the ECO patch and every layout
+script of 1.0 and 1.1 are those of release 1.1, so both final DEFs are those
+of 1.1.
 
 The changes are listed below.
 
@@ -56,6 +57,31 @@ The changes are listed below.
   ``make eco-wiring`` (run R23).
 * The README is cut to the design, the current figures and the open items,
   and the release detail stands in this document.
+
+2.2 Release runs
+----------------
+
+The release runs below were made from a clean clone of commit 5553783 with
+an empty home folder, with the release bars on both sign-off runs
+(``runs/r25_release_1_1_1.rst``).
+
+==============================================  ==========================  ======
+Release check                                   Result                      Run
+==============================================  ==========================  ======
+``make signoff``: ECO rebuilt, sign-off with    SIGNOFF PASS, 31 checks,    S31
+the release bars                                record 16 of 16
+``make signoff``: 1.0 rebuilt, sign-off with    SIGNOFF PASS, 30 checks,    S32
+the release bars                                record 16 of 16
+``make signoff``: the project's own checks      all passed, exit 0          R25
+Final DEF of 1.0 against release 1.1, SHA-256   identical (7b2b0d45...)     S32
+Final DEF of the ECO against release 1.1        identical (31cc592d...)     S31
+``.ci/run``, empty home folder                  10 passed, 0 failed         CI
+                                                (5553783, 29 min)
+==============================================  ==========================  ======
+
+Every sign-off figure of S31 and S32 equals that of S29 and S30, apart from
+the bench's run time (R25, section 3). The bench changes no figure that
+``runs/signoff.csv`` records.
 
 3 Release 1.1
 =============

@@ -36,6 +36,7 @@ R21   release 1.1; S24 to S30      +0.053    0.000     +0.021    n/a      0     
 R22   bench, DR7 in segments       n/a       n/a       n/a       n/a      n/a      n/a    n/a          r22_reorder_segments.rst
 R23   ECO path, wiring; S29, S30   +0.053    0.000     +0.021    n/a      n/a      n/a    n/a          r23_eco_worst_path.rst
 R24   bench, restart rules         n/a       n/a       n/a       n/a      n/a      n/a    n/a          r24_restart_rules.rst
+R25   release 1.1.1; S31, S32      +0.053    0.000     +0.021    n/a      0        91,944 2,242,832    r25_release_1_1_1.rst
 ===== ============================ ========= ========= ========= ======== ======== ====== ============ ======================
 
 The final timing record of the signed-off database, with the slack of each
