@@ -74,10 +74,12 @@ Release 1.1 bench, quiet, before changes       35.4 s          35.5 s
 Release 1.1.1, S32 and S31 (under load)        32.3 s          53.5 s
 Release 1.1 bench, quiet, after the release    36.3, 29.8 s    45.1, 63.2 s
 Release 1.1.1 bench, same rounds               38.6, 42.7 s    46.5, 46.3 s
+Release 1.1.1 bench, two rounds later          33.9, 40.4 s    40.2, 42.6 s
 =============================================  ==============  ==============
 
-The last two rows come from two rounds after the release run, in which the
-release 1.1 and 1.1.1 benches took turns on an idle machine. The release 1.1
+The fourth and fifth rows come from two rounds after the release run, in
+which the release 1.1 and 1.1.1 benches took turns on an idle machine, and
+the last row from two later rounds of the 1.1.1 benches alone. The release 1.1
 ECO bench, 35.5 s at the start of the day, then took 45.1 s and 63.2 s, so
 the machine's speed varied by more than the changes. The runs were also
 timed in turn, run by run, each as a single process with its CPU time read
