@@ -178,7 +178,7 @@ $(ECO_BUILD)/bist_lists.tcl: $(ECO_UNIT)/mcb_mbist.v $(ECO_SYNTH)/mcb.v scripts/
 
 # A stage reruns when its script, the shared setup, the ECO's constraints or
 # the stage before it change. The first stage reads the 1.0 final database.
-ECO_STAGE_COMMON = $(FLOW_SETUP) flow/scan.tcl $(ECO_SRC)/src.done
+ECO_STAGE_COMMON = $(FLOW_SETUP) flow/scan.tcl $(ECO_SRC)/src.done eco/flow/sites.tcl eco/flow/parasitics.tcl
 
 define eco_stage_rules
 $(ECO_STAMPS)/$(1).hash: $(2) FORCE
@@ -197,8 +197,66 @@ $(eval $(call eco_stage_rules,insert,$(STAMPS)/finish.done $(ECO_BUILD)/bist_lis
 $(eval $(call eco_stage_rules,place,$(ECO_STAMPS)/insert.done))
 $(eval $(call eco_stage_rules,scan,$(ECO_STAMPS)/place.done))
 $(eval $(call eco_stage_rules,repair,$(ECO_STAMPS)/scan.done))
-$(eval $(call eco_stage_rules,route,$(ECO_STAMPS)/repair.done eco/flow/guard.tcl))
-$(eval $(call eco_stage_rules,timing,$(ECO_STAMPS)/route.done eco/flow/guard.tcl))
+
+# Routing with the 1.0 wiring held. A stage writes a DEF in which only the
+# nets to route lack wires, a separate routing session routes them with
+# every other net held as special wiring (eco/flow/held_route.tcl), the
+# splice takes their wiring back into the stage's DEF, and held_post.tcl
+# saves the stage. 1.0 nets that may move are named in ECO_RELEASED.
+# Words: stage, stage DEF, list of nets to route, list of sensitive nets
+ECO_RELEASED := eco/released_nets.txt
+ECO_HELD_INPUTS := eco/flow/held_route.tcl eco/flow/held_post.tcl eco/flow/guard.tcl \
+                   scripts/eco_splice.py scripts/eco_touched.py scripts/eco_wiring.py $(ECO_RELEASED)
+
+define held_route_run
+	mkdir -p $(ECO_BUILD)/$(1)_held
+	HELD_DEF=$(2) HELD_ROUTE=$(3) HELD_RELEASED=$(ECO_RELEASED) HELD_GUARD=$(4) HELD_OUT=$(ECO_BUILD)/$(1)_held \
+	    $(call pnr_run,eco/flow/held_route.tcl) > $(ECO_BUILD)/$(1)_held.log 2>&1 \
+	    || { tail -30 $(ECO_BUILD)/$(1)_held.log; exit 1; }
+	python3 scripts/eco_splice.py $(2) $(ECO_BUILD)/$(1)_held/route.def $(3) $(ECO_RELEASED) \
+	    $(ECO_BUILD)/$(1)_spliced.def $(ECO_BUILD)/$(1)_held/new_cells.txt >> $(ECO_BUILD)/$(1)_held.log 2>&1 \
+	    || { tail -5 $(ECO_BUILD)/$(1)_held.log; exit 1; }
+	$(ECO_FLOW) HELD_SPLICED=$(ECO_BUILD)/$(1)_spliced.def HELD_NEW_CELLS=$(ECO_BUILD)/$(1)_held/new_cells.txt \
+	    HELD_DRC=$(ECO_BUILD)/$(1)_held/drc.rpt HELD_STAGE=$(1) \
+	    $(call pnr_run,eco/flow/held_post.tcl) > $(ECO_BUILD)/$(1)_post.log 2>&1 \
+	    || { tail -30 $(ECO_BUILD)/$(1)_post.log; exit 1; }
+endef
+
+$(ECO_STAMPS)/route.hash: $(ECO_STAMPS)/repair.done FORCE
+	$(call write_hash,$(ECO_STAMPS)/repair.done $(ECO_STAGE_COMMON) eco/flow/route.tcl $(ECO_HELD_INPUTS),$(STAGE_SETTINGS))
+
+$(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.hash
+	rm -f $@
+	python3 scripts/eco_touched.py $(FLOW_BUILD)/6_final.def $(ECO_BUILD)/7_4_repair.def $(ECO_BUILD)/7_5_touched.txt \
+	    $(ECO_BUILD)/7_5_grown.txt \
+	    > $(ECO_BUILD)/route.log 2>&1 || { tail -5 $(ECO_BUILD)/route.log; exit 1; }
+	$(ECO_FLOW) $(call pnr_run,eco/flow/route.tcl) >> $(ECO_BUILD)/route.log 2>&1 \
+	    || { tail -30 $(ECO_BUILD)/route.log; exit 1; }
+	$(call held_route_run,7_5_route,$(ECO_BUILD)/7_5_route_held.def,$(ECO_BUILD)/7_5_touched.txt,$(ECO_BUILD)/7_5_guard.txt)
+	cp $< $@
+
+eco-route: $(ECO_STAMPS)/route.done
+$(ECO_STAMPS)/timing.hash: $(ECO_STAMPS)/route.done FORCE
+	$(call write_hash,$(ECO_STAMPS)/route.done $(ECO_STAGE_COMMON) eco/flow/timing.tcl $(ECO_HELD_INPUTS),$(STAGE_SETTINGS))
+
+# The first timing round runs in passes on the router's scaled extraction:
+# each repairs, and the held session routes what it touched, so that the
+# next pass times the routed result. Words: source stage, target stage
+define timing_pass
+	$(ECO_FLOW) BIST_TIMING_FROM=$(1) BIST_TIMING_TO=$(2) $(call pnr_run,eco/flow/timing.tcl) > $(ECO_BUILD)/$(2).log 2>&1 \
+	    || { tail -30 $(ECO_BUILD)/$(2).log; exit 1; }
+	$(call held_route_run,$(2),$(ECO_BUILD)/$(2)_held.def,$(ECO_BUILD)/$(2)_touched.txt,$(ECO_BUILD)/$(2)_guard.txt)
+
+endef
+
+$(ECO_STAMPS)/timing.done: $(ECO_STAMPS)/timing.hash
+	rm -f $@
+	$(call timing_pass,7_5_route,7_6_timing_1)
+	$(call timing_pass,7_6_timing_1,7_6_timing_2)
+	$(call timing_pass,7_6_timing_2,7_6_timing)
+	cp $< $@
+
+eco-timing: $(ECO_STAMPS)/timing.done
 
 # Draft views by the 1.0 finish script, for sign-off's parasitics
 $(ECO_STAMPS)/draft.hash: $(ECO_STAMPS)/timing.done FORCE
@@ -223,13 +281,14 @@ $(ECO_STAMPS)/parasitics.done: $(ECO_STAMPS)/draft.done
 	cp $< $@
 
 $(ECO_STAMPS)/round.hash: $(ECO_STAMPS)/parasitics.done FORCE
-	$(call write_hash,$(ECO_STAMPS)/parasitics.done $(ECO_STAGE_COMMON) eco/flow/timing.tcl eco/flow/guard.tcl,$(STAGE_SETTINGS))
+	$(call write_hash,$(ECO_STAMPS)/parasitics.done $(ECO_STAGE_COMMON) eco/flow/timing.tcl $(ECO_HELD_INPUTS),$(STAGE_SETTINGS))
 
 $(ECO_STAMPS)/round.done: $(ECO_STAMPS)/round.hash
 	rm -f $@
 	$(ECO_FLOW) BIST_TIMING_FROM=7_6_timing BIST_TIMING_TO=7_7_round BIST_SPEF_DIR=$(ECO_ROUND_OUT)/parasitics \
 	    $(call pnr_run,eco/flow/timing.tcl) > $(ECO_BUILD)/round.log 2>&1 \
 	    || { tail -30 $(ECO_BUILD)/round.log; exit 1; }
+	$(call held_route_run,7_7_round,$(ECO_BUILD)/7_7_round_held.def,$(ECO_BUILD)/7_7_round_touched.txt,$(ECO_BUILD)/7_7_round_guard.txt)
 	cp $< $@
 
 eco-round: $(ECO_STAMPS)/round.done
@@ -462,7 +521,7 @@ SIGNOFF_LOG           := build/signoff/mcb.log
 SIGNOFF_BESIDE_CHECKS := sizes xcheck scan-shift check-floorplan check-route check-timing check-power-sources check-paths
 SIGNOFF_AFTER_CHECKS  := offset-table timing-record counter-crossing
 SIGNOFF_CHECKS        := $(SIGNOFF_BESIDE_CHECKS) $(SIGNOFF_AFTER_CHECKS)
-ECO_SIGNOFF_CHECKS    := eco-changes eco-xcheck eco-scan-shift eco-check-timing eco-offset-table eco-ir-bist
+ECO_SIGNOFF_CHECKS    := eco-changes eco-xcheck eco-scan-shift eco-check-timing eco-offset-table eco-ir-bist eco-wiring
 
 signoff: clean
 	$(MAKE) finish

@@ -59,6 +59,15 @@ set row_ys [lsort -integer [dict keys $free_rows]]
 puts "bist_place: $filler_count filler cells removed, free runs in [llength $row_ys] rows"
 
 # ---------------------------------------------------------------------------
+# Sites under held wiring
+# ---------------------------------------------------------------------------
+
+# The ECO routes its nets around the 1.0 wiring, which it holds as it lies,
+# so a new cell goes only where its pins can be reached (sites.tcl).
+source [file join [file dirname [info script]] sites.tcl]
+sites_held_cuts
+
+# ---------------------------------------------------------------------------
 # Start points
 # ---------------------------------------------------------------------------
 
@@ -323,7 +332,8 @@ proc place_nearest {inst target_x target_y} {
         if {$x < $low} {
           incr x $site
         }
-        if {$x + $width <= $high} {
+        set x [clear_position [$inst getMaster] $x $y $low $high $site]
+        if {$x ne "" && $x + $width <= $high} {
           set cost [expr {$dy + abs($x + $width / 2 - $target_x)}]
           if {$best_cost < 0 || $cost < $best_cost} {
             set best_cost $cost
@@ -568,7 +578,11 @@ proc parent_of {buffer} {
   return [$driver getInst]
 }
 
-set branch_spread [expr {round([env_or BIST_BRANCH_SPREAD 500] * $dbu)}]
+# With the sites under held wiring taken out, the bank lanes' capture
+# registers spread further, and at 500 um the clusters of the packet buffer
+# capture kind outnumbered the room on its three parents' input nets (eight
+# loads each), so a group may span 700 um.
+set branch_spread [expr {round([env_or BIST_BRANCH_SPREAD 700] * $dbu)}]
 dict for {kind items} $leaves {
   foreach cluster [clusters $items $cts_cluster_size $branch_spread] {
     lassign [cluster_center $cluster] x y

@@ -23,8 +23,10 @@ set before {}
 set status {}
 set held_cells 0
 set held_nets 0
+set before_master {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
+  dict set before_master [$inst getName] [[$inst getMaster] getName]
   if {![string match u_mbist.* [$inst getName]]} {
     $inst setDoNotTouch 1
     if {![[$inst getMaster] isBlock]} {
@@ -58,6 +60,20 @@ foreach inst [$block getInsts] {
 # The new cells have no wires yet, so every net is estimated from placement.
 # The setup margin of the BIST paths is the plan's 0.40 ns.
 set bist_setup_margin 0.40
+# Repair places its cells itself: the spans where the held 1.0 wiring would
+# shut a new cell's pins in are blocked from here to the legalizer's end.
+source [file join [file dirname [info script]] sites.tcl]
+set shut_blockages [sites_block_shut]
+# The new registers are locked as well: repair's legalization shifted them
+# by a few sites to make room for its buffers, onto shut spans, from which
+# the nearest clear site lay up to 280 um away.
+set register_status {}
+foreach inst [$block getInsts] {
+  if {[string match u_mbist.* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    dict set register_status [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
 estimate_parasitics -placement
 repair_design -cap_margin $design_margin -slew_margin $design_margin
 repair_timing -setup -setup_margin $bist_setup_margin
@@ -77,10 +93,33 @@ foreach net [$block getNets] {
   }
 }
 
+# The legalizer keeps off the spans where the held 1.0 wiring would shut a
+# new cell's pins in (sites.tcl), and a cell that it still puts on one moves
+# to the nearest clear site. New cells that repair left as they were are
+# locked too: shifted by a few sites to make room, a register placed clear
+# of the held wiring lands on a shut span, from which the nearest clear
+# site lay up to 280 um away.
+set new_status {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match u_mbist.* $name] && [dict exists $before_master $name]
+      && [dict get $before_master $name] eq [[$inst getMaster] getName]} {
+    dict set new_status $name [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
 detailed_placement
+dict for {name value} [dict merge $new_status $register_status] {
+  [$block findInst $name] setPlacementStatus $value
+}
+sites_unblock $shut_blockages
 dict for {name value} $status {
   [$block findInst $name] setPlacementStatus $value
 }
+proc is_new_cell {inst} {
+  return [string match u_mbist.* [$inst getName]]
+}
+sites_clear_new is_new_cell
 check_placement -verbose
 
 foreach inst [$block getInsts] {

@@ -240,10 +240,20 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+# The legalizer keeps off the spans where the held 1.0 wiring would shut a
+# new cell's pins in (sites.tcl), and a cell that it still puts on one moves
+# to the nearest clear site.
+source [file join [file dirname [info script]] sites.tcl]
+set shut_blockages [sites_block_shut]
 detailed_placement
+sites_unblock $shut_blockages
 dict for {name value} $status {
   [$block findInst $name] setPlacementStatus $value
 }
+proc is_new_cell {inst} {
+  return [string match u_mbist.* [$inst getName]]
+}
+sites_clear_new is_new_cell
 check_placement -verbose
 
 write_stage 7_3_scan
