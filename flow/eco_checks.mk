@@ -91,14 +91,31 @@ eco-path:
 	@grep -h "^eco_path:" $(ECO_PATH_WORK)/path_1_0.log $(ECO_PATH_WORK)/path_eco.log
 
 # 1.0 nets whose wiring the ECO changed, with each net of the worst path
-# by layer, then once on each damaged DEF in tests/cases, each of which must
-# fail on the message that it names
+# by layer. The check fails when a 1.0 net whose connections the ECO kept
+# has changed wiring and is not on the release list, and when sign-off's
+# nets_rerouted differs from the removed, reconnected, released and new
+# nets. It then runs once on a copy of the final DEF with one held run
+# moved by a track, and once on each damaged DEF in tests/cases, each of
+# which must fail on the message that it names.
 ECO_PATH_NETS ?= _019487_ net27798 net27799 net26085
+ECO_WIRING_MOVED := tests/cases/eco_wiring_moved_run.txt
 
 eco-wiring:
 	@mkdir -p $(ECO_PATH_WORK)
-	python3 scripts/eco_wiring.py $(ECO_WIRING_BASE) $(ECO_WIRING_ECO) --nets $(ECO_PATH_WORK)/wiring_nets.tsv \
+	python3 scripts/eco_wiring.py $(ECO_WIRING_BASE) $(ECO_WIRING_ECO) --released $(ECO_RELEASED) \
+	    --signoff-report $(ECO_SIGNOFF_OUT)/report.json --nets $(ECO_PATH_WORK)/wiring_nets.tsv \
 	    $(ECO_PATH_NETS:%=--show %) | tee $(ECO_PATH_WORK)/wiring.txt; exit $${PIPESTATUS[0]}
+	@set -e; net=$$(sed -n 's/^# net: //p' $(ECO_WIRING_MOVED)); message=$$(sed -n 's/^# expect: //p' $(ECO_WIRING_MOVED)); \
+	[ -n "$$net" ] && [ -n "$$message" ] || { echo "$(ECO_WIRING_MOVED): names no net or message"; exit 1; }; \
+	python3 scripts/eco_wiring_damage.py $(ECO_WIRING_ECO) $$net 480 420 $(ECO_PATH_WORK)/moved_run.def; \
+	if python3 scripts/eco_wiring.py $(ECO_WIRING_BASE) $(ECO_PATH_WORK)/moved_run.def --released $(ECO_RELEASED) \
+	    > $(ECO_PATH_WORK)/case.log 2>&1; then \
+	    echo "$(ECO_WIRING_MOVED): passed, a failure was expected"; exit 1; \
+	fi; \
+	grep -qF "$$message" $(ECO_PATH_WORK)/case.log \
+	    || { echo "$(ECO_WIRING_MOVED): did not fail on '$$message'"; tail -5 $(ECO_PATH_WORK)/case.log; exit 1; }; \
+	echo "$(ECO_WIRING_MOVED): fails as expected: $$(grep -F "$$message" $(ECO_PATH_WORK)/case.log)"; \
+	rm -f $(ECO_PATH_WORK)/moved_run.def
 	@set -e; for case in $(sort $(wildcard tests/cases/eco_wiring_*.def)); do \
 	    message=$$(sed -n 's/^# expect: //p' $$case); \
 	    [ -n "$$message" ] || { echo "$$case: names no expected message"; exit 1; }; \
@@ -109,3 +126,14 @@ eco-wiring:
 	        || { echo "$$case: did not fail on '$$message'"; cat $(ECO_PATH_WORK)/case.log; exit 1; }; \
 	    echo "$$case: fails as expected: $$(cat $(ECO_PATH_WORK)/case.log)"; \
 	done
+
+# The ECO's own timing, as its rounds time it, against its sign-off run,
+# scene by scene and for new and 1.0 paths, with the slack through each
+# released net. It writes runs/eco_timing_gap.rst.
+.PHONY: eco-timing-gap
+ECO_GAP_OUT ?= runs/eco_timing_gap.rst
+
+eco-timing-gap:
+	@test -f $(ECO_SIGNOFF_OUT)/report.json || { echo "eco-timing-gap: no sign-off report in $(ECO_SIGNOFF_OUT)"; exit 1; }
+	CHECK_SIGNOFF_DIR=$(ECO_SIGNOFF_OUT) GAP_OUT=$(ECO_GAP_OUT) $(ECO_CHECK_FLOW) \
+	    $(call pnr_run,scripts/eco_timing_gap.tcl)

@@ -4,7 +4,14 @@
 # ---------------------------------------------------------------------------
 """Compare the NETS sections of two routed DEFs, net by net.
 
-Usage: eco_wiring.py BASE.def ECO.def [--nets OUT.tsv] [--show NET ...]
+Usage: eco_wiring.py BASE.def ECO.def [--released LIST] [--signoff-report JSON]
+                     [--nets OUT.tsv] [--show NET ...]
+
+With --released, the comparison is a check: it fails when a 1.0 net whose
+connections the ECO did not change has changed wiring and is not named in
+the release list. With --signoff-report, the sign-off run's figure
+nets_rerouted (checks.frozen.figures) is read and must equal the removed,
+reconnected, released-and-changed and new nets counted here.
 
 Wiring is compared as the spans that its segments cover on each layer and
 track, with its vias and patch rectangles, so neither the order in which the
@@ -233,6 +240,8 @@ def main():
     parser.add_argument("base")
     parser.add_argument("eco")
     parser.add_argument("--nets", help="TSV of every changed 1.0 net")
+    parser.add_argument("--released", help="release list: 1.0 nets that may change wiring")
+    parser.add_argument("--signoff-report", help="report.json of the ECO's sign-off run")
     parser.add_argument("--show", action="append", default=[], metavar="NET",
                         help="wiring of one net in both DEFs, by layer")
     arguments = parser.parse_args()
@@ -279,6 +288,10 @@ def main():
             classes[kind + "_clock"] += 1
         if kind == "pins" and (old["spans"] != new["spans"] or old["others"] != new["others"]):
             classes["pins_rewired"] += 1
+        if kind == "pins" and new["pins"] > old["pins"]:
+            classes["grown"] += 1
+            if old["spans"] <= new["spans"] and not (old["others"] - new["others"]):
+                classes["grown_kept"] += 1
         old_lengths = layer_lengths(old["spans"])
         new_lengths = layer_lengths(new["spans"]) if new else collections.Counter()
         layers[kind][0].update(old_lengths)
@@ -299,6 +312,7 @@ def main():
     print(f"1.0 nets                               {len(base):8d}")
     print(f"  removed                              {classes['removed']:8d}")
     print(f"  connections changed                  {classes['pins']:8d}  ({classes['pins_rewired']} of them rewired)")
+    print(f"    only gained connections            {classes['grown']:8d}  ({classes['grown_kept']} of them kept every 1.0 run and via)")
     print(f"  same connections, wiring changed     {rerouted:8d}  ({classes['vias_clock'] + classes['runs_clock']} clock nets)")
     print(f"    runs changed                       {classes['runs']:8d}  ({classes['runs_clock']} clock nets)")
     print(f"    vias or patches only               {classes['vias']:8d}  ({classes['vias_clock']} clock nets)")
@@ -340,12 +354,52 @@ def main():
         print(f"  {'vias':10s} {via_count(old['others']):10d} {via_count(new['others']):10d}")
         print()
 
+    verdict = 0
+    if arguments.released:
+        released = set()
+        try:
+            with open(arguments.released) as handle:
+                for line in handle:
+                    line = line.split("#", 1)[0].strip()
+                    if line:
+                        released.add(line.split()[0])
+        except OSError as error:
+            fail(f"{arguments.released}: {error.strerror}")
+        unknown = sorted(name for name in released if name not in base)
+        if unknown:
+            fail(f"released net {unknown[0]} is not a 1.0 net")
+        moved = sorted(name for name, kind, *rest in rows if kind in ("vias", "runs"))
+        unlisted = [name for name in moved if name not in released]
+        listed = [name for name in moved if name in released]
+        print(f"Release list {arguments.released}: {len(released)} nets, {len(listed)} of them changed wiring")
+        if unlisted:
+            print(f"eco_wiring: FAIL, {len(unlisted)} 1.0 nets with unchanged connections changed wiring "
+                  f"and are not released, among them {unlisted[0]}")
+            verdict = 1
+        else:
+            print("eco_wiring: PASS, every 1.0 net with unchanged connections that changed wiring is released")
+        if arguments.signoff_report:
+            import json
+            try:
+                with open(arguments.signoff_report) as handle:
+                    figure = json.load(handle)["checks"]["frozen"]["figures"]["nets_rerouted"]["value"]
+            except (OSError, ValueError, KeyError, TypeError) as error:
+                fail(f"{arguments.signoff_report}: no nets_rerouted figure ({error})")
+            total = classes["removed"] + classes["pins_rewired"] + len(listed) + classes["added"]
+            print(f"Sign-off nets_rerouted {figure}; removed {classes['removed']} + reconnected "
+                  f"{classes['pins_rewired']} + released {len(listed)} + new {classes['added']} = {total}")
+            if figure != total:
+                print(f"eco_wiring: FAIL, sign-off's nets_rerouted {figure} is not {total}")
+                verdict = 1
+
     if arguments.nets:
         with open(arguments.nets, "w") as table:
             table.write("net\tclass\tuse\tlength_1_0_um\tlength_eco_um\tvias_1_0\tvias_eco\n")
             for name, kind, use, old_length, new_length, old_vias, new_vias in sorted(rows):
                 table.write(f"{name}\t{kind}\t{use}\t{old_length / per_micron:.3f}\t{new_length / per_micron:.3f}"
                             f"\t{old_vias}\t{new_vias}\n")
+    if verdict:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
