@@ -1282,3 +1282,66 @@ reason.
    modulator stream (valid high and not yet taken), because blocking would
    withdraw it, which is the hazard of row RB3 on the modulator streams
    (Ljutomer-MCB Design Review Record, row RB8).
+
+11.10 Release 1.2: the ECO with the 1.0 wiring held
+---------------------------------------------------
+
+Release 1.2 keeps the function, the netlist change and the placement rule
+of revision 1.1 and changes how the ECO routes and times. The 1.1 layout
+rerouted 2,149 1.0 nets whose connections it did not change, 151 of them
+clock nets, and one of them, moved beside a clock net, cost the worst 1.0
+path 0.152 ns (run R23). Its timing ran on the router's nominal extraction,
+which is up to 0.385 ns more optimistic than sign-off's, and its second
+round timed the func mode alone.
+
+Routing. Only the ECO's new nets and the 1.0 nets whose connections differ
+from the 1.0 final DEF are routed. Every other 1.0 net keeps its 1.0
+wires, vias and patches through every stage. A stage that routes writes a
+DEF in which only the nets to route lack wires; a separate routing session
+makes every other routed net special wiring with its shapes as they lie,
+which no router rips up or moves, routes the rest without the full route's
+layer adjustments, and only the routed nets' statements, with any cells that
+routing adds, are spliced back into the stage's DEF. A changed 1.0 net that
+only gained connections keeps its wires, and the router adds the new
+branches. A 1.0 net may move only where it is named, with its reason, in
+``eco/released_nets.txt``, and its slack in both modes is recorded; the aim
+is none. ``make eco-wiring`` fails when a 1.0 net with unchanged connections
+has changed wiring and is not on that list, and shows that sign-off's
+``nets_rerouted`` equals the removed, reconnected, released and new nets.
+
+Sites. With the 1.0 wiring held, a new cell is routable only where each of
+its signal pins has a Metal2 track over a part of its Metal1 that holds a
+Via1 cut, with no held wire or via on Metal1 or Metal2 within the layer's
+spacing, and where no held Metal1 wire crosses the cell. The placement
+searches such sites, repair and the legalizer run with the shut spans of the
+free rows blocked, and a cell still put on one moves to the nearest clear
+site.
+
+Timing. Each timing and repair round times both modes at the slow and the
+fast corner, on the router's extraction with the nominal rules scaled by
+1.12 at the slow corner and 0.88 at the fast one (the factors of sign-off's
+parasitics), or on sign-off's own parasitics of a draft of the final
+database. Each corner's parasitics are given by name to the scenes of both
+modes. The repair margin of new paths follows from the gap that
+``make eco-timing-gap`` measures between the ECO's timing and sign-off,
+scene by scene and for new and 1.0 paths (run R26, section 4): on the scaled
+extraction the gap reached 0.352 ns for new paths, so a round on it repairs
+to 0.50 ns; on sign-off's own parasitics the timer's gap stays under
+0.005 ns, and the round repairs to 0.15 ns for what the route of the
+repaired nets changes. The 0.40 ns margin of section 11.8 applies to the
+repair stage, which times placement estimates only.
+
+A 1.0 path that only held nets carry keeps its 1.0 slack. A 1.0 path through
+a net that the ECO loads (a bank's ``A_DOUT``, a capture register's output)
+is judged as a new path: the load that the ECO puts on it is the read
+buffer's input and the branch to it, so the read buffers keep their
+inserted size through repair, and repair buffers their outputs instead.
+
+Reset. The new registers on the unit's core reset take it from the 1.0
+reset tree beside them, not from one buffer at the unit's input: in
+clusters of up to eight within 100 um, each on a ``sg13g2_buf_2`` leaf hung
+on the nearest net of the 1.0 tree of the same signal (the nets that 1.0
+buffers alone join to the driver of the unit's reset input) that has room
+for one more load. From one buffer, repair strung up to 30 buffers across
+the die, and with the 1.0 wiring held the recovery check of the farthest
+registers failed by 1.2 ns (run R26).

@@ -627,6 +627,123 @@ dict for {kind items} $leaves {
 puts "bist_place: [dict size $by_kind] register kinds, $clock_count clock buffers"
 
 # ---------------------------------------------------------------------------
+# Reset leaves
+# ---------------------------------------------------------------------------
+
+# The unit's core reset reached every new register through one buffer on
+# a 1.0 reset net, and repair strung up to 30 buffers from it across the
+# die: with the 1.0 wiring held, the recovery check of the farthest
+# registers failed by 1.2 ns (run R26). The new registers on that net take
+# the core reset from the 1.0 reset tree beside them instead: in clusters of
+# up to eight within 100 um, each on a sg13g2_buf_2 leaf fed from the
+# nearest 1.0 net of the same tree (the nets that buffers alone join to the
+# driver of the unit's reset input) with room for one more load. Every
+# such net carries the same signal, so the function is the same.
+set reset_buffer [$block findInst u_mbist.reset_buffer]
+if {$reset_buffer eq "NULL"} {
+  error "bist_place: no u_mbist.reset_buffer"
+}
+set reset_net [[$reset_buffer findITerm X] getNet]
+set tree_input [[$reset_buffer findITerm A] getNet]
+proc is_buffer {inst} {
+  return [regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]
+}
+# The root: back through buffers from the reset buffer's input
+set root $tree_input
+while {1} {
+  set driver [$root getFirstOutput]
+  if {$driver eq "NULL" || ![is_buffer [$driver getInst]] || [string match u_mbist.* [[$driver getInst] getName]]} {
+    break
+  }
+  set root [[[$driver getInst] findITerm A] getNet]
+}
+# The tree: forward through 1.0 buffers from the root
+set tree {}
+set queue [list $root]
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {[dict exists $tree [$net getName]]} {
+    continue
+  }
+  dict set tree [$net getName] $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [is_buffer $inst] && ![string match u_mbist.* [$inst getName]]} {
+      set out [[$inst findITerm X] getNet]
+      if {$out ne "NULL"} {
+        lappend queue $out
+      }
+    }
+  }
+}
+# Taps: the loads of the tree's nets with room, register reset pins and
+# buffer inputs alike, as the places where a leaf can join the net
+set taps {}
+dict for {name net} $tree {
+  if {[net_room $net] <= 0} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match u_mbist.* [[$iterm getInst] getName]]} {
+      lappend taps [list $net {*}[box_center [[$iterm getInst] getBBox]]]
+    }
+  }
+}
+puts "bist_place: reset tree from [$root getName]: [dict size $tree] nets, [llength $taps] loads on nets with room"
+set reset_items {}
+foreach iterm [$reset_net getITerms] {
+  if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+    lappend reset_items [list $iterm {*}[box_center [[$iterm getInst] getBBox]]]
+  }
+}
+set reset_master [[ord::get_db] findMaster sg13g2_buf_2]
+set reset_count 0
+set reset_far 0
+foreach cluster [clusters $reset_items $cts_cluster_size [expr {round(100.0 * $dbu)}]] {
+  lassign [cluster_center $cluster] x y
+  set best ""
+  foreach tap $taps {
+    lassign $tap net tap_x tap_y
+    if {[net_room $net] <= 0} {
+      continue
+    }
+    set d [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$best eq "" || $d < [lindex $best 1]} {
+      set best [list $net $d]
+    }
+  }
+  if {$best eq ""} {
+    error "bist_place: no 1.0 reset net with room for a reset leaf"
+  }
+  lassign $best net distance
+  set leaf [odb::dbInst_create $block $reset_master [format "u_mbist.reset_leaf_%d" $reset_count]]
+  set output [odb::dbNet_create $block [format "u_mbist.reset_leaf_net_%d" $reset_count]]
+  incr reset_count
+  net_room $net
+  dict incr net_loads [$net getName]
+  [$leaf findITerm A] connect $net
+  [$leaf findITerm X] connect $output
+  foreach item $cluster {
+    set iterm [lindex $item 0]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  lappend new_cells $leaf
+  legalize $leaf $x $y
+  set reset_far [expr {max($reset_far, $distance)}]
+}
+if {[llength [$reset_net getITerms]] <= 1} {
+  odb::dbInst_destroy $reset_buffer
+  odb::dbNet_destroy $reset_net
+  set new_cells [lsearch -all -inline -not -exact $new_cells $reset_buffer]
+  set logic [lsearch -all -inline -not -exact $logic $reset_buffer]
+  puts "bist_place: u_mbist.reset_buffer drives nothing now and is removed"
+}
+puts [format "bist_place: %d reset leaves for %d registers, farthest from its 1.0 net %.0f um" \
+  $reset_count [llength $reset_items] [expr {$reset_far / double($dbu)}]]
+
+# ---------------------------------------------------------------------------
 # Logic
 # ---------------------------------------------------------------------------
 

@@ -46,9 +46,14 @@ puts "bist_repair: $held_cells cells and $held_nets nets of 1.0 kept from repair
 
 # The new ports keep the buffers that insertion gave them. Repair had
 # removed every one, which left mbist_start driving logic straight from its
-# port, against the rule that each port has a buffer.
+# port, against the rule that each port has a buffer. The read buffers keep
+# their size too: each is a load on a 1.0 net (a bank's A_DOUT pin or a
+# capture register's output), and repair had sized them up to sg13g2_buf_16,
+# whose input, with the wire to it, slowed the 1.0 packet buffer read to its
+# capture register to -0.50 ns in the first held-routing build (run R26).
+# Repair buffers their outputs instead.
 foreach inst [$block getInsts] {
-  if {[string match u_mbist.port_buffer_* [$inst getName]]} {
+  if {[string match u_mbist.port_buffer_* [$inst getName]] || [string match u_mbist.read_buffer_* [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }

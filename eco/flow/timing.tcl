@@ -111,7 +111,7 @@ foreach inst [$block getInsts] {
     dict set status [$inst getName] [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   }
-  if {[string match u_mbist.port_buffer_* [$inst getName]]} {
+  if {[string match u_mbist.port_buffer_* [$inst getName]] || [string match u_mbist.read_buffer_* [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
@@ -209,7 +209,7 @@ dict for {name value} $status {
   $inst setDoNotTouch 0
 }
 foreach inst [$block getInsts] {
-  if {[string match u_mbist.port_buffer_* [$inst getName]]} {
+  if {[string match u_mbist.port_buffer_* [$inst getName]] || [string match u_mbist.read_buffer_* [$inst getName]]} {
     $inst setDoNotTouch 0
   }
 }
