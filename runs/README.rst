@@ -37,6 +37,7 @@ R22   bench, DR7 in segments       n/a       n/a       n/a       n/a      n/a   
 R23   ECO path, wiring; S29, S30   +0.053    0.000     +0.021    n/a      n/a      n/a    n/a          r23_eco_worst_path.rst
 R24   bench, restart rules         n/a       n/a       n/a       n/a      n/a      n/a    n/a          r24_restart_rules.rst
 R25   release 1.1.1; S31, S32      +0.053    0.000     +0.021    n/a      0        91,944 2,242,832    r25_release_1_1_1.rst
+R26   ECO held wiring; S33, S34    -6.387    -53.930   +0.003    n/a      0        n/a    n/a          r26_eco_held_wiring.rst
 ===== ============================ ========= ========= ========= ======== ======== ====== ============ ======================
 
 The final timing record of the signed-off database, with the slack of each
