@@ -108,6 +108,9 @@ T10    T9 with the reset of the new registers taken from the 1.0  Passes -0.42, 
                                                                   electrical fails (section 5)
 T11    T10 with repair kept from moving cells and taking          First pass -0.96 ns after repair; its route left one
        buffers out                                                short after three calls. Not kept
+T12    T10 with each lane's registers and its fail register's     Lanes compact, controller paths bind: route stage -4.78 ns,
+       input cone (1,081 cells in 10 lanes) placed by each        second pass's routed input -6.05 ns. Stopped, not kept
+       other, the read buffers, 1.0 cells and macros only
 =====  =========================================================  ==========================================================
 
 4 Measurements
@@ -235,6 +238,19 @@ stopped the stage. T11's change is not kept: the committed flow is that of
 T10, and a rebuild of it from the committed files was started to check
 that it repeats T10's final DEF.
 
+T12 grouped the lanes in the placement's start points: a lane's registers
+and the gates of its fail register's input cone (1,081 cells in 10 lanes)
+reach only for each other, the read buffers, the 1.0 cells and the macros.
+The compare gates of reorder lane 0 then stood within 50 um of its fail
+register (y = 1.345 to 1.353 mm) instead of spread from 1.61 to 0.41 mm.
+The controller's paths took their place: the route stage timed -4.78 ns
+from ``busy_q`` to ``element_q[1]``, through weak gates driving 0.25 to
+0.34 pF, and the second pass's routed input -6.05 ns, so T12 was stopped
+and not kept. A trial placement that also kept the controller's cells to
+each other could not hang the packet buffer capture registers' clock
+branches (their parents' input nets had no room left even with groups of
+5.6 mm), and was not run further.
+
 The binding paths of these tries, with their causes:
 
 * **The lanes' compare paths.** The placement's start points pull each
@@ -259,10 +275,14 @@ The binding paths of these tries, with their causes:
 6 What is open
 ==============
 
-* The ECO's timing does not close with the 1.0 wiring held. The next steps
-  are a lane-aware placement of the compare cones beside their macros, a
-  repair that sees the held detours (or rounds on sign-off's parasitics
-  only), and electrical repair of the long controller nets.
+* The ECO's timing does not close with the 1.0 wiring held. Every try
+  from T7 on left each pass's routed result 1 to 6 ns below what its repair
+  had reached, because the nets that repair changes are routed around the
+  held wiring, longer than its estimate. The next steps are a placement
+  that keeps both the lanes (T12) and the controller compact with room for
+  their clock branches, a repair that sees the held detours (or rounds on
+  sign-off's parasitics only, one draft each), and electrical repair of the
+  long controller nets.
 * Release 1.2 was not built from a clean clone, and none of its release
   items (offset table, clock figures, IR drop on both activities, hand-off
   views and their check, recorded figures, release notes) was redone.
