@@ -12,12 +12,14 @@ nets whose connections change are routed, every other 1.0 net keeps its
 the slow and the fast corner on parasitics that match sign-off's.
 
 R26 built the method and ran it to sign-off's timing checks. The routing
-part works: on every try from T4 on, every 1.0 net whose connections the
-ECO keeps left every stage with its 1.0 wires, vias and patches, except the
-three nets of the committed release list, and ``make eco-wiring`` on the
-database of T10 passed with sign-off's ``nets_rerouted`` accounted for net
-by net (section 5). The timing part does not close yet: T8 and T10 gave
-``SIGNOFF FAIL`` on sign-off's slack check (runs S33 and S34), and the
+part works: the comparison of ``scripts/eco_wiring.py`` found every 1.0 net
+whose connections the ECO keeps with its 1.0 wires, vias and patches,
+except the three nets of the committed release list, on the route stage of
+T4 and on the final database of T10, where ``make eco-wiring`` passed with
+sign-off's ``nets_rerouted`` accounted for net by net (section 5). The
+other tries' databases were not compared. The timing part does not close
+yet: T8 and T10 gave ``SIGNOFF FAIL`` on sign-off's slack check (runs S33
+and S34), and the
 timing passes do not converge (sections 4 and 5). Release 1.2 is therefore
 not made, the release run was not started, and release 1.1.1 stays the
 signed-off release.
@@ -129,9 +131,9 @@ reason.
 
 **Scaled extraction against sign-off's parasitics.** On the same 1.0
 database the router's extraction with the scaled rules gave the func mode's
-worst setup slack of sign-off's parasitics to 0.01 ns (+0.200 and
-+0.200 ns) and its hold up to 0.03 ns more optimistically (+0.080 against
-+0.050 ns at the fast corner). On the ECO database of T8,
+worst setup slack of sign-off's parasitics to the 0.01 ns of the report
+(+0.20 ns with either) and its hold 0.03 ns more optimistically (+0.08
+against +0.05 ns at the fast corner). On the ECO database of T8,
 ``make eco-timing-gap`` (``scripts/eco_timing_gap.tcl``) gave the table
 below, in ns. The router's timer on sign-off's parasitics is within
 0.004 ns of sign-off's own figure in every scene where the class is the
@@ -154,7 +156,7 @@ The scaled extraction is up to 0.352 ns optimistic on the long new nets
 hold. A first round on it therefore needs a setup margin of at least
 0.36 ns for new paths, and hold a margin of 0.07 ns; on sign-off's own
 parasitics the gap of the timer itself is under 0.005 ns. The passes of T8
-and T9 use 0.50 ns and the round 0.15 ns (BIST_ROUTED_SETUP_MARGIN), and
+to T12 use 0.50 ns and the round 0.15 ns (BIST_ROUTED_SETUP_MARGIN), and
 both keep the flow's 0.05 ns of hold.
 
 **Released nets.** On sign-off's parasitics of T8, ``_000282_`` has
@@ -164,12 +166,12 @@ no path.
 
 **What the held routing costs the new nets.** Each held route was clean,
 but a net routed around the held wiring is longer than the estimate with
-which repair sized it, and each pass's routed result fell 1.6 to 3.3 ns
-below what its repair had reached. The passes did not converge: the third
-pass left the same worst slack as the first.
+which repair sized it, and each pass's routed result fell 1.1 to 6.4 ns
+below what its repair had reached (T8 and T10). The passes did not
+converge: in T8 the third pass left the same worst slack as the first.
 
-5 Tries T10 and T11, and the binding paths
-=============================================
+5 Tries T10 to T12, and the binding paths
+=========================================
 
 T10 added the reset leaves (``eco/flow/place.tcl``, reset leaves): the
 227 new registers on the unit's core reset net take it from 95
@@ -235,8 +237,13 @@ first pass reached -0.96 ns after repair (T10: -0.42 ns), and its held
 route left one short on Metal2 between two new nets
 (``u_mbist.reorder_bist_en[6]`` and a repair net) after three calls, which
 stopped the stage. T11's change is not kept: the committed flow is that of
-T10, and a rebuild of it from the committed files was started to check
-that it repeats T10's final DEF.
+T10. Rebuilt from the committed files, from the insertion stage to the
+finish with every stage run again, it gave T10's final DEF byte for byte
+(SHA-256 1db79083...). The picture shows that database, with the ECO's
+cells in red over the 1.0 layout (``scripts/eco_picture.py``).
+
+.. image:: ../doc/images/mcb_eco_r26_t10.png
+   :width: 400
 
 T12 grouped the lanes in the placement's start points: a lane's registers
 and the gates of its fail register's input cone (1,081 cells in 10 lanes)
