@@ -22,6 +22,8 @@
     "rtl/mcb_demapper.sv",
     "rtl/mcb_config.sv",
     "rtl/mcb_counters.sv",
+    "rtl/mcb_mbist_lane.sv",
+    "rtl/mcb_mbist.sv",
     "rtl/mcb.sv"
   ],
   "inc": [],
@@ -57,7 +59,8 @@
       "+test=config",
       "+test=resets",
       "+test=resets +seed=2",
-      "+test=models"
+      "+test=models",
+      "+test=mbist"
     ]
   },
   "spec": "doc/interface.rst",

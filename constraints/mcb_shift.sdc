@@ -81,6 +81,13 @@ set_input_delay  {*}$outside -min 0.0 $mod_inputs
 set_output_delay {*}$outside -max 3.8 $mod_outputs
 set_output_delay {*}$outside -min 0.0 $mod_outputs
 
+set mbist_inputs  [get_ports mbist_start]
+set mbist_outputs [get_ports {mbist_done mbist_fail*}]
+set_input_delay  {*}$outside -max 3.1 $mbist_inputs
+set_input_delay  {*}$outside -min 0.0 $mbist_inputs
+set_output_delay {*}$outside -max 3.1 $mbist_outputs
+set_output_delay {*}$outside -min 0.0 $mbist_outputs
+
 foreach carrier {0 1 2 3} {
     set dem_inputs [get_ports "dem${carrier}_data* dem${carrier}_start dem${carrier}_valid"]
     set outside    [at_mean_arrival clk_rx$carrier]

@@ -228,7 +228,7 @@ for {set carrier 0} {$carrier < 4} {incr carrier} {
 
 # Core clock, core reset and test ports, south, under the core logic
 set_io_pin_constraint -region bottom:[expr {$keepout_llx}]-[expr {$pktbuf_x}] \
-  -pin_names [port_names {clk_core rst_core_n scan_* test_mode}]
+  -pin_names [port_names {clk_core rst_core_n scan_* test_mode mbist_*}]
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -corner_avoidance $pin_margin -min_distance 4

@@ -68,7 +68,11 @@ module mcb #(
   input  logic        scan_en,
   input  logic        test_mode,
   input  logic [15:0] scan_in,
-  output logic [15:0] scan_out
+  output logic [15:0] scan_out,
+
+  input  logic        mbist_start,
+  output logic        mbist_done,
+  output logic [9:0]  mbist_fail
 );
 
   // ---------------------------------------------------------------------------
@@ -147,6 +151,24 @@ module mcb #(
 
   logic [15:0]  unused_scan_in;
 
+  logic         core_s_axis_tready;
+  logic         core_m_axis_tvalid;
+  logic [3:0]   port_mod_valid;
+
+  logic [1:0]   bank_bist_en;
+  logic [1:0]   bank_bist_men;
+  logic [1:0]   bank_bist_write;
+  logic [1:0]   bank_bist_read;
+  logic [17:0]  bank_bist_addr;
+  logic [127:0] bank_bist_data;
+  logic [127:0] bank_read_data;
+  logic [7:0]   reorder_bist_en;
+  logic [7:0]   reorder_bist_write;
+  logic [7:0]   reorder_bist_read;
+  logic [71:0]  reorder_bist_addr;
+  logic [255:0] reorder_bist_data;
+  logic [255:0] capture_data;
+
   // ---------------------------------------------------------------------------
   // Reset synchronizers
   // ---------------------------------------------------------------------------
@@ -200,7 +222,7 @@ module mcb #(
     .s_axis_tkeep    (s_axis_tkeep),
     .s_axis_tlast    (s_axis_tlast),
     .s_axis_tvalid   (s_axis_tvalid),
-    .s_axis_tready   (s_axis_tready),
+    .s_axis_tready   (core_s_axis_tready),
     .mod_data        (mod_data),
     .mod_start       (mod_start),
     .mod_valid       (mod_valid),
@@ -218,21 +240,28 @@ module mcb #(
     .config_packet   (config_packet),
     .ingress_drop    (ingress_drop),
     .ingress_cut     (ingress_cut),
-    .seg_sent        (seg_sent)
+    .seg_sent        (seg_sent),
+    .bank_bist_en    (bank_bist_en),
+    .bank_bist_men   (bank_bist_men),
+    .bank_bist_write (bank_bist_write),
+    .bank_bist_read  (bank_bist_read),
+    .bank_bist_addr  (bank_bist_addr),
+    .bank_bist_data  (bank_bist_data),
+    .bank_read_data  (bank_read_data)
   );
 
   assign mod0_data  = mod_data[15:0];
   assign mod0_start = mod_start[0];
-  assign mod0_valid = mod_valid[0];
+  assign mod0_valid = port_mod_valid[0];
   assign mod1_data  = mod_data[31:16];
   assign mod1_start = mod_start[1];
-  assign mod1_valid = mod_valid[1];
+  assign mod1_valid = port_mod_valid[1];
   assign mod2_data  = mod_data[47:32];
   assign mod2_start = mod_start[2];
-  assign mod2_valid = mod_valid[2];
+  assign mod2_valid = port_mod_valid[2];
   assign mod3_data  = mod_data[63:48];
   assign mod3_start = mod_start[3];
-  assign mod3_valid = mod_valid[3];
+  assign mod3_valid = port_mod_valid[3];
   assign mod_ready   = {mod3_ready, mod2_ready, mod1_ready, mod0_ready};
 
   // ---------------------------------------------------------------------------
@@ -276,25 +305,35 @@ module mcb #(
   );
 
   mcb_sram_2p_512x32 u_reorder0_lo (
-    .wr_clk  (clk_rx0),
-    .wr_en   (ram_wr_en[0]),
-    .wr_addr (ram_wr_addr[8:0]),
-    .wr_data (ram_wr_data[31:0]),
-    .rd_clk  (clk_core),
-    .rd_en   (ram_rd_en[0]),
-    .rd_addr (ram_rd_addr[8:0]),
-    .rd_data (ram_rd_data[31:0])
+    .wr_clk     (clk_rx0),
+    .wr_en      (ram_wr_en[0]),
+    .wr_addr    (ram_wr_addr[8:0]),
+    .wr_data    (ram_wr_data[31:0]),
+    .rd_clk     (clk_core),
+    .rd_en      (ram_rd_en[0]),
+    .rd_addr    (ram_rd_addr[8:0]),
+    .rd_data    (ram_rd_data[31:0]),
+    .bist_en    (reorder_bist_en[0]),
+    .bist_write (reorder_bist_write[0]),
+    .bist_read  (reorder_bist_read[0]),
+    .bist_addr  (reorder_bist_addr[8:0]),
+    .bist_data  (reorder_bist_data[31:0])
   );
 
   mcb_sram_2p_512x32 u_reorder0_hi (
-    .wr_clk  (clk_rx0),
-    .wr_en   (ram_wr_en[0]),
-    .wr_addr (ram_wr_addr[8:0]),
-    .wr_data (ram_wr_data[63:32]),
-    .rd_clk  (clk_core),
-    .rd_en   (ram_rd_en[0]),
-    .rd_addr (ram_rd_addr[8:0]),
-    .rd_data (ram_rd_data[63:32])
+    .wr_clk     (clk_rx0),
+    .wr_en      (ram_wr_en[0]),
+    .wr_addr    (ram_wr_addr[8:0]),
+    .wr_data    (ram_wr_data[63:32]),
+    .rd_clk     (clk_core),
+    .rd_en      (ram_rd_en[0]),
+    .rd_addr    (ram_rd_addr[8:0]),
+    .rd_data    (ram_rd_data[63:32]),
+    .bist_en    (reorder_bist_en[1]),
+    .bist_write (reorder_bist_write[1]),
+    .bist_read  (reorder_bist_read[1]),
+    .bist_addr  (reorder_bist_addr[17:9]),
+    .bist_data  (reorder_bist_data[63:32])
   );
 
   // ---------------------------------------------------------------------------
@@ -338,25 +377,35 @@ module mcb #(
   );
 
   mcb_sram_2p_512x32 u_reorder1_lo (
-    .wr_clk  (clk_rx1),
-    .wr_en   (ram_wr_en[1]),
-    .wr_addr (ram_wr_addr[17:9]),
-    .wr_data (ram_wr_data[95:64]),
-    .rd_clk  (clk_core),
-    .rd_en   (ram_rd_en[1]),
-    .rd_addr (ram_rd_addr[17:9]),
-    .rd_data (ram_rd_data[95:64])
+    .wr_clk     (clk_rx1),
+    .wr_en      (ram_wr_en[1]),
+    .wr_addr    (ram_wr_addr[17:9]),
+    .wr_data    (ram_wr_data[95:64]),
+    .rd_clk     (clk_core),
+    .rd_en      (ram_rd_en[1]),
+    .rd_addr    (ram_rd_addr[17:9]),
+    .rd_data    (ram_rd_data[95:64]),
+    .bist_en    (reorder_bist_en[2]),
+    .bist_write (reorder_bist_write[2]),
+    .bist_read  (reorder_bist_read[2]),
+    .bist_addr  (reorder_bist_addr[26:18]),
+    .bist_data  (reorder_bist_data[95:64])
   );
 
   mcb_sram_2p_512x32 u_reorder1_hi (
-    .wr_clk  (clk_rx1),
-    .wr_en   (ram_wr_en[1]),
-    .wr_addr (ram_wr_addr[17:9]),
-    .wr_data (ram_wr_data[127:96]),
-    .rd_clk  (clk_core),
-    .rd_en   (ram_rd_en[1]),
-    .rd_addr (ram_rd_addr[17:9]),
-    .rd_data (ram_rd_data[127:96])
+    .wr_clk     (clk_rx1),
+    .wr_en      (ram_wr_en[1]),
+    .wr_addr    (ram_wr_addr[17:9]),
+    .wr_data    (ram_wr_data[127:96]),
+    .rd_clk     (clk_core),
+    .rd_en      (ram_rd_en[1]),
+    .rd_addr    (ram_rd_addr[17:9]),
+    .rd_data    (ram_rd_data[127:96]),
+    .bist_en    (reorder_bist_en[3]),
+    .bist_write (reorder_bist_write[3]),
+    .bist_read  (reorder_bist_read[3]),
+    .bist_addr  (reorder_bist_addr[35:27]),
+    .bist_data  (reorder_bist_data[127:96])
   );
 
   // ---------------------------------------------------------------------------
@@ -400,25 +449,35 @@ module mcb #(
   );
 
   mcb_sram_2p_512x32 u_reorder2_lo (
-    .wr_clk  (clk_rx2),
-    .wr_en   (ram_wr_en[2]),
-    .wr_addr (ram_wr_addr[26:18]),
-    .wr_data (ram_wr_data[159:128]),
-    .rd_clk  (clk_core),
-    .rd_en   (ram_rd_en[2]),
-    .rd_addr (ram_rd_addr[26:18]),
-    .rd_data (ram_rd_data[159:128])
+    .wr_clk     (clk_rx2),
+    .wr_en      (ram_wr_en[2]),
+    .wr_addr    (ram_wr_addr[26:18]),
+    .wr_data    (ram_wr_data[159:128]),
+    .rd_clk     (clk_core),
+    .rd_en      (ram_rd_en[2]),
+    .rd_addr    (ram_rd_addr[26:18]),
+    .rd_data    (ram_rd_data[159:128]),
+    .bist_en    (reorder_bist_en[4]),
+    .bist_write (reorder_bist_write[4]),
+    .bist_read  (reorder_bist_read[4]),
+    .bist_addr  (reorder_bist_addr[44:36]),
+    .bist_data  (reorder_bist_data[159:128])
   );
 
   mcb_sram_2p_512x32 u_reorder2_hi (
-    .wr_clk  (clk_rx2),
-    .wr_en   (ram_wr_en[2]),
-    .wr_addr (ram_wr_addr[26:18]),
-    .wr_data (ram_wr_data[191:160]),
-    .rd_clk  (clk_core),
-    .rd_en   (ram_rd_en[2]),
-    .rd_addr (ram_rd_addr[26:18]),
-    .rd_data (ram_rd_data[191:160])
+    .wr_clk     (clk_rx2),
+    .wr_en      (ram_wr_en[2]),
+    .wr_addr    (ram_wr_addr[26:18]),
+    .wr_data    (ram_wr_data[191:160]),
+    .rd_clk     (clk_core),
+    .rd_en      (ram_rd_en[2]),
+    .rd_addr    (ram_rd_addr[26:18]),
+    .rd_data    (ram_rd_data[191:160]),
+    .bist_en    (reorder_bist_en[5]),
+    .bist_write (reorder_bist_write[5]),
+    .bist_read  (reorder_bist_read[5]),
+    .bist_addr  (reorder_bist_addr[53:45]),
+    .bist_data  (reorder_bist_data[191:160])
   );
 
   // ---------------------------------------------------------------------------
@@ -462,25 +521,35 @@ module mcb #(
   );
 
   mcb_sram_2p_512x32 u_reorder3_lo (
-    .wr_clk  (clk_rx3),
-    .wr_en   (ram_wr_en[3]),
-    .wr_addr (ram_wr_addr[35:27]),
-    .wr_data (ram_wr_data[223:192]),
-    .rd_clk  (clk_core),
-    .rd_en   (ram_rd_en[3]),
-    .rd_addr (ram_rd_addr[35:27]),
-    .rd_data (ram_rd_data[223:192])
+    .wr_clk     (clk_rx3),
+    .wr_en      (ram_wr_en[3]),
+    .wr_addr    (ram_wr_addr[35:27]),
+    .wr_data    (ram_wr_data[223:192]),
+    .rd_clk     (clk_core),
+    .rd_en      (ram_rd_en[3]),
+    .rd_addr    (ram_rd_addr[35:27]),
+    .rd_data    (ram_rd_data[223:192]),
+    .bist_en    (reorder_bist_en[6]),
+    .bist_write (reorder_bist_write[6]),
+    .bist_read  (reorder_bist_read[6]),
+    .bist_addr  (reorder_bist_addr[62:54]),
+    .bist_data  (reorder_bist_data[223:192])
   );
 
   mcb_sram_2p_512x32 u_reorder3_hi (
-    .wr_clk  (clk_rx3),
-    .wr_en   (ram_wr_en[3]),
-    .wr_addr (ram_wr_addr[35:27]),
-    .wr_data (ram_wr_data[255:224]),
-    .rd_clk  (clk_core),
-    .rd_en   (ram_rd_en[3]),
-    .rd_addr (ram_rd_addr[35:27]),
-    .rd_data (ram_rd_data[255:224])
+    .wr_clk     (clk_rx3),
+    .wr_en      (ram_wr_en[3]),
+    .wr_addr    (ram_wr_addr[35:27]),
+    .wr_data    (ram_wr_data[255:224]),
+    .rd_clk     (clk_core),
+    .rd_en      (ram_rd_en[3]),
+    .rd_addr    (ram_rd_addr[35:27]),
+    .rd_data    (ram_rd_data[255:224]),
+    .bist_en    (reorder_bist_en[7]),
+    .bist_write (reorder_bist_write[7]),
+    .bist_read  (reorder_bist_read[7]),
+    .bist_addr  (reorder_bist_addr[71:63]),
+    .bist_data  (reorder_bist_data[255:224])
   );
 
   // ---------------------------------------------------------------------------
@@ -516,7 +585,7 @@ module mcb #(
     .m_axis_tkeep    (m_axis_tkeep),
     .m_axis_tlast    (m_axis_tlast),
     .m_axis_tuser    (m_axis_tuser),
-    .m_axis_tvalid   (m_axis_tvalid),
+    .m_axis_tvalid   (core_m_axis_tvalid),
     .m_axis_tready   (m_axis_tready),
     .seg_received    (seg_received),
     .seg_late        (seg_late),
@@ -526,7 +595,8 @@ module mcb #(
     .packet_out      (packet_out),
     .nosop_discard   (nosop_discard),
     .wait_valid      (wait_valid),
-    .wait_cycles     (wait_cycles)
+    .wait_cycles     (wait_cycles),
+    .capture_data    (capture_data)
   );
 
   // ---------------------------------------------------------------------------
@@ -580,6 +650,41 @@ module mcb #(
     .counter_read   (counter_read),
     .counter_addr   (counter_addr),
     .counter_data   (counter_data)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Memory BIST
+  // ---------------------------------------------------------------------------
+
+  mcb_mbist u_mbist (
+    .clk                (clk_core),
+    .rst_n              (rst_core_sync_n),
+    .test_mode          (test_mode),
+    .mbist_start        (mbist_start),
+    .mbist_done         (mbist_done),
+    .mbist_fail         (mbist_fail),
+    .s_axis_tvalid      (s_axis_tvalid),
+    .core_s_axis_tready (core_s_axis_tready),
+    .s_axis_tready      (s_axis_tready),
+    .core_m_axis_tvalid (core_m_axis_tvalid),
+    .m_axis_tvalid      (m_axis_tvalid),
+    .m_axis_tready      (m_axis_tready),
+    .core_mod_valid     (mod_valid),
+    .mod_valid          (port_mod_valid),
+    .mod_ready          (mod_ready),
+    .bank_bist_en       (bank_bist_en),
+    .bank_bist_men      (bank_bist_men),
+    .bank_bist_write    (bank_bist_write),
+    .bank_bist_read     (bank_bist_read),
+    .bank_bist_addr     (bank_bist_addr),
+    .bank_bist_data     (bank_bist_data),
+    .bank_read_data     (bank_read_data),
+    .reorder_bist_en    (reorder_bist_en),
+    .reorder_bist_write (reorder_bist_write),
+    .reorder_bist_read  (reorder_bist_read),
+    .reorder_bist_addr  (reorder_bist_addr),
+    .reorder_bist_data  (reorder_bist_data),
+    .reorder_read_data  (capture_data)
   );
 
   // ---------------------------------------------------------------------------

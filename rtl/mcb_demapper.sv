@@ -48,7 +48,9 @@ module mcb_demapper #(
   output logic         packet_out,
   output logic         nosop_discard,
   output logic         wait_valid,
-  output logic [15:0]  wait_cycles
+  output logic [15:0]  wait_cycles,
+
+  output logic [255:0] capture_data
 );
 
   // ---------------------------------------------------------------------------
@@ -278,7 +280,8 @@ module mcb_demapper #(
     .reader_idle   (reader_idle),
     .packet_open   (packet_open),
     .truncated     (truncated),
-    .nosop_discard (nosop_discard)
+    .nosop_discard (nosop_discard),
+    .capture_data  (capture_data)
   );
 
   mcb_egress u_egress (

@@ -35,7 +35,15 @@ module mcb_mapper #(
   output logic        config_packet,
   output logic        ingress_drop,
   output logic        ingress_cut,
-  output logic [3:0]  seg_sent
+  output logic [3:0]  seg_sent,
+
+  input  logic [1:0]   bank_bist_en,
+  input  logic [1:0]   bank_bist_men,
+  input  logic [1:0]   bank_bist_write,
+  input  logic [1:0]   bank_bist_read,
+  input  logic [17:0]  bank_bist_addr,
+  input  logic [127:0] bank_bist_data,
+  output logic [127:0] bank_read_data
 );
 
   // ---------------------------------------------------------------------------
@@ -163,7 +171,14 @@ module mcb_mapper #(
     .rd_valid      (rd_valid),
     .rd_data       (rd_data),
     .release_valid (release_valid),
-    .release_slot  (release_slot)
+    .release_slot  (release_slot),
+    .bist_en       (bank_bist_en),
+    .bist_men      (bank_bist_men),
+    .bist_write    (bank_bist_write),
+    .bist_read     (bank_bist_read),
+    .bist_addr     (bank_bist_addr),
+    .bist_data     (bank_bist_data),
+    .bank_data     (bank_read_data)
   );
 
   // ---------------------------------------------------------------------------

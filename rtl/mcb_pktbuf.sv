@@ -23,7 +23,15 @@ module mcb_pktbuf (
   output logic [63:0] rd_data,
 
   input  logic [4:0]  release_valid,
-  input  logic [34:0] release_slot
+  input  logic [34:0] release_slot,
+
+  input  logic [1:0]   bist_en,
+  input  logic [1:0]   bist_men,
+  input  logic [1:0]   bist_write,
+  input  logic [1:0]   bist_read,
+  input  logic [17:0]  bist_addr,
+  input  logic [127:0] bist_data,
+  output logic [127:0] bank_data
 );
 
   // ---------------------------------------------------------------------------
@@ -252,22 +260,36 @@ module mcb_pktbuf (
   logic [63:0] bank_rdata [2];
 
   mcb_sram_1p_512x64 u_bank0 (
-    .clk   (clk),
-    .en    (pin_en_q[0]),
-    .we    (pin_we_q[0]),
-    .addr  (pin_addr_q[0]),
-    .wdata (pin_wdata_q[0]),
-    .rdata (bank_rdata[0])
+    .clk        (clk),
+    .en         (pin_en_q[0]),
+    .we         (pin_we_q[0]),
+    .addr       (pin_addr_q[0]),
+    .wdata      (pin_wdata_q[0]),
+    .rdata      (bank_rdata[0]),
+    .bist_en    (bist_en[0]),
+    .bist_men   (bist_men[0]),
+    .bist_write (bist_write[0]),
+    .bist_read  (bist_read[0]),
+    .bist_addr  (bist_addr[8:0]),
+    .bist_data  (bist_data[63:0])
   );
 
   mcb_sram_1p_512x64 u_bank1 (
-    .clk   (clk),
-    .en    (pin_en_q[1]),
-    .we    (pin_we_q[1]),
-    .addr  (pin_addr_q[1]),
-    .wdata (pin_wdata_q[1]),
-    .rdata (bank_rdata[1])
+    .clk        (clk),
+    .en         (pin_en_q[1]),
+    .we         (pin_we_q[1]),
+    .addr       (pin_addr_q[1]),
+    .wdata      (pin_wdata_q[1]),
+    .rdata      (bank_rdata[1]),
+    .bist_en    (bist_en[1]),
+    .bist_men   (bist_men[1]),
+    .bist_write (bist_write[1]),
+    .bist_read  (bist_read[1]),
+    .bist_addr  (bist_addr[17:9]),
+    .bist_data  (bist_data[127:64])
   );
+
+  assign bank_data = {bank_rdata[1], bank_rdata[0]};
 
   // ---------------------------------------------------------------------------
   // Read return

@@ -40,7 +40,9 @@ module mcb_reader (
   output logic         packet_open,
 
   output logic         truncated,
-  output logic         nosop_discard
+  output logic         nosop_discard,
+
+  output logic [255:0] capture_data
 );
 
   // ---------------------------------------------------------------------------
@@ -328,6 +330,9 @@ module mcb_reader (
   always_ff @(posedge clk) begin
     select_data_q <= capture_q[capture_tag_q.carrier];
   end
+
+  // The memory BIST compares the capture registers in the next cycle.
+  assign capture_data = {capture_q[3], capture_q[2], capture_q[1], capture_q[0]};
 
   // ---------------------------------------------------------------------------
   // Skid buffer

@@ -33,11 +33,14 @@ sdc  = ["constraints/mcb_shift.sdc"]
 # Memories
 # ---------------------------------------------------------------------------
 
+# The bench's own models, which take the BIST faults
 [[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/mcb_sram_models.sv"]
 
 [[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/mcb_sram_models.sv"]
 
 # ---------------------------------------------------------------------------
 # Ports beyond the specification's budgets
@@ -100,6 +103,15 @@ load_ff   = 10
 name      = "dem*"
 modes     = ["shift"]
 input_ns  = [0.0, 11.2]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# The BIST ports sit beside the test ports on the south edge and take the
+# switch side's budgets, since the SoC's test controller runs on clk_core.
+[[timing.port]]
+name      = "mbist_*"
+input_ns  = [0.0, 3.1]
+output_ns = [0.0, 3.1]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
 

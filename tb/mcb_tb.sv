@@ -213,6 +213,10 @@ module mcb_tb;
   logic        dem_valid [CARRIERS] = '{1'b0, 1'b0, 1'b0, 1'b0};
 
   logic [15:0] scan_out;
+  logic        mbist_start = 1'b0;
+  logic        mbist_done;
+  logic [9:0]  mbist_fail;
+  logic        test_mode = 1'b0;
 
   // Values for the inputs above. Bench procedures set these, and only
   // module-level code below drives the design's inputs, so that the
@@ -287,10 +291,77 @@ module mcb_tb;
     .dem3_start    (dem_start[3]),
     .dem3_valid    (dem_valid[3]),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (16'h0000),
-    .scan_out      (scan_out)
+    .scan_out      (scan_out),
+    .mbist_start   (mbist_start),
+    .mbist_done    (mbist_done),
+    .mbist_fail    (mbist_fail)
   );
+
+  // =========================================================================
+  // Memory faults
+  // =========================================================================
+
+  localparam int MACROS = mcb_fault_pkg::MACROS;
+
+  // Edges from the accepting clk_core edge to the edge at which mbist_done
+  // rises. The acceptance reaches the sequence one edge later, the first
+  // operation is in the lane registers three edges after the accept edge and
+  // 10,240 operations follow. The last read then takes the macro edge, the
+  // capture register and the compare cycle.
+  localparam int MBIST_RUN_CYCLES = 10245;
+
+  // The core leaves reset at the second edge after rst_core_n rises, and the
+  // previous-value register then samples mbist_start, so the fourth edge is the
+  // first at which a start can be seen as a rising edge.
+  localparam int MBIST_EARLIEST_EDGE = 4;
+
+  function automatic string macro_name(int macro);
+    string names [MACROS] = '{"packet buffer bank 0", "packet buffer bank 1", "reorder 0 low",
+                              "reorder 0 high", "reorder 1 low", "reorder 1 high", "reorder 2 low",
+                              "reorder 2 high", "reorder 3 low", "reorder 3 high"};
+    return names[macro];
+  endfunction
+
+  // =========================================================================
+  // Memory BIST state as the checks see it
+  // =========================================================================
+
+  typedef enum int {
+    START_ACCEPTED,
+    START_IGNORED
+  } start_outcome_t;
+
+  logic        mbist_start_drive = 1'b0;
+  logic        test_mode_drive = 1'b0;
+  bit          mbist_start_last = 0;
+  // Outcome the bench expects of the next rising edge of mbist_start
+  start_outcome_t mbist_expect = START_IGNORED;
+  bit          mbist_blocked = 0;
+  bit          mbist_running = 0;
+  bit          mbist_finished = 0;
+  bit          mbist_ran = 0;
+  longint      mbist_accept_cycle = 0;
+  int          mbist_cycles = -1;
+  logic [9:0]  mbist_expected_fail = '0;
+  // Outputs that the accept edge must leave as they were
+  logic        mbist_kept_done = 1'b0;
+  logic [9:0]  mbist_kept_fail = '0;
+  // Fail bits expected of the next accepted run
+  logic [9:0]  mbist_next_fail = '0;
+  int          mbist_runs = 0;
+  int          mbist_starts_ignored = 0;
+  int          mbist_first_offer_edge = -1;
+  longint      mbist_rise_cycle = -1;
+  // Samples in which s_axis_tready must be high, to show an ignored start
+  int          mbist_ready_watch = 0;
+  // BIST_EN changes that the macro models had counted at the last accept
+  int          mbist_en_changes [MACROS];
+
+  // The macro models skip a BIST_EN change that a core reset made
+  always @(negedge rst_core_n)
+    mcb_fault_pkg::core_resets++;
 
   // =========================================================================
   // Bench records
@@ -4269,6 +4340,578 @@ module mcb_tb;
       check_phase("one carrier near a window behind");
     endtask
 
+    // =======================================================================
+    // Memory BIST
+    // =======================================================================
+
+    function void miss(string text);
+      error(text);
+      $error("%s", text);
+    endfunction
+
+    function bit ports_quiet();
+      if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)
+        return 0;
+      for (int c = 0; c < CARRIERS; c++)
+        if (mod_valid[c] !== 1'b0)
+          return 0;
+      return 1;
+    endfunction
+
+    function bit word_offered();
+      if (m_axis_tvalid === 1'b1)
+        return 1;
+      for (int c = 0; c < CARRIERS; c++)
+        if (mod_valid[c] === 1'b1)
+          return 1;
+      return 0;
+    endfunction
+
+    // Called once a cycle after the outputs settle
+    function void mbist_sample();
+      bit rise;
+      while (mcb_fault_pkg::pin_errors.size() > 0)
+        miss(mcb_fault_pkg::pin_errors.pop_front());
+      if (!core_reset_seen)
+        return;
+      rise = mbist_start === 1'b1 && !mbist_start_last;
+      mbist_start_last = mbist_start === 1'b1;
+
+      if (!rst_core_n) begin
+        if (core_reset_cycles > 1 && (mbist_done !== 1'b0 || mbist_fail !== 10'h000))
+          miss($sformatf("mbist_done %b and mbist_fail %b are not cleared while rst_core_n is asserted",
+                         mbist_done, mbist_fail));
+        mbist_blocked = 0;
+        mbist_running = 0;
+        mbist_finished = 0;
+        mbist_ran = 0;
+        mbist_rise_cycle = -1;
+        mbist_first_offer_edge = -1;
+        return;
+      end
+
+      // First word offered after the release
+      if (mbist_first_offer_edge < 0 && word_offered())
+        mbist_first_offer_edge = core_release_edges;
+
+      // Outcome of the rising edge sampled at the last clk_core edge
+      if (mbist_rise_cycle >= 0 && core_cycle == mbist_rise_cycle + 1) begin
+        mbist_rise_cycle = -1;
+        if (mbist_expect == START_ACCEPTED) begin
+          if (!ports_quiet())
+            miss("mbist start not accepted: a port still offers or takes a transfer after the start edge");
+          mbist_kept_done = mbist_finished;
+          mbist_kept_fail = mbist_finished ? mbist_expected_fail : 10'h000;
+          mbist_blocked = 1;
+          mbist_running = 1;
+          mbist_finished = 0;
+          mbist_ran = 1;
+          mbist_accept_cycle = core_cycle;
+          mbist_expected_fail = mbist_next_fail;
+          mbist_en_changes = mcb_fault_pkg::en_changes;
+          mbist_runs++;
+        end else begin
+          mbist_starts_ignored++;
+        end
+        mbist_expect = START_IGNORED;
+      end
+      if (rise)
+        mbist_rise_cycle = core_cycle;
+
+      // Ports blocked from an accepted start until the next core reset
+      if (mbist_blocked && !ports_quiet())
+        miss($sformatf("port active during the BIST: s_axis_tready %b m_axis_tvalid %b mod_valid %b%b%b%b",
+                       s_axis_tready, m_axis_tvalid, mod_valid[3], mod_valid[2], mod_valid[1],
+                       mod_valid[0]));
+
+      if (mbist_ready_watch > 0) begin
+        mbist_ready_watch--;
+        if (s_axis_tready !== 1'b1)
+          miss($sformatf("s_axis_tready is %b at clk_core edge %0d after the release, after an ignored start",
+                         s_axis_tready, core_release_edges));
+      end
+
+      // The earlier run's result, or zero with no run since the core reset,
+      // stays at the accept edge, and the edge after it clears both outputs.
+      if (mbist_running) begin
+        if (core_cycle == mbist_accept_cycle) begin
+          if (mbist_done !== mbist_kept_done || mbist_fail !== mbist_kept_fail)
+            miss($sformatf("mbist_done %b mbist_fail %b at the accept edge, expected %b %b as before it",
+                           mbist_done, mbist_fail, mbist_kept_done, mbist_kept_fail));
+        end else if (core_cycle == mbist_accept_cycle + 1) begin
+          if (mbist_done !== 1'b0 || mbist_fail !== 10'h000)
+            miss($sformatf("mbist_done %b mbist_fail %b are not cleared at the edge after the accept edge",
+                           mbist_done, mbist_fail));
+        end else if (mbist_done === 1'b1) begin
+          mbist_cycles = int'(core_cycle - mbist_accept_cycle);
+          mbist_running = 0;
+          mbist_finished = 1;
+          note($sformatf("BIST run %0d done %0d clk_core cycles after the start edge, mbist_fail %b",
+                         mbist_runs, mbist_cycles, mbist_fail));
+          if (mbist_cycles != MBIST_RUN_CYCLES)
+            miss($sformatf("BIST run took %0d cycles, expected %0d", mbist_cycles, MBIST_RUN_CYCLES));
+          // A wrong fail word is reported once, and then held to its value
+          if (mbist_fail !== mbist_expected_fail) begin
+            miss($sformatf("mbist_fail is %b at mbist_done, expected %b", mbist_fail, mbist_expected_fail));
+            mbist_expected_fail = mbist_fail;
+          end
+        end else if (mbist_done !== 1'b0) begin
+          miss($sformatf("mbist_done is %b during a run", mbist_done));
+        end else if (core_cycle - mbist_accept_cycle > MBIST_RUN_CYCLES + 64) begin
+          miss($sformatf("mbist_done still low %0d cycles after the start edge",
+                         core_cycle - mbist_accept_cycle));
+          mbist_running = 0;
+        end
+      end else if (mbist_finished) begin
+        if (mbist_done !== 1'b1 || mbist_fail !== mbist_expected_fail)
+          miss($sformatf("mbist_done %b mbist_fail %b changed after the end of the run", mbist_done,
+                         mbist_fail));
+      end else begin
+        if (mbist_done !== 1'b0)
+          miss($sformatf("mbist_done is %b with no run finished since the core reset", mbist_done));
+        if (!mbist_ran && mbist_fail !== 10'h000)
+          miss($sformatf("mbist_fail is %b with no run since the core reset", mbist_fail));
+      end
+    endfunction
+
+    // Every reset at its minimum length, the core's released last. Data
+    // waits 1 us after it for the restart of every carrier (Interface
+    // Specification, section 9.2).
+    task chip_reset();
+      fork
+        rx_reset(0, 200.0);
+        rx_reset(1, 200.0);
+        rx_reset(2, 200.0);
+        rx_reset(3, 200.0);
+        begin
+          #(169.0);
+          core_reset(31.0);
+        end
+      join
+    endtask
+
+    // mbist_start takes the level at the negedge after next, and the
+    // design samples it at the edge that follows
+    task start_level(bit level);
+      @(negedge clk_core);
+      #(core_period * 0.3);
+      mbist_start_drive = level;
+    endtask
+
+    // mbist_start first sampled high at this edge after rst_core_n rises
+    task start_at_edge(int edge_number, start_outcome_t outcome);
+      do
+        @(negedge clk_core);
+      while (core_release_edges < edge_number - 2);
+      if (core_release_edges != edge_number - 2 || !rst_core_n)
+        miss($sformatf("start at release edge %0d could not be placed (at edge %0d)", edge_number,
+                       core_release_edges));
+      #(core_period * 0.3);
+      mbist_expect = outcome;
+      mbist_start_drive = 1'b1;
+    endtask
+
+    task start_now(start_outcome_t outcome);
+      @(negedge clk_core);
+      #(core_period * 0.3);
+      mbist_expect = outcome;
+      mbist_start_drive = 1'b1;
+      wait_core(3);
+      mbist_start_drive = 1'b0;
+      wait_core(2);
+    endtask
+
+    task wait_release_edge(int edge_number);
+      do
+        @(negedge clk_core);
+      while (core_release_edges < edge_number);
+    endtask
+
+    task wait_mbist_done();
+      longint deadline;
+      deadline = core_cycle + MBIST_RUN_CYCLES + 200;
+      while (mbist_running && core_cycle < deadline)
+        wait_core(16);
+      if (!mbist_finished)
+        miss("the BIST run did not finish");
+      wait_core(8);
+
+      // BIST_EN rose and fell once on every BIST port of every macro
+      for (int macro = 0; macro < MACROS; macro++)
+        if (mcb_fault_pkg::en_changes[macro] - mbist_en_changes[macro] != (macro < 2 ? 2 : 4))
+          miss($sformatf("%s: %0d BIST_EN changes in the run, expected %0d", macro_name(macro),
+                         mcb_fault_pkg::en_changes[macro] - mbist_en_changes[macro], macro < 2 ? 2 : 4));
+    endtask
+
+    function void clear_faults();
+      mcb_fault_pkg::clear();
+    endfunction
+
+    function void stuck_fault(int macro, int address, int index, bit value);
+      mcb_fault_pkg::set_stuck(macro, address, index, value);
+    endfunction
+
+    function void rise_fault(int macro, int aggressor, int victim, int index);
+      mcb_fault_pkg::set_rise(macro, aggressor, victim, index);
+    endfunction
+
+    function void bridge_fault(int macro, int address, int index);
+      mcb_fault_pkg::set_bridge(macro, address, index);
+    endfunction
+
+    function void coupling_fault(int macro, int aggressor, int victim, int index);
+      mcb_fault_pkg::set_coupling(macro, aggressor, victim, index);
+    endfunction
+
+    // Starts, port blocking, resets and a good run
+    task test_mbist();
+      longint deadline;
+      int     window;
+      set_delays_us(2.0, 2.2, 2.4, 2.6);
+      quick_link();
+
+      // Start after transfers since the reset, with nothing offered
+      clean_phase("before the first start", 3);
+      deadline = core_cycle + 2000;
+      do
+        @(negedge clk_core);
+      while (word_offered() && core_cycle < deadline);
+      #(core_period * 0.3);
+      mbist_expect = START_IGNORED;
+      mbist_start_drive = 1'b1;
+      mbist_ready_watch = 6;
+      wait_core(12);
+
+      // Start held high across every reset
+      chip_reset();
+      wait_release_edge(3);
+      mbist_ready_watch = 12;
+      wait_core(14);
+      start_level(0);
+
+      // Start after the reset, with a command waiting on the ingress during
+      // the run and one more start edge inside the run. The command reads a
+      // register that the run leaves at its reset value.
+      wait_core(4);
+      mbist_next_fail = 10'h000;
+      start_at_edge(core_release_edges + 3, START_ACCEPTED);
+      wait_core(4);
+      config_read(ADDR_ENABLE);
+      start_level(0);
+
+      // A segment on dem0 after the receivers' restart, whose writes the
+      // macros must ignore during the run. The 400 cycles exceed the 1 us
+      // restart of Interface Specification, section 9.2.
+      wait_core(400);
+      inject_frame(0, segment_words(seq_from_linear(0, sb_entries), 1, 1, 0,
+                                    data_packet(next_packet_id++, SEGMENT_BYTES)));
+      wait_core(200);
+      start_now(START_IGNORED);
+      wait_mbist_done();
+      start_level(0);
+      wait_core(20);
+
+      // Chip sequence: reset, run, read, reset, then traffic
+      chip_reset();
+      wait_replies();
+      // Carrier restart, Interface Specification, section 9.2
+      wait_us(1.0);
+      quick_link();
+      clean_phase("traffic after a good BIST run and every reset", 3);
+
+      // A start one edge before the earliest is not seen as an edge
+      chip_reset();
+      start_at_edge(MBIST_EARLIEST_EDGE - 1, START_IGNORED);
+      wait_release_edge(3);
+      mbist_ready_watch = 10;
+      wait_core(12);
+      start_level(0);
+
+      // 3 us exceed the longest channel delay of 2.6 us, so every number
+      // sent before the previous reset arrives before the next one
+      // (Interface Specification, section 9.5)
+      wait_us(3.0);
+
+      // A start in the cycle of the first ingress transfer
+      chip_reset();
+      start_at_edge(MBIST_EARLIEST_EDGE, START_IGNORED);
+      config_read(ADDR_ENABLE);
+      @(negedge clk_core);
+      #(core_period * 0.3);
+      if (!(s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1 && mbist_start === 1'b1
+            && core_release_edges == MBIST_EARLIEST_EDGE - 1))
+        miss("the first ingress transfer is not at the start edge");
+      mbist_ready_watch = 1;
+      wait_core(6);
+      start_level(0);
+      wait_replies();
+      // Carrier restart, Interface Specification, section 9.2
+      wait_us(1.0);
+      quick_link();
+      clean_phase("start in the cycle of the first ingress transfer", 2);
+
+      // Window before the first marker, with every modulator stalled so
+      // that the marker stays offered without a transfer
+      all_mod_ready(MOD_READY_STUCK);
+      chip_reset();
+      deadline = core_cycle + 1000;
+      while (mbist_first_offer_edge < 0 && core_cycle < deadline)
+        wait_core(1);
+      window = mbist_first_offer_edge;
+      note($sformatf("first word offered at clk_core edge %0d after rst_core_n rises", window));
+      if (window < MBIST_EARLIEST_EDGE + 2)
+        miss($sformatf("a word is offered at edge %0d after the release, before a start can be taken", window));
+
+      // Refused while the marker is offered
+      chip_reset();
+      start_at_edge(window + 1, START_IGNORED);
+      wait_core(8);
+      if (mbist_first_offer_edge != window)
+        miss($sformatf("the first word came at edge %0d after the release, %0d before", mbist_first_offer_edge,
+                       window));
+      start_level(0);
+
+      // Accepted at the last edge before it, then a core reset mid-run
+      chip_reset();
+      mbist_next_fail = 10'h000;
+      start_at_edge(window, START_ACCEPTED);
+      wait_core(40);
+      start_level(0);
+      all_mod_ready(MOD_READY_RATE);
+
+      // Earliest start, then a core reset in mid-run with a command waiting
+      // on the ingress. A stuck bit in bank 1 sets its fail bit before the
+      // reset, which must clear it.
+      chip_reset();
+      stuck_fault(1, 2, 40, 1'b1);
+      mbist_next_fail = 10'h002;
+      start_at_edge(MBIST_EARLIEST_EDGE, START_ACCEPTED);
+      wait_core(4);
+      start_level(0);
+      config_read(ADDR_ENABLE);
+      wait_core(3000);
+      note($sformatf("mbist_fail %b before the core reset in mid-run", mbist_fail));
+      clear_faults();
+      deadline = mbist_accept_cycle + MBIST_RUN_CYCLES + 100;
+      chip_reset();
+      wait_replies();
+      // Carrier restart, Interface Specification, section 9.2
+      wait_us(1.0);
+      quick_link();
+      clean_phase("traffic after a core reset in mid-run", 3);
+
+      // Starts in mid-traffic: egress stalled with a word offered
+      begin_phase(1);
+      m_ready_mode = M_READY_LOW;
+      queue_packets(3, 300);
+      while (m_axis_tvalid !== 1'b1 && core_cycle < deadline)
+        wait_core(1);
+      wait_core(3);
+      if (m_axis_tvalid !== 1'b1)
+        miss("no egress word offered for the start in mid-traffic");
+      start_now(START_IGNORED);
+      drain(2.0);
+      check_phase("start with an egress word offered");
+
+      // Modulator 2 stalled with a word offered
+      begin_phase(1);
+      carrier[2].ready_mode = MOD_READY_STUCK;
+      queue_packets(3, 300);
+      while (mod_valid[2] !== 1'b1 && core_cycle < deadline)
+        wait_core(1);
+      wait_core(2);
+      if (mod_valid[2] !== 1'b1)
+        miss("no mod2 word offered for the start in mid-traffic");
+      start_now(START_IGNORED);
+      carrier[2].ready_mode = MOD_READY_RATE;
+      drain(2.0);
+      check_phase("start with a mod2 word offered");
+
+      // Ingress in mid-packet
+      begin_phase(1);
+      queue_packets(2, 1000);
+      while (!(ingress_busy && ingress_word > 2) && core_cycle < deadline)
+        wait_core(1);
+      start_now(START_IGNORED);
+      drain(2.0);
+      check_phase("start in mid-packet on the ingress");
+
+      // The stopped run must not end
+      while (core_cycle < deadline)
+        wait_core(64);
+
+      test_mode_starts();
+      segment_after_restart();
+      if (mbist_runs != 4 || mbist_starts_ignored != 9)
+        miss($sformatf("%0d starts accepted and %0d ignored, expected 4 and 9", mbist_runs,
+                       mbist_starts_ignored));
+    endtask
+
+    // A start edge with test_mode high in its cycle is refused, and one with
+    // test_mode low in its cycle is accepted. The channels are silent, so
+    // that the segment injected during the run is the first arrival after
+    // the reset and the core offers its words on the egress.
+    task test_mode_starts();
+      all_silent(1);
+      wait_us(longest_delay_us() + 1.0);
+      chip_reset();
+
+      // test_mode high at the start edge alone, then low with mbist_start
+      // still high, which makes no edge
+      wait_release_edge(18);
+      #(core_period * 0.3);
+      test_mode_drive = 1'b1;
+      mbist_expect = START_IGNORED;
+      mbist_start_drive = 1'b1;
+      @(negedge clk_core);
+      #(core_period * 0.3);
+      test_mode_drive = 1'b0;
+      mbist_ready_watch = 16;
+      wait_core(18);
+      start_level(0);
+
+      // test_mode high at the edge before the start edge
+      wait_release_edge(44);
+      #(core_period * 0.3);
+      test_mode_drive = 1'b1;
+      @(negedge clk_core);
+      #(core_period * 0.3);
+      test_mode_drive = 1'b0;
+      mbist_next_fail = 10'h000;
+      mbist_expect = START_ACCEPTED;
+      mbist_start_drive = 1'b1;
+      wait_core(4);
+      start_level(0);
+
+      // Egress word held with m_axis_tready low for the rest of the run.
+      // The segment comes after the 1 us restart of Interface
+      // Specification, section 9.2.
+      m_ready_mode = M_READY_LOW;
+      wait_us(1.0);
+      inject_frame(0, segment_words(seq_from_linear(0, sb_entries), 1, 1, 0,
+                                    data_packet(next_packet_id++, SEGMENT_BYTES)));
+      wait_mbist_done();
+      m_ready_mode = M_READY_ALWAYS;
+    endtask
+
+    // Header word 0 of the first segment on dem0 is sampled at the first
+    // clk_rx0 edge 1 us or more after the later reset release, and must
+    // come out whole (Interface Specification, section 9.2). The receiver
+    // clocks run at 20 MHz, the slowest for which that holds. The channels
+    // are still silent, so the segment is the first arrival.
+    task segment_after_restart();
+      longint      release_ps;
+      longint      period_ps;
+      longint      sample_ps;
+      longint      deadline;
+      int          first;
+      byte_queue_t payload;
+      real         periods [CARRIERS];
+      periods = rx_period;
+      for (int c = 0; c < CARRIERS; c++)
+        rx_period[c] = 50.0;
+      chip_reset();
+      release_ps = now_ps();
+      period_ps = longint'(rx_period[0] * 1000.0);
+      first = egress_data.size();
+      payload = data_packet(next_packet_id++, SEGMENT_BYTES);
+
+      // Driven at the falling edge after this rising edge
+      do
+        @(posedge clk_rx[0]);
+      while (now_ps() + period_ps < release_ps + 64'd1000000);
+      sample_ps = now_ps() + period_ps;
+      inject_frame(0, segment_words(seq_from_linear(0, sb_entries), 1, 1, 0, payload));
+
+      deadline = now_ps() + 64'd10000000;
+      while (egress_data.size() == first && now_ps() < deadline)
+        wait_core(16);
+      wait_core(64);
+      note($sformatf("segment sampled on dem0 %0d ps after the later reset release, %0d egress packets",
+                     sample_ps - release_ps, egress_data.size() - first));
+      if (egress_data.size() != first + 1)
+        miss($sformatf("%0d egress packets from the segment 1 us after the reset release, expected 1",
+                       egress_data.size() - first));
+      else if (egress_data[first].tuser || !same_bytes(egress_data[first].data, payload))
+        miss($sformatf("the segment 1 us after the reset release came out as %0d bytes with tuser %0d",
+                       egress_data[first].data.size(), egress_data[first].tuser));
+      rx_period = periods;
+      all_silent(0);
+    endtask
+
+    // Two runs with stuck bits in five macros each, then one run for each
+    // macro with a coupling fault in that macro alone, so that every other
+    // fail bit is seen low beside it. Bridges in bank 0 and reorder 3 high
+    // check the checkerboard on both macro widths, and a rise-sets fault in
+    // reorder 1 high checks the downward elements. Every run after the first
+    // follows the run before without a reset.
+    task test_mbist_faults();
+      int stuck_run [MACROS]     = '{0, 1, 0, 1, 0, 1, 0, 1, 0, 1};
+      int stuck_address [MACROS] = '{0, 511, 1, 510, 256, 255, 85, 426, 170, 341};
+      int stuck_bit [MACROS]     = '{63, 0, 31, 0, 16, 15, 1, 30, 8, 23};
+      int aggressor [MACROS]     = '{10, 511, 0, 400, 77, 201, 128, 450, 1, 333};
+      int victim [MACROS]        = '{300, 0, 511, 12, 78, 200, 384, 50, 2, 222};
+      int victim_bit [MACROS]    = '{33, 62, 5, 26, 13, 2, 31, 0, 20, 11};
+      int bridge_run [MACROS]    = '{1, -1, -1, -1, -1, -1, -1, -1, -1, 0};
+      int bridge_address [MACROS] = '{300, 0, 0, 0, 0, 0, 0, 0, 0, 77};
+      int bridge_bit [MACROS]    = '{44, 0, 0, 0, 0, 0, 0, 0, 0, 30};
+      set_delays_us(2.0, 2.2, 2.4, 2.6);
+      for (int run = 0; run < 2 + MACROS; run++) begin
+        logic [9:0] mask;
+        clear_faults();
+        mask = '0;
+        for (int macro = 0; macro < MACROS; macro++) begin
+          if (stuck_run[macro] == run) begin
+            stuck_fault(macro, stuck_address[macro], stuck_bit[macro], 1'(macro + run));
+            mask[macro] = 1'b1;
+          end
+          if (run == 2 + macro) begin
+            coupling_fault(macro, aggressor[macro], victim[macro], victim_bit[macro]);
+            mask[macro] = 1'b1;
+          end
+          if (bridge_run[macro] == run) begin
+            bridge_fault(macro, bridge_address[macro], bridge_bit[macro]);
+            mask[macro] = 1'b1;
+          end
+        end
+        if (run == 0) begin
+          rise_fault(5, 400, 100, 7);
+          mask[5] = 1'b1;
+        end
+        mbist_next_fail = mask;
+
+        if (run == 0) begin
+          chip_reset();
+          start_at_edge(MBIST_EARLIEST_EDGE + 8, START_ACCEPTED);
+        end else begin
+          wait_core(2);
+          start_level(1);
+          mbist_expect = START_ACCEPTED;
+        end
+        wait_core(4);
+        start_level(0);
+
+        // Run 1 sees a reset of receiver 1 in mid-run
+        if (run == 1) begin
+          wait_core(4000);
+          rx_reset(1, 200.0);
+        end
+        wait_mbist_done();
+        for (int macro = 0; macro < MACROS; macro++)
+          if (mcb_fault_pkg::coupling_idle(macro))
+            miss($sformatf("the coupling fault in %s never acted", macro_name(macro)));
+        note($sformatf("fault run %0d: faults in %b, mbist_fail %b", run, mask, mbist_fail));
+      end
+      clear_faults();
+
+      // Chip sequence ends with every reset, then traffic
+      chip_reset();
+      // Carrier restart, Interface Specification, section 9.2
+      wait_us(1.0);
+      quick_link();
+      clean_phase("traffic after the fault runs and every reset", 4);
+    endtask
+
   endclass
 
   bench_procedures bench = new();
@@ -4322,11 +4965,14 @@ module mcb_tb;
       m_axis_tready = m_tready_drive;
       for (int c = 0; c < CARRIERS; c++)
         mod_ready[c] = mod_ready_drive[c];
+      mbist_start = mbist_start_drive;
+      test_mode = test_mode_drive;
       #(core_period * 0.25);
       bench.ingress_sample();
       bench.egress_sample();
       for (int c = 0; c < CARRIERS; c++)
         bench.mod_sample(c);
+      bench.mbist_sample();
     end
   end
 
@@ -4340,6 +4986,10 @@ module mcb_tb;
                     || test_name == "models") ? 900.0 : 500.0;
     if (test_name == "wrap")
       run_limit_us = 20000.0;
+    if (test_name == "mbist_faults")
+      run_limit_us = 1300.0;
+    if (test_name == "mbist")
+      run_limit_us = 1800.0;
     limit_set = 1;
     // Demodulator clocks at 40 MHz in the workload, reorder and reset runs,
     // between 20 and 40 MHz in the carrier and backpressure runs, and
@@ -4367,6 +5017,13 @@ module mcb_tb;
       "resets":       bench.test_resets();
       "models":       bench.test_models();
       "wrap":         bench.test_wrap();
+      // The fault cases follow the good runs in one run, since sign-off
+      // takes at most twelve runs of the patched bench.
+      "mbist": begin
+        bench.test_mbist();
+        bench.test_mbist_faults();
+      end
+      "mbist_faults": bench.test_mbist_faults();
       default:        error($sformatf("unknown test %s", test_name));
     endcase
     bench.finish_run();
