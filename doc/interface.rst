@@ -124,7 +124,8 @@ tkeep all ones. Bytes outside tkeep are not specified.
 ``m_axis_tuser`` is meaningful only on the tlast word, where 1 marks a
 truncated packet. ``m_axis_tready`` may be held low for any time. No data is
 lost inside the block while it is low, and the stall reaches the receivers,
-which drop segments and count them once their reorder buffers are full.
+which drop segments and count them once their reorder buffers are full or
+their descriptors find no room towards the core side (section 8.1).
 
 ``m_axis_tvalid`` may fall inside a packet while its next segment has not
 arrived. The gap ends when the segment arrives or its number is skipped by the
@@ -224,7 +225,8 @@ with ld = 127 and an index above that of E.
 
 A configuration packet carries one command in the bytes listed below. Bytes
 past 21 are ignored, and byte 15 is not checked. A configuration packet
-shorter than 22 bytes gets no reply and still counts in CONFIG_PACKETS.
+shorter than 22 bytes gets no reply, changes no register and still counts in
+CONFIG_PACKETS.
 
 =========  =========================================================
 Bytes      Contents
@@ -256,8 +258,8 @@ Bytes      Contents
 6 to 11    Request bytes 0 to 5
 12, 13     0x88, 0xB5
 14         Opcode of the request with bit 7 set
-15         Status: 0 ok, 1 unknown opcode, 2 unknown address or a write
-           to a read-only address
+15         Status: 0 ok, 1 unknown opcode at any address, 2 unknown address
+           or a write to a read-only address
 16, 17     Register address of the request
 18 to 21   Value of the addressed register after the command, byte 18
            holding bits 31:24
@@ -271,17 +273,21 @@ unknown address. A command with status 1 or 2 changes no register.
 A command acts on the third word of its packet (bytes 16 to 23), which holds
 its address and data. A read of a counter returns the count that the counter
 holds after the first ``clk_core`` edge that follows the acceptance of this
-word on ``s_axis``. When the word is accepted while the ingress still holds
-earlier words of the packet, the count is taken up to two edges later, and
-when the packet waits behind an earlier reply, only after that reply has been
-sent.
+word on ``s_axis`` when the word is accepted three or more cycles after the
+second word. The count is taken after the second edge when the third word is
+accepted two cycles after the second, and after the third edge when it is
+accepted in the next cycle, as in a packet sent back to back. When
+``s_axis_tready`` is low in the cycle after the second word is accepted, these
+cycles are counted from the edge at which ``s_axis_tready`` rises again. When
+the packet waits behind an earlier reply, the count is taken only after that
+reply has been sent.
 
 A reply goes out on the egress at the next packet boundary, so its first word
 follows the tlast word of the packet that is open when it is ready.
 From the cycle in which a command is complete until the last word of its reply
 has been accepted, the next configuration packet waits at the ingress, even
-one that needs no reply. The ingress takes at most three words of it and
-holds ``s_axis_tready`` low after them, and the packets behind it wait too.
+one that needs no reply. The ingress takes at most three words in all, of it
+and of the packets behind it, and then holds ``s_axis_tready`` low.
 
 6.3 Register map
 ----------------
@@ -329,13 +335,15 @@ Counter           Event
 ================  ===========================================================
 k = 0, sent       Header word 0 of a segment or marker accepted on ``modc``
 k = 1, received   Data segment of carrier c taken by the core side from its
-                  receiver, late ones included
+                  receiver, late ones included, but not a descriptor that a
+                  flush (section 9.1) discards before the core side takes it
 k = 2, CRC        Header of carrier c failing its CRC (segments and markers)
 k = 3, drops      Segment or marker dropped by receiver c (section 8.1)
 k = 4, late       Data segment of carrier c discarded as late (section 8.2),
                   and a write refused as a duplicate (section 10)
 k = 5, lost       Declaration of carrier c as lost
-PACKETS_IN        Data packet accepted whole at the ingress (at its tlast)
+PACKETS_IN        Data packet accepted whole at the ingress (at its tlast),
+                  except one that the ingress drops or cuts (section 3.1)
 PACKETS_OUT       Data packet whose tlast word was accepted on the egress,
                   truncated ones included and replies excluded
 SKIPS             Advance of E over an empty entry, in operation and in the
@@ -438,19 +446,31 @@ segment to the eligible carrier with the largest deficit, the lowest index
 winning a tie, and subtracts the segment length from that deficit. When no
 eligible carrier has a positive deficit, every eligible carrier adds its
 weight, and this happens only while a segment waits. Deficits start at zero
-and stay within -63 to 4095. Over any interval in which the same carriers stay
-eligible, the bytes given to carrier c equal n x WEIGHTc within 4,160 bytes,
-where n is the same for every eligible carrier.
+after a core reset, are kept while a carrier is not eligible, and stay within
+-63 to 4095. Over any interval in which the same carriers stay eligible, the
+bytes given to carrier c equal n x WEIGHTc within 4,160 bytes, where n is the
+same for every eligible carrier.
 
 7.3 Markers
 -----------
 
-A carrier with no segment queued sends a marker after an idle spell. With
-``modN_ready`` held high, carrier N leaves exactly MARKER_INTERVAL + 1 cycles
-with ``modN_valid`` low after the last word of a segment or marker and then
-starts the marker, unless a segment becomes ready first. While the carrier
-stays idle, markers follow one another at that spacing. A disabled carrier
-sends no markers.
+A carrier with no segment queued sends a marker after an idle spell. Carrier
+N offers word 0 of the marker MARKER_INTERVAL + 3 cycles after the cycle in
+which the word before the last word of its previous segment or marker is first
+offered, or in the cycle after that last word is accepted if this is later.
+With ``modN_ready`` held high this leaves exactly MARKER_INTERVAL + 1 cycles
+with ``modN_valid`` low, and each cycle in which one of those two words waits
+for ``modN_ready`` removes one idle cycle. While the carrier stays idle,
+markers follow one another at that spacing. A disabled carrier sends no
+markers.
+
+A segment counts as ready from the cycle after the scheduler gives it to the
+carrier, and no marker starts from then on. The segment starts only when its
+first four rows (all its rows, if it has fewer) have been read from the packet
+buffer. When ``modN_valid`` is low and no marker has started in the cycle in
+which the segment is given, its word 0 is offered 8 to 23 cycles later, the
+most when the other carriers read from the packet buffer at the same time. It
+can therefore start later than the marker that it replaced would have.
 
 The marker carries the lowest number not yet given to any carrier, taken in
 the cycle in which its word 0 is formed, which is at most one cycle before
@@ -465,9 +485,19 @@ Clearing ENABLE bit c stops carrier c. Its queued segments are discarded and
 their slots freed, and a segment in progress stops after the words already
 passed to the modulator port, at most two, each of which is held until it is
 accepted. The far end drops the cut segment when the next segment starts on
-that carrier. The numbers of the discarded segments are lost, and the far end
-skips them and truncates their packets. Setting the bit again makes the
+that carrier. The numbers of the discarded segments are lost, and their
+packets are truncated or lost at the far end. Setting the bit again makes the
 carrier eligible once its queue has been cleared.
+
+The far end keeps the silent carrier live, with its floor at or below the lost
+numbers, until SILENCE_TIMEOUT has passed since its last segment or marker
+(section 8.3, rule 3). Until then E waits up to GAP_TIMEOUT at each lost
+number. At the reset value of 8448 cycles (65 us) this is longer than the
+reorder buffer bound of section 8.7, so under load the other receivers fill
+their reorder buffers and drop segments (section 8.1, fault 3), and more
+packets are lost. To stop a carrier without losing a segment, set its weight
+to 0, and clear its ENABLE bit once its queued segments, at most four, have
+been sent.
 
 A modulator that holds ``modN_ready`` low holds only the segments queued for
 its carrier. The carrier becomes ineligible once its queue is full, and the
