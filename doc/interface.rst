@@ -473,8 +473,9 @@ most when the other carriers read from the packet buffer at the same time. It
 can therefore start later than the marker that it replaced would have.
 
 The marker carries the lowest number not yet given to any carrier, taken in
-the cycle in which its word 0 is formed, which is at most one cycle before
-that word is presented on ``modN``. A number given out in that cycle can
+the cycle in which its word 0 is formed. That is the cycle before the word is
+presented on ``modN``, or an earlier one when the last word before the marker
+is still waiting for ``modN_ready``. A number given out in that cycle can
 therefore equal the marker's number, on this carrier or another. A marker
 tells the far end that this carrier will never deliver a lower number.
 
