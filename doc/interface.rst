@@ -467,10 +467,7 @@ markers.
 A segment counts as ready from the cycle after the scheduler gives it to the
 carrier, and no marker starts from then on. The segment starts only when its
 first four rows (all its rows, if it has fewer) have been read from the packet
-buffer. When ``modN_valid`` is low and no marker has started in the cycle in
-which the segment is given, its word 0 is offered 8 to 23 cycles later, the
-most when the other carriers read from the packet buffer at the same time. It
-can therefore start later than the marker that it replaced would have.
+buffer, so it can start later than the marker that it replaced would have.
 
 The marker carries the lowest number not yet given to any carrier, taken in
 the cycle in which its word 0 is formed. That is the cycle before the word is
