@@ -459,31 +459,28 @@ the driving register (0.338 ns, derated to 0.321 ns) and 0.15 ns of hold
 uncertainty and skew.
 
 =========================  ==========  =======================  ======================
-Macro input                Hold (ns)   Offset that covers it    Slack at +0.5 ns
+Macro input                Hold (ns)   Offset that covers it    Slack at +0.7 ns
 =========================  ==========  =======================  ======================
-Address                    0.848       0.70                     -0.19
-Write data, 1P             0.994       0.86                     -0.34
-Write data, 2P             0.980       0.84                     -0.32
-MEN, WEN, REN              0.408       0.24                     +0.25
+Address                    0.848       0.69                     +0.01
+Write data, 1P             0.994       0.84                     -0.14
+Write data, 2P             0.980       0.82                     -0.12
+MEN, WEN, REN              0.408       0.25                     +0.45
 =========================  ==========  =======================  ======================
 
-The registers that drive the macro inputs take a late offset of +0.5 ns in
-this budget (+0.7 ns as built, below), and
-one ``sg13g2_dlygate4sd3_1`` (0.61 ns at the slow corner, 0.28 ns at the fast
-corner) at each address and data pin closes the rest. A larger offset would
-move the same delay cells to the inputs of those registers, where there is
-usually no logic either, and would use insertion budget. At the fast corner the
-macros need 0.34 ns of hold on address and 0.35 ns on data, and the delay cell
-with the shrunken offset still covers it. The setup side of these pins is not
-critical, because the address and data setup of the macros is negative and the
-enable setup is 0.45 ns.
-
-The trial placement at 256 entries, timed with these offsets as ideal clock
-latencies, left the write-data pins about 0.13 ns short of hold, because with
-the uncertainty they need 0.92 to 0.98 ns. The macro-input offset was
-therefore raised to +0.7 ns (section 7), and hold repair adds delay cells only
-where the routed hold slack still falls short. The offset table of the routed
-run lists the built values.
+The registers that drive the macro inputs take a late offset of +0.7 ns, in
+placement as ideal latency and in the built tree (section 7). One
+``sg13g2_dlygate4sd3_1`` (0.61 ns at the slow corner, 0.28 ns at the fast
+corner) at a data pin closes the rest, and hold repair adds such cells only
+where the routed hold slack still falls short. The offset is not +0.5 ns,
+because a trial placement at 256 entries timed with +0.5 ns left the
+write-data pins about 0.13 ns short of hold, since with the uncertainty they
+need 0.92 to 0.98 ns. A larger offset would move the same delay cells to the
+inputs of those registers, where there is usually no logic either, and would
+use insertion budget. At the fast corner the macros need 0.34 ns of hold on
+address and 0.35 ns on data, which the delay cell with the shrunken offset
+still covers. The setup side of these pins is not critical, because the
+address and data setup of the macros is negative and the enable setup is
+0.45 ns. The offset table of the routed run lists the built values.
 
 6 Clocks, resets and modes
 ==========================

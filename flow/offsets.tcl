@@ -9,13 +9,8 @@
 # Planned values
 # ---------------------------------------------------------------------------
 
-# Reorder capture: a derated access of 6.97 ns leaves 0.1 ns of the period.
-# Packet buffer capture: a derated access of 6.74 ns and a 2:1 select.
-# Macro inputs: the macros need about 0.85 ns of input hold at the slow corner.
-set planned_offsets [dict create \
-  reorder_capture 0.4 \
-  pktbuf_capture  0.3 \
-  macro_inputs    0.5]
+# Each group is planned at the offset that the tree builds for it, from
+# tree_offsets in setup.tcl, which gives the value and its reason.
 
 # A register counts as at the pins when at most this many logic cells lie
 # between it and the macro. Synthesis folds a capture register's enable into
@@ -173,7 +168,7 @@ dict for {group members} $offset_groups {
     *_capture { set kind [expr {[string match pktbuf* $group] ? "pktbuf_capture" : "reorder_capture"}] }
     *_inputs  { set kind macro_inputs }
   }
-  set value [dict get $planned_offsets $kind]
+  set value [lindex [dict get $tree_offsets $kind] 0]
   set pins {}
   foreach name $members {
     if {[dict exists $offset_seen $name]} {
