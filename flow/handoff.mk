@@ -2,19 +2,13 @@
 # handoff.mk : hand-off views of the routed block
 # ---------------------------------------------------------------------------
 
-# The views are made from the revision 1.1 ECO database by default.
-# HANDOFF_BUILD=$(FLOW_BUILD) makes those of the 1.0 database, with the
-# committed sources, and handoff-1.0 does so into a folder of its own.
-HANDOFF_BUILD ?= $(ECO_BUILD)
+HANDOFF_BUILD ?= $(FLOW_BUILD)
 HANDOFF_DIR   ?= build/handoff
-HANDOFF_SRC   := $(if $(filter $(FLOW_BUILD),$(HANDOFF_BUILD)),,$(HANDOFF_BUILD)/src/)
-HANDOFF_SDC   := $(HANDOFF_SRC)constraints/mcb_func.sdc $(HANDOFF_SRC)constraints/mcb_shift.sdc
+HANDOFF_SDC   := $(SDC)
 HANDOFF_STAMP := $(HANDOFF_BUILD)/stamps/finish.done
 
-# The checks expect the ports of this top, and name those that the 1.0 top
-# lacks
-HANDOFF_RTL_TOP  := $(HANDOFF_SRC)rtl/mcb.sv
-HANDOFF_BASE_TOP := rtl/mcb.sv
+# The checks expect the ports of this top
+HANDOFF_RTL_TOP := rtl/mcb.sv
 
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_SCRIPTS := flow/handoff.tcl flow/handoff_timing.tcl
@@ -29,13 +23,10 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/mcb.gds \
                  $(HANDOFF_DIR)/block.done \
                  $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/timing_%.done)
 
-.PHONY: handoff handoff-1.0 check-handoff-1.0
+.PHONY: handoff
 
 handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_DIR)/mcb*
-
-handoff-1.0 check-handoff-1.0:
-	$(MAKE) $(@:-1.0=) HANDOFF_BUILD=$(FLOW_BUILD) HANDOFF_DIR=build/handoff_1.0
 
 # ---------------------------------------------------------------------------
 # Input hash
@@ -84,11 +75,7 @@ HANDOFF_FILES    = mcb.gds mcb.lef mcb.v mcb_func.sdc mcb_shift.sdc \
                    $(foreach corner,$(HANDOFF_CORNERS),mcb_$(corner).spef mcb_$(corner).lib)
 HANDOFF_CASES    = $(sort $(wildcard tests/cases/handoff_*.tcl tests/cases/handoff_*.py))
 HANDOFF_CASE_DIR = $(HANDOFF_DIR)/case
-HANDOFF_PORTS    = FLOW_BUILD=$(HANDOFF_BUILD) CHECK_RTL_TOP=$(HANDOFF_RTL_TOP) CHECK_BASE_TOP=$(HANDOFF_BASE_TOP)
-
-# The BIST cases damage ports that the 1.0 top lacks, so the 1.0 views skip
-# them
-HANDOFF_SKIPPED  = $(if $(HANDOFF_SRC),,$(filter tests/cases/handoff_bist_%,$(HANDOFF_CASES)))
+HANDOFF_PORTS    = FLOW_BUILD=$(HANDOFF_BUILD) CHECK_RTL_TOP=$(HANDOFF_RTL_TOP)
 
 # Words: views folder, check (gds, views or timing), corner
 handoff_check = case $(2) in \
@@ -111,10 +98,7 @@ check-handoff: handoff
 	    $(call handoff_check,$(HANDOFF_DIR),$${check%%:*},$${check#*:}) > $$log 2>&1 || status=1; \
 	    grep -E '^(PASS|FAIL)  ' $$log || { echo "FAIL  $$check: no result, see $$log"; tail -5 $$log; status=1; }; \
 	done; \
-	for case in $(HANDOFF_SKIPPED); do \
-	    echo "$$case: not run, the 1.0 views have no BIST ports"; \
-	done; \
-	for case in $(filter-out $(HANDOFF_SKIPPED),$(HANDOFF_CASES)); do \
+	for case in $(HANDOFF_CASES); do \
 	    item=$$(sed -n 's/^# expect: //p' $$case); \
 	    set -- $$(sed -n 's/^# check: //p' $$case); \
 	    if [ -z "$$item" ] || [ -z "$$1" ]; then echo "$$case: names no expected item or check"; status=1; continue; fi; \

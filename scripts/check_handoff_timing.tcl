@@ -49,7 +49,6 @@ if {[catch {
 set handoff_dir [env_or HANDOFF_DIR build/handoff]
 set corner      [env_or CHECK_CORNER slow]
 set rtl_top     [env_or CHECK_RTL_TOP rtl/mcb.sv]
-set base_top    [env_or CHECK_BASE_TOP rtl/mcb.sv]
 set work_dir    [file join $handoff_dir check]
 file mkdir $work_dir
 
@@ -70,7 +69,7 @@ set spef      [file join $handoff_dir mcb_$corner.spef]
 set func_sdc  [file join $handoff_dir mcb_func.sdc]
 set shift_sdc [file join $handoff_dir mcb_shift.sdc]
 set view_lib  [file join $handoff_dir mcb_$corner.lib]
-foreach input [list $final_def $netlist_v $spef $func_sdc $shift_sdc $view_lib $rtl_top $base_top {*}$libs] {
+foreach input [list $final_def $netlist_v $spef $func_sdc $shift_sdc $view_lib $rtl_top {*}$libs] {
   if {![file exists $input]} {
     fail inputs "$input is missing"
     finish
@@ -147,24 +146,19 @@ if {[llength $port_faults] > 0 || $link_warnings > 0} {
 }
 
 # The netlist must carry the port bits of the RTL top, by name and
-# direction, and the Liberty view below the same. The bits that the 1.0 top
-# lacks are named in the result and join the sample ports of the arc
-# comparison.
+# direction, and the Liberty view below the same.
 set rtl_ports {}
-set new_ports {}
 if {[catch {
   set rtl_ports [read_rtl_ports $rtl_top]
-  set new_ports [new_rtl_ports $rtl_ports [read_rtl_ports $base_top]]
 } message]} {
   fail netlist_rtl $message
   finish
 }
-set new_text [expr {[llength $new_ports] ? "[llength $new_ports] of them new against 1.0 ([port_summary $new_ports])" : "none new against 1.0"}]
 set rtl_faults [rtl_port_faults $rtl_ports $netlist_ports mcb.v]
 if {[llength $rtl_faults] > 0} {
   fail netlist_rtl "[llength $rtl_faults] faults against [file tail $rtl_top]: [lrange $rtl_faults 0 2]"
 } else {
-  pass netlist_rtl "$corner: [dict size $rtl_ports] ports equal to the RTL top by name and direction, $new_text"
+  pass netlist_rtl "$corner: [dict size $rtl_ports] ports equal to the RTL top by name and direction"
 }
 
 # ---------------------------------------------------------------------------
@@ -452,7 +446,7 @@ set rtl_faults [rtl_port_faults $rtl_ports $view_ports mcb_$corner.lib]
 if {[llength $rtl_faults] > 0} {
   fail lib_rtl "mcb_$corner.lib: [llength $rtl_faults] faults against [file tail $rtl_top]: [lrange $rtl_faults 0 2]"
 } else {
-  pass lib_rtl "mcb_$corner.lib: [dict size $rtl_ports] pins equal to the RTL top by name and direction, $new_text"
+  pass lib_rtl "mcb_$corner.lib: [dict size $rtl_ports] pins equal to the RTL top by name and direction"
 }
 
 # ---------------------------------------------------------------------------
@@ -501,17 +495,11 @@ foreach side {early late} {
 set sample_inputs {
   s_axis_tvalid s_axis_tlast s_axis_tdata[0] s_axis_tdata[63] s_axis_tkeep[7] m_axis_tready
   dem0_data[0] dem1_data[15] dem2_valid dem3_start
-  mod0_ready mod3_ready
+  mod0_ready mod3_ready mbist_start
 }
 set sample_outputs {
   m_axis_tvalid m_axis_tdata[0] m_axis_tdata[63] m_axis_tlast s_axis_tready
-  mod0_valid mod1_data[15] mod3_start
-}
-foreach name $new_ports {
-  switch -- [dict get $rtl_ports $name] {
-    input  { lappend sample_inputs $name }
-    output { lappend sample_outputs $name }
-  }
+  mod0_valid mod1_data[15] mod3_start mbist_done mbist_fail[0] mbist_fail[9]
 }
 
 # Value of a table at zero transition, linear in the load between the

@@ -4,7 +4,7 @@
 
 # FLOW_BUILD names the layout folder, whose 6_final.def and 6_final.v are
 # the reference, HANDOFF_DIR the folder of the views under test,
-# CHECK_RTL_TOP the RTL top of that layout and CHECK_BASE_TOP the 1.0 top.
+# CHECK_RTL_TOP the RTL top of that layout.
 
 set failures 0
 set results {}
@@ -47,13 +47,12 @@ if {[catch {
 
 set handoff_dir [env_or HANDOFF_DIR build/handoff]
 set rtl_top     [env_or CHECK_RTL_TOP rtl/mcb.sv]
-set base_top    [env_or CHECK_BASE_TOP rtl/mcb.sv]
 set corners     {slow typ fast}
 set final_def   [file join $build_dir 6_final.def]
 set final_v     [file join $build_dir 6_final.v]
 set abstract    [file join $handoff_dir mcb.lef]
 set netlist_v   [file join $handoff_dir mcb.v]
-set inputs [list $final_def $final_v $abstract $netlist_v $rtl_top $base_top]
+set inputs [list $final_def $final_v $abstract $netlist_v $rtl_top]
 foreach corner $corners {
   lappend inputs [file join $handoff_dir mcb_$corner.spef]
 }
@@ -156,11 +155,9 @@ if {[llength $pin_faults] > 0} {
 }
 
 # Every port bit of the RTL top must be a signal pin of the abstract with
-# the same direction and a shape, and no other signal pin may be there. The
-# bits that the 1.0 top lacks are named in the result.
+# the same direction and a shape, and no other signal pin may be there.
 if {[catch {
-  set rtl_ports  [read_rtl_ports $rtl_top]
-  set base_ports [read_rtl_ports $base_top]
+  set rtl_ports [read_rtl_ports $rtl_top]
 } message]} {
   fail abs_rtl $message
 } else {
@@ -179,12 +176,10 @@ if {[catch {
   foreach name $shapeless {
     lappend rtl_faults "$name has no shape in mcb.lef"
   }
-  set new_ports [new_rtl_ports $rtl_ports $base_ports]
-  set new_text [expr {[llength $new_ports] ? "[llength $new_ports] of them new against 1.0 ([port_summary $new_ports])" : "none new against 1.0"}]
   if {[llength $rtl_faults] > 0} {
     fail abs_rtl "[llength $rtl_faults] faults against [file tail $rtl_top]: [lrange $rtl_faults 0 2]"
   } else {
-    pass abs_rtl "[dict size $rtl_ports] port bits of the RTL top are signal pins with a shape and the RTL direction, $new_text"
+    pass abs_rtl "[dict size $rtl_ports] port bits of the RTL top are signal pins with a shape and the RTL direction"
   }
 }
 

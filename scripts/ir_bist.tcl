@@ -7,8 +7,7 @@
 # folder holds it (.tcl). IR_SPEF names the typical-corner parasitics and
 # IR_WORK the folder for the reports. IR_DATABASE (a database, or a DEF read
 # over the flow's LEFs), IR_SDC, IR_SOURCES and IR_LIMITS default to the
-# ECO's final database, the ECO's functional constraints and the sign-off
-# configuration.
+# final database, the functional constraints and the sign-off configuration.
 
 proc stop {text} {
   puts "ir_bist: FAIL, $text"
@@ -21,14 +20,14 @@ if {[catch {
   stop "flow settings unreadable: $message"
 }
 
-set database     [env_or IR_DATABASE build/eco/6_final.odb]
-set sdc          [env_or IR_SDC build/eco/src/constraints/mcb_func.sdc]
+set database     [env_or IR_DATABASE build/mcb/6_final.odb]
+set sdc          [env_or IR_SDC constraints/mcb_func.sdc]
 set spef         [env_or IR_SPEF ""]
 set activity     [env_or IR_ACTIVITY ""]
 set scope        [env_or IR_SCOPE mcb_tb/dut]
 set sources_file [env_or IR_SOURCES signoff/mcb_power.toml]
 set limits_file  [env_or IR_LIMITS signoff/mcb.limits.toml]
-set work         [env_or IR_WORK build/eco/ir_bist]
+set work         [env_or IR_WORK build/ir_bist]
 
 # Sign-off takes a power figure only when the run gives the activity of 95%
 # of the pins, so no more than 5% may fall back to the default activity.

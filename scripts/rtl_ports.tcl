@@ -40,40 +40,6 @@ proc read_rtl_ports {file} {
   return $ports
 }
 
-# Port bits of one top that the other lacks, in the order of the first.
-# Words: port dicts of the new and of the old top.
-proc new_rtl_ports {ports base_ports} {
-  set names {}
-  foreach name [dict keys $ports] {
-    if {![dict exists $base_ports $name]} {
-      lappend names $name
-    }
-  }
-  return $names
-}
-
-# Bus bits joined to one name with their range, for a result line
-proc port_summary {names} {
-  set buses [dict create]
-  foreach name $names {
-    if {[regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} {
-      dict lappend buses $bus $bit
-    } else {
-      dict set buses $name {}
-    }
-  }
-  set words {}
-  dict for {bus bits} $buses {
-    if {[llength $bits] == 0} {
-      lappend words $bus
-    } else {
-      set bits [lsort -integer $bits]
-      lappend words "$bus\[[lindex $bits end]:[lindex $bits 0]\]"
-    }
-  }
-  return [join $words {, }]
-}
-
 # Faults of a view's ports against the RTL top, by name and direction.
 # Directions are compared in lower case. Words: RTL port dict, view port
 # dict, name of the view.
