@@ -47,7 +47,8 @@ module mcb_carrier_core #(
   output logic        excluded_next,
   output logic        candidate_valid,
   output logic [15:0] candidate_seq,
-  output logic        segment_pending,
+  output logic        segment_above_now,
+  output logic        segment_above_next,
 
   output logic        seg_received,
   output logic        seg_late,
@@ -98,6 +99,7 @@ module mcb_carrier_core #(
   logic        near_late;
   logic        at_or_above;
   logic        in_reach;
+  logic        above_expected;
 
   logic        stage_valid_q;
   logic        stage_marker_q;
@@ -253,8 +255,9 @@ module mcb_carrier_core #(
   assign near_late = index_legal && ((lap_delta == 7'd0 && !index_ge) || (lap_delta == 7'd127 && index_ge && !index_eq));
   assign hits_now  = in_window && lap_delta == 7'd0 && index_eq;
 
-  assign at_or_above = in_window || waiting;
-  assign in_reach    = at_or_above || near_late;
+  assign at_or_above    = in_window || waiting;
+  assign in_reach       = at_or_above || near_late;
+  assign above_expected = at_or_above && !hits_now;
 
   // A segment far ahead stays here and stalls the FIFO. A marker never waits.
   // An index past the scoreboard leaves in every control state, as a late
@@ -428,7 +431,11 @@ module mcb_carrier_core #(
 
   assign candidate_valid = check_valid_q && link_run && check_legal_q;
   assign candidate_seq   = check_seq;
-  assign segment_pending = check_valid_q && !check_marker;
+
+  // Gap timer terms, against E and against E+1 for a cycle that advances. A
+  // late segment and the segment numbered E do not count as later segments.
+  assign segment_above_now  = check_active && !check_marker && above_expected;
+  assign segment_above_next = segment_above_now && !hits_next;
 
   // ---------------------------------------------------------------------------
   // In-order slot release

@@ -73,7 +73,8 @@ module mcb_demapper #(
   logic                  expected_eop;
   logic [15:0]           expected_arrival;
   logic [1:0]            expected_age;
-  logic                  any_valid;
+  logic                  entry_above_now;
+  logic                  entry_above_next;
   logic [15:0]           now;
 
   logic [3:0]            write_valid;
@@ -91,7 +92,8 @@ module mcb_demapper #(
   logic [3:0]            excluded_next;
   logic [3:0]            candidate_valid;
   logic [63:0]           candidate_seq;
-  logic [3:0]            segment_pending;
+  logic [3:0]            segment_above_now;
+  logic [3:0]            segment_above_next;
 
   logic                  push;
   logic                  push_token;
@@ -163,7 +165,8 @@ module mcb_demapper #(
       .excluded_next       (excluded_next[carrier]),
       .candidate_valid     (candidate_valid[carrier]),
       .candidate_seq       (candidate_seq[16*carrier +: 16]),
-      .segment_pending     (segment_pending[carrier]),
+      .segment_above_now   (segment_above_now[carrier]),
+      .segment_above_next  (segment_above_next[carrier]),
       .seg_received        (seg_received[carrier]),
       .seg_late            (seg_late[carrier]),
       .carrier_lost        (carrier_lost[carrier])
@@ -198,7 +201,8 @@ module mcb_demapper #(
     .expected_eop     (expected_eop),
     .expected_arrival (expected_arrival),
     .expected_age     (expected_age),
-    .any_valid        (any_valid),
+    .entry_above_now  (entry_above_now),
+    .entry_above_next (entry_above_next),
     .now              (now)
   );
 
@@ -216,7 +220,8 @@ module mcb_demapper #(
     .expected_eop        (expected_eop),
     .expected_arrival    (expected_arrival),
     .expected_age        (expected_age),
-    .any_valid           (any_valid),
+    .entry_above_now     (entry_above_now),
+    .entry_above_next    (entry_above_next),
     .now                 (now),
     .write_hits_expected (write_hits_expected),
     .floor_above_now     (floor_above_now),
@@ -224,7 +229,8 @@ module mcb_demapper #(
     .excluded_next       (excluded_next),
     .candidate_valid     (candidate_valid),
     .candidate_seq       (candidate_seq),
-    .segment_pending     (segment_pending),
+    .segment_above_now   (segment_above_now),
+    .segment_above_next  (segment_above_next),
     .queue_full          (queue_full),
     .push                (push),
     .push_token          (push_token),

@@ -18,7 +18,8 @@ module mcb_resequencer #(
   input  logic                  expected_eop,
   input  logic [15:0]           expected_arrival,
   input  logic [1:0]            expected_age,
-  input  logic                  any_valid,
+  input  logic                  entry_above_now,
+  input  logic                  entry_above_next,
   input  logic [15:0]           now,
 
   input  logic [3:0]            write_hits_expected,
@@ -27,7 +28,8 @@ module mcb_resequencer #(
   input  logic [3:0]            excluded_next,
   input  logic [3:0]            candidate_valid,
   input  logic [63:0]           candidate_seq,
-  input  logic [3:0]            segment_pending,
+  input  logic [3:0]            segment_above_now,
+  input  logic [3:0]            segment_above_next,
 
   input  logic                  queue_full,
   output logic                  push,
@@ -86,6 +88,8 @@ module mcb_resequencer #(
 
   logic                  skip_floor_q;
   logic                  all_lost_q;
+  logic                  later_now;
+  logic                  later_next;
   logic                  gap_pending_q;
   logic                  gap_pending_next;
   logic [19:0]           gap_count_q;
@@ -260,8 +264,12 @@ module mcb_resequencer #(
   end
 
   // The gap timer counts while E is empty and a later segment is held, and
-  // its compare is made for the count of the next cycle.
-  assign gap_pending_next = any_valid || (|segment_pending);
+  // its compare is made for the count of the next cycle. An advance takes
+  // the terms against E+1, so the entry issued now and a segment equal to
+  // the new E are never counted.
+  assign later_now        = entry_above_now || (|segment_above_now);
+  assign later_next       = entry_above_next || (|segment_above_next);
+  assign gap_pending_next = advance ? later_next : later_now;
   assign gap_counting     = in_run && !expected_valid && gap_pending_q;
   assign gap_count_inc    = gap_count_q + {19'd0, gap_count_q != 20'hFFFFF};
 

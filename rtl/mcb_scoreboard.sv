@@ -30,7 +30,8 @@ module mcb_scoreboard #(
   output logic [15:0]           expected_arrival,
   output logic [1:0]            expected_age,
 
-  output logic                  any_valid,
+  output logic                  entry_above_now,
+  output logic                  entry_above_next,
   output logic [15:0]           now
 );
 
@@ -53,6 +54,9 @@ module mcb_scoreboard #(
   logic [SB_ENTRIES-1:0] valid_q;
   logic [SB_ENTRIES-1:0] entry_write;
   logic [SB_ENTRIES-1:0] entry_clear;
+  logic [SB_ENTRIES-1:0] entry_flushed;
+  logic [SB_ENTRIES-1:0] entry_later;
+  logic [SB_ENTRIES-1:0] expected_rotated;
 
   logic [SB_ENTRIES-1:0] record_bits [35];
   logic [34:0]           expected_record;
@@ -136,8 +140,9 @@ module mcb_scoreboard #(
 
     assign hit = {port_select[3][entry], port_select[2][entry], port_select[1][entry], port_select[0][entry]};
 
-    assign entry_write[entry] = |hit;
-    assign entry_clear[entry] = (issue && expected_onehot[entry]) || flush[carrier_q];
+    assign entry_write[entry]   = |hit;
+    assign entry_flushed[entry] = flush[carrier_q];
+    assign entry_clear[entry]   = (issue && expected_onehot[entry]) || entry_flushed[entry];
 
     mcb_clock_gate u_clock_gate (
       .clk     (clk),
@@ -197,6 +202,18 @@ module mcb_scoreboard #(
   assign expected_arrival = expected_record[32:17];
   assign expected_age     = expected_record[34:33];
 
-  assign any_valid = |valid_q;
+  // ---------------------------------------------------------------------------
+  // Later entries for the gap timer
+  // ---------------------------------------------------------------------------
+
+  // Entry E and the entries being flushed are left out, because the
+  // resequencer registers these terms for the next cycle. The second term
+  // also leaves out E+1, for a cycle that advances. Neither term depends on
+  // this cycle's issue, so both reductions stay off the E loop.
+  assign expected_rotated = {expected_onehot[SB_ENTRIES-2:0], expected_onehot[SB_ENTRIES-1]};
+  assign entry_later      = valid_q & ~entry_flushed & ~expected_onehot;
+
+  assign entry_above_now  = |entry_later;
+  assign entry_above_next = |(entry_later & ~expected_rotated);
 
 endmodule
