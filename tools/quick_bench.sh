@@ -34,13 +34,10 @@ done
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 [ -f "$root/design.json" ] || fail "no design.json in $root"
 
+# The bench's own SRAM models take the place of the kit's, as at sign-off,
+# since the BIST test arms faults in them.
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-macro_models=(
-    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
-    "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
-    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-    "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-)
+macro_models=("$root/tb/mcb_sram_models.sv")
 cell_models=(
     "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
     "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
