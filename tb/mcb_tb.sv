@@ -2332,6 +2332,10 @@ module mcb_tb;
 
       dr3_sweep(4, 4);
       clean_phase("after DR3 sweep", 6, 900);
+
+      // The gap timer cases run here too, because sign-off takes at most
+      // twelve runs of the bench.
+      test_gap_rules();
     endtask
 
     // DR3: segment E arrives in the cycle in which the gap timer runs out.
@@ -4341,6 +4345,218 @@ module mcb_tb;
     endtask
 
     // =======================================================================
+    // Gap timer rules
+    // =======================================================================
+
+    typedef byte_queue_t packet_list_t[$];
+
+    // Core reset with every channel silent, so that only injected frames
+    // reach the demodulator ports. SILENCE_TIMEOUT at its largest value
+    // keeps every carrier live for the whole case.
+    task gap_start(int gap);
+      all_silent(1);
+      m_ready_mode = M_READY_ALWAYS;
+      for (int c = 0; c < CARRIERS; c++) begin
+        carrier[c].gap_permille = 0;
+        while (carrier[c].line.size() > 0)
+          wait_core(16);
+      end
+      begin_phase(1);
+      core_reset(31.0);
+      wait_us(2.0);
+      set_timeouts(gap, 20'hFFFFF, marker_cycles);
+    endtask
+
+    // A marker on dem0 sets E, and one more numbered E on every carrier
+    // puts each floor at E with nothing later held
+    task gap_floors_at(logic [15:0] expected);
+      byte_queue_t no_payload;
+      inject_frame(0, segment_words(expected, 0, 0, 1, no_payload));
+      wait_injected(0);
+      for (int c = 0; c < CARRIERS; c++)
+        inject_frame(c, segment_words(expected, 0, 0, 1, no_payload));
+      while (injected_pending(0) || injected_pending(1) || injected_pending(2) || injected_pending(3))
+        wait_core(16);
+      wait_us(1.0);
+    endtask
+
+    // Packet of one segment, with SOP and EOP
+    function byte_queue_t gap_segment(int c, logic [15:0] seq, int length);
+      byte_queue_t packet;
+      packet = data_packet(next_packet_id++, length);
+      inject_frame(c, segment_words(seq, 1, 1, 0, packet));
+      bump_counter(carrier_counter_address(c, COUNTER_RECEIVED));
+      return packet;
+    endfunction
+
+    task gap_wait_egress(int count);
+      longint deadline;
+      deadline = now_ps() + longint'(5.0e6);
+      while (egress_data.size() < count && now_ps() < deadline)
+        wait_core(16);
+    endtask
+
+    function void gap_check_egress(string label, int first, packet_list_t expected);
+      for (int k = 0; k < expected.size(); k++) begin
+        if (first + k >= egress_data.size())
+          error($sformatf("%s: packet %0d (%0d bytes) did not come out", label, k, expected[k].size()));
+        else if (!same_bytes(egress_data[first + k].data, expected[k]) || egress_data[first + k].tuser)
+          error($sformatf("%s: egress packet %0d has %0d bytes tuser %0d, expected %0d bytes tuser 0",
+                          label, k, egress_data[first + k].data.size(), egress_data[first + k].tuser,
+                          expected[k].size()));
+      end
+      if (egress_data.size() > first + expected.size())
+        error($sformatf("%s: %0d more egress packets than expected", label,
+                        egress_data.size() - first - expected.size()));
+    endfunction
+
+    // Every checked counter starts from zero at the core reset of the case
+    task gap_check_counters(string label);
+      value_queue_t measured;
+      count_queue_t expected;
+      value_queue_t zero_values;
+      count_queue_t zero_counts;
+      counter_snapshot(measured, expected);
+      foreach (measured[k]) begin
+        zero_values.push_back(32'd0);
+        zero_counts.push_back(0);
+      end
+      check_counter_moves(label, zero_values, zero_counts, measured, expected);
+    endtask
+
+    function longint gap_base();
+      return longint'(random_range(0, LAP_COUNT - 1)) * sb_entries + random_range(16, sb_entries - 16);
+    endfunction
+
+    // GAP_TIMEOUT 0: E + 1 on dem1 skips the empty E at once. Once E + 1 is
+    // issued nothing later is held, so E + 2 must wait for its segment,
+    // which comes on dem2 after an idle spell.
+    task gap_zero_after_issue();
+      packet_list_t packets;
+      longint       base;
+      int           first;
+      int           idle;
+      string        label;
+      base = gap_base();
+      idle = random_range(20, 500);
+      label = $sformatf("GAP_TIMEOUT 0, E + 2 after %0d idle cycles", idle);
+      gap_start(0);
+      gap_floors_at(seq_from_linear(base, sb_entries));
+      first = egress_data.size();
+      packets.push_back(gap_segment(1, seq_from_linear(base + 1, sb_entries), random_range(1, SEGMENT_BYTES)));
+      bump_counter(ADDR_SKIPS);
+      gap_wait_egress(first + 1);
+      wait_core(idle);
+      packets.push_back(gap_segment(2, seq_from_linear(base + 2, sb_entries), random_range(1, SEGMENT_BYTES)));
+      wait_injected(2);
+      gap_wait_egress(first + 2);
+      gap_check_egress(label, first, packets);
+      gap_check_counters(label);
+    endtask
+
+    // GAP_TIMEOUT 0: a late segment lies behind E and is not a later
+    // segment, so it is discarded and E waits for its own segment
+    task gap_zero_late_segment();
+      packet_list_t packets;
+      longint       base;
+      int           first;
+      int           idle;
+      string        label;
+      base = gap_base();
+      idle = random_range(100, 400);
+      label = $sformatf("GAP_TIMEOUT 0, late E - 3 and E %0d cycles later", idle);
+      gap_start(0);
+      gap_floors_at(seq_from_linear(base, sb_entries));
+      first = egress_data.size();
+      void'(gap_segment(3, seq_from_linear(base - 3, sb_entries), random_range(1, SEGMENT_BYTES)));
+      bump_counter(carrier_counter_address(3, COUNTER_LATE));
+      while (carrier[3].line.size() > 0)
+        wait_core(4);
+      wait_core(idle);
+      packets.push_back(gap_segment(0, seq_from_linear(base, sb_entries), random_range(1, SEGMENT_BYTES)));
+      wait_injected(0);
+      gap_wait_egress(first + 1);
+      gap_check_egress(label, first, packets);
+      gap_check_counters(label);
+    endtask
+
+    // E + 1 on dem1, its last word sampled 1 ns after a clk_core edge so that
+    // the crossing takes the same cycles in every run. Returns the falling
+    // clk_core edges from that sample to the first with m_axis_tvalid high.
+    task gap_timed_segment(longint base, byte_queue_t packet, output int cycles);
+      word_queue_t frame;
+      longint      decide_ps;
+      bit          seen;
+      frame = segment_words(seq_from_linear(base + 1, sb_entries), 1, 1, 0, packet);
+      align_receiver(1, 1000, frame.size() - 1, 0, decide_ps);
+      inject_frame(1, frame);
+      bump_counter(carrier_counter_address(1, COUNTER_RECEIVED));
+      #(real'(decide_ps - exact_ps() - 100) / 1000.0);
+      @(posedge clk_rx[1]);
+      if (exact_ps() != decide_ps || dem_valid[1] !== 1'b1 || dem_data[1] !== frame[frame.size() - 1])
+        error($sformatf("gap timer: the last word of E + 1 was not sampled at %0.3f us", decide_ps / 1.0e6));
+      cycles = 0;
+      seen = 0;
+      while (!seen && cycles < 2000) begin
+        @(negedge clk_core);
+        cycles++;
+        seen = (m_axis_tvalid === 1'b1);
+      end
+    endtask
+
+    // GAP_TIMEOUT 16: the gap timer counts only cycles in which a segment
+    // above E is held. Five late segments that pass while E is empty and
+    // nothing later is held must not move it, so the skip of E, seen as the
+    // first egress word of E + 1, comes as many cycles after E + 1 arrives
+    // as in a reference run without them. E + 1 cannot be held before its
+    // last word is sampled, so that wait is GAP_TIMEOUT cycles at least.
+    task gap_late_segments();
+      int     latency [2];
+      longint base;
+      int     length;
+      base = gap_base();
+      length = random_range(1, SEGMENT_BYTES);
+      for (int run = 0; run < 2; run++) begin
+        packet_list_t packets;
+        byte_queue_t  packet;
+        int           first;
+        string        label;
+        label = run ? "GAP_TIMEOUT 16, five late segments before E + 1" : "GAP_TIMEOUT 16, reference";
+        gap_start(16);
+        gap_floors_at(seq_from_linear(base, sb_entries));
+        first = egress_data.size();
+        if (run == 1) begin
+          for (int back = 5; back >= 1; back--)
+            void'(gap_segment(3, seq_from_linear(base - back, sb_entries), random_range(1, 16)));
+          bump_counter(carrier_counter_address(3, COUNTER_LATE), 5);
+        end
+        wait_us(4.0);
+        if (carrier[3].line.size() > 0)
+          error($sformatf("%s: the late segments are still on dem3", label));
+        packet = data_packet(next_packet_id++, length);
+        packets.push_back(packet);
+        bump_counter(ADDR_SKIPS);
+        gap_timed_segment(base, packet, latency[run]);
+        gap_wait_egress(first + 1);
+        gap_check_egress(label, first, packets);
+        gap_check_counters(label);
+        note($sformatf("%s: E + 1 out %0d clk_core cycles after its last word", label, latency[run]));
+        if (latency[run] < 16)
+          error($sformatf("%s: E + 1 out %0d cycles after its last word, before the gap timeout of 16",
+                          label, latency[run]));
+      end
+      if (latency[1] != latency[0])
+        error($sformatf("GAP_TIMEOUT 16: five late segments moved the skip of E by %0d cycles (%0d against %0d)",
+                        latency[0] - latency[1], latency[1], latency[0]));
+    endtask
+
+    task test_gap_rules();
+      gap_zero_after_issue();
+      gap_zero_late_segment();
+      gap_late_segments();
+    endtask
+
+    // =======================================================================
     // Memory BIST
     // =======================================================================
 
@@ -5017,6 +5233,7 @@ module mcb_tb;
       "resets":       bench.test_resets();
       "models":       bench.test_models();
       "wrap":         bench.test_wrap();
+      "gap_rules":    bench.test_gap_rules();
       // The fault cases follow the good runs in one run, since sign-off
       // takes at most twelve runs of the patched bench.
       "mbist": begin
