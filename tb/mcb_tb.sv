@@ -4550,10 +4550,61 @@ module mcb_tb;
                         latency[0] - latency[1], latency[1], latency[0]));
     endtask
 
+    // GAP_TIMEOUT 16: once E - 1 is issued nothing later is held, so the
+    // gap timer must stay at zero through the idle spell that follows. The
+    // skip of E then comes as many cycles after E + 1 arrives as in a
+    // reference run in which markers alone put E in place.
+    task gap_idle_after_issue();
+      int     latency [2];
+      longint base;
+      int     length;
+      int     idle;
+      base = gap_base();
+      length = random_range(1, SEGMENT_BYTES);
+      idle = random_range(20, 500);
+      for (int run = 0; run < 2; run++) begin
+        packet_list_t packets;
+        byte_queue_t  packet;
+        int           first;
+        string        label;
+        label = run ? $sformatf("GAP_TIMEOUT 16, E - 1 issued, then %0d idle cycles", idle)
+                    : "GAP_TIMEOUT 16, E set by markers";
+        gap_start(16);
+        if (run == 1) begin
+          gap_floors_at(seq_from_linear(base - 1, sb_entries));
+          first = egress_data.size();
+          packets.push_back(gap_segment(0, seq_from_linear(base - 1, sb_entries), random_range(1, SEGMENT_BYTES)));
+          gap_wait_egress(first + 1);
+        end else begin
+          gap_floors_at(seq_from_linear(base, sb_entries));
+          first = egress_data.size();
+        end
+        wait_core(idle);
+        if (m_axis_tvalid !== 1'b0)
+          error($sformatf("%s: egress busy before E + 1", label));
+
+        packet = data_packet(next_packet_id++, length);
+        packets.push_back(packet);
+        bump_counter(ADDR_SKIPS);
+        gap_timed_segment(base, packet, latency[run]);
+        gap_wait_egress(first + packets.size());
+        gap_check_egress(label, first, packets);
+        gap_check_counters(label);
+        note($sformatf("%s: E + 1 out %0d clk_core cycles after its last word", label, latency[run]));
+        if (latency[run] < 16)
+          error($sformatf("%s: E + 1 out %0d cycles after its last word, before the gap timeout of 16",
+                          label, latency[run]));
+      end
+      if (latency[1] != latency[0])
+        error($sformatf("GAP_TIMEOUT 16: E + 1 out %0d cycles after its last word when E - 1 was issued, %0d when markers set E",
+                        latency[1], latency[0]));
+    endtask
+
     task test_gap_rules();
       gap_zero_after_issue();
       gap_zero_late_segment();
       gap_late_segments();
+      gap_idle_after_issue();
     endtask
 
     // =======================================================================
