@@ -10,9 +10,15 @@ one instance per chip. It connects the switch on its west edge to four carrier
 modems on its east edge. The outline is 2981.76 x 1988.28 um (5.929 mm2)
 with ten SRAM macros inside, derived from the synthesis at 320 entries in the
 Ljutomer-MCB Block Specification, section 8.1. It is fixed at RTL freeze and
-stays within 7 mm2.
+stays within 7 mm2. The block contains a memory BIST of its ten SRAM macros
+(section 10).
 The ports, registers and behaviour are specified in the Ljutomer-MCB Interface
 Specification.
+
+These notes describe revision 2.0, in which the BIST is part of the RTL and
+the whole block is laid out in one run of the flow. The outline, the macro
+placement and the pins of release 1.0 are kept, and the twelve BIST pins are
+added on the south edge.
 
 2 Both ends of a link
 =====================
@@ -104,8 +110,8 @@ Interface Specification, section 9.3, and are listed below.
 
 A core reset cuts a packet that is open on the egress without tlast. The
 switch must discard that packet, and it must start the ingress on a packet
-boundary after the reset. ``test_mode`` and ``scan_en`` must be held low in
-operation.
+boundary after the reset. ``test_mode``, ``scan_en`` and ``mbist_start`` must
+be held low in operation, apart from the tests of sections 7 and 10.
 
 3.3 Core reset of one end of a link
 -----------------------------------
@@ -171,11 +177,17 @@ Ports           Side    Clock         Input delay     Output delay    Internal b
 ``m_axis_*``    west    clk_core      3.1 ns          3.1 ns          4.36 ns
 ``modN_*``      east    clk_core      3.8 ns          3.8 ns          3.66 ns
 ``demN_*``      east    clk_rxN       11.2 ns                         13.57 ns
+``mbist_*``     south   clk_core      3.1 ns          3.1 ns          4.36 ns
 ==============  ======  ============  ==============  ==============  ===============
 
 The demodulator delay is given at 40 MHz. Each ``demN`` port is timed on its
-own ``clk_rxN``, which the demodulator also launches on. Each input is
-registered near its pin and each output comes from a register, and no
+own ``clk_rxN``, which the demodulator also launches on. The BIST pins take
+the switch side's budgets, because the SoC's test controller runs on
+``clk_core``. Each output comes from a register, and ``s_axis_tready``,
+``m_axis_tvalid`` and each ``modN_valid`` pass one gate that the BIST's
+blocking register controls. Each data input is registered near its pin. The
+BIST's start rule also takes ``mbist_start``, ``test_mode`` and the valid and
+ready inputs of the streams into its own registers in the same cycle. No
 combinational path runs through the block.
 
 5 Keep-out
@@ -212,12 +224,13 @@ Net      Straps  Center lines (y from the die origin)    Feed points
 
 Sign-off's IR check feeds the straps at exactly these points, which
 ``signoff/mcb_power.toml`` lists (written by ``scripts/power_sources.tcl``
-from the power grid). In runs T1 and S6 the routed block drops 0.19%
-(2.2 mV) on VDD and 0.21% (2.6 mV) on VSS at the
-workload run's activity and the typical corner, an estimate because the SRAM
-power comes from their Liberty views. The block's power in those runs is
-78.4 mW. The grid was sized for 150 mW, as derived in the Ljutomer-MCB Block
-Specification, section 9.
+from the power grid). At the workload run's activity and the typical corner
+the block draws @@FIG: block power, workload run, typical corner, S35@@ and
+drops @@FIG: static IR drop on VDD and on VSS, strap-end feed, S35@@ from the
+strap ends in run S35. These figures are estimates, because the SRAM power
+comes from their Liberty views. The grid was sized for 150 mW, as derived in
+the Ljutomer-MCB Block Specification, section 9. A BIST run draws more
+(section 10).
 
 7 Test
 ======
@@ -226,25 +239,22 @@ The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
 numbered as listed below. In scan shift the SoC drives ``test_mode`` and
 ``scan_en`` high and all five clocks at 50 MHz from their ports. The reset
 synchronizers are then bypassed, and the resets act directly from their
-ports. The lengths below are those of the scan stage of the final layout
-run, and ``make scan-shift`` shifts a pattern through every chain of its
-netlist.
+ports. Every register of a clock is on that clock's chains, the BIST's
+registers included, apart from the first stages of the synchronizers. The
+twelve ``clk_core`` chains differ by one register at most. The lengths below
+are those of the scan stage of the layout that sign-off run S35 rebuilt, and
+``make scan-shift`` shifts a pattern through every chain of its netlist.
 
-==========================  ============  ==========================
-Chain                       Clock         Registers
-==========================  ============  ==========================
-0, 3, 6, 9                  ``clk_core``  1,558 each
-1, 2, 4, 5, 7, 8, 10, 11    ``clk_core``  1,559 each
-12                          ``clk_rx0``   548
-13                          ``clk_rx1``   548
-14                          ``clk_rx2``   548
-15                          ``clk_rx3``   548
-==========================  ============  ==========================
+==========  =======================  ==========================================
+Chains      Clock                    Registers
+==========  =======================  ==========================================
+0 to 11     ``clk_core``             @@FIG: registers per clk_core chain, S35@@
+12 to 15    ``clk_rx0`` to           @@FIG: registers per clk_rx chain, S35@@
+            ``clk_rx3``, in order
+==========  =======================  ==========================================
 
-The ten SRAM macros are not on the chains. Their BIST ports are tied
-inactive inside the block and are not brought out, so the chip can not run
-a memory BIST on them. Scan covers the logic around the macros only in part,
-as listed below.
+The ten SRAM macros are not on the chains. Scan covers the logic around them
+only in part, as listed below.
 
 =========================================  ==========================================================
 Logic                                      Covered by scan
@@ -259,23 +269,20 @@ registers, and the carrier select          data, the bank and carrier selects on
 Macro arrays                               No.
 =========================================  ==========================================================
 
-The macros can be tested in production only through the block's function.
-Packet traffic at the ingress passes through the two packet-buffer macros,
-and segments at the demodulator inputs pass through the eight reorder
-macros, so a pattern test at the ports writes and reads words of every
-macro and compares them at the egress. Such a test is not a march test: it
-does not reach every address with every data background in a known order,
-and it is not generated by this project. A chip that needs a memory BIST of
-these macros needs a later revision of the block with the BIST ports brought
-out or a BIST controller inside it.
+The macro arrays and their read data are tested in production by the
+memory BIST of section 10. The functional address, data and enable wires of
+the macros are tested by neither scan nor the BIST. Packet traffic at the
+ingress passes through the two packet-buffer macros, and segments at the
+demodulator inputs pass through the eight reorder macros, so a pattern test
+at the ports that compares words at the egress reaches those wires. Such a
+test is not a march test, and it is not generated by this project.
 
 8 Hand-off views
 ================
 
-The views below are built from the final database of the revision 1.1 ECO
-by ``make handoff`` and read back by ``make check-handoff``, as described in
-the Ljutomer-MCB Hand-off Views. ``make handoff-1.0`` builds those of the
-1.0 database.
+The views below are built from the final database of revision 2.0
+(``build/mcb``) by ``make handoff`` and read back by ``make check-handoff``,
+as described in the Ljutomer-MCB Hand-off Views.
 
 =====================  ========================================================
 View                   Content
@@ -297,28 +304,28 @@ capture registers take about +0.4 ns, the packet-buffer capture register
 +0.3 ns and the registers at the pins of all ten macros about +0.7 ns, and
 the expected-sequence register takes none. The Ljutomer-MCB clock offsets
 table lists each group with its registers and figures, timed with the
-parasitics of the sign-off run. The clocks of the signed-off run have the
-insertion delay and skew listed below, with the sign-off run's parasitics,
-midway between the early and the late arrival. Skew counts the registers
-without an offset.
+parasitics of sign-off run S35. The BIST's registers at the macro pins take
+the offsets of the functional registers there. The clocks of that run have
+the insertion delay and skew listed below, with its parasitics, midway
+between the early and the late arrival. Skew counts the registers without an
+offset, and the row of the receiver clocks gives the largest of the four.
 
-==========  ========================  ========================  ==========
-Clock       Insertion, slow (fast)    Skew, slow (fast)         Limit
-==========  ========================  ========================  ==========
-clk_core    2.769 (1.199) ns          0.289 (0.187) ns          3.0 ns
-clk_rx0     1.785 (0.748) ns          0.048 (0.028) ns          2.7 ns
-clk_rx1     1.378 (0.601) ns          0.045 (0.027) ns          2.7 ns
-clk_rx2     1.957 (0.839) ns          0.040 (0.039) ns          2.7 ns
-clk_rx3     1.566 (0.691) ns          0.083 (0.047) ns          2.7 ns
-==========  ========================  ========================  ==========
+==============  =================================================  ==========
+Clock           Insertion and skew, slow (fast)                    Limit
+==============  =================================================  ==========
+``clk_core``    @@FIG: clk_core insertion and skew, S35@@          3.0 ns
+``clk_rxN``     @@FIG: largest clk_rx insertion and skew, S35@@    2.7 ns
+==============  =================================================  ==========
 
 The limits are the specification's: insertion delay 3.0 ns on ``clk_core``
 and 2.7 ns on each ``clk_rxN``, and skew 0.6 ns. The block's Liberty views
 include the insertion delay in their arcs, so the chip balances its tree to
 the block's clock ports and needs no latency of its own for the block. On
-the sampled ports their setup, hold and clock-to-output arcs agree with flat
-timing of the netlist and SPEF within 7.3 ps at every corner, the outputs at
-external loads of 0 to 200 fF (Ljutomer-MCB Hand-off Views, section 5).
+the sampled ports, the BIST pins among them, their setup, hold and
+clock-to-output arcs agree with flat timing of the netlist and SPEF within
+@@FIG: largest difference of Liberty arcs from flat timing, revision 2.0 views@@
+at every corner, the outputs at external loads of 0 to 200 fF (Ljutomer-MCB
+Hand-off Views, section 6).
 
 The block's GDS holds filler cells but no metal fill. The chip adds metal
 fill over the block and checks density, which the block's own checks leave
@@ -327,25 +334,27 @@ out.
 9 Status
 ========
 
-The block is signed off. The sign-off command gives SIGNOFF PASS on the
-routed database that the Makefile builds from a clean checkout, and the
-project's own checks pass. The repository's README lists each target against
-its result, with the run and commit of each figure, what is still open and
-the release that these notes belong to. The chain lengths, clock figures,
-offsets and supply feed in these notes come from the final routed run.
+Revision 2.0 is not released yet. Its database is rebuilt from a clean
+checkout by ``make signoff``, which runs the sign-off command and the
+project's own checks on it. Sign-off run S35 gave
+@@FIG: outcome of S35 on the revision 2.0 database (SIGNOFF PASS, or the checks that failed)@@.
+The chain lengths, clock figures, offsets and power figures in these notes
+come from the layout that S35 rebuilt. The latest release is 1.1.1, commit
+5553783, whose database is the routed 1.0 layout with the BIST added as an
+ECO (Ljutomer-MCB Release Notes). The repository's README lists each target
+against its result, with the run and commit of each figure, and what is
+still open.
 
-10 Revision 1.1: memory BIST
-============================
+10 Memory BIST
+==============
 
-Revision 1.1 adds a memory BIST of the ten SRAM macros, specified in the
-Ljutomer-MCB Interface Specification, section 12. It is built as an ECO on
-the routed database of release 1.0, with the outline, the 1.0 pins and the
-place of every 1.0 cell unchanged. It is release 1.1, commit de0f573, and
-the hand-off views of section 8 are built from its database. The figures of
-sections 1 to 9 are those of release 1.0, and this section gives those that
-revision 1.1 changes.
+The block contains a memory BIST of its ten SRAM macros, specified in the
+Ljutomer-MCB Interface Specification, section 12. It was added in revision
+1.1 as an ECO on the routed 1.0 database. From revision 2.0 it is part of
+the RTL, and it is synthesized, placed, scanned and routed with the rest of
+the block.
 
-The new pins are listed below. They sit on the south edge beside the test
+The BIST pins are listed below. They sit on the south edge beside the test
 pins and are timed on ``clk_core`` with the switch side's budgets of
 section 4 (3.1 ns input and output delay).
 
@@ -379,21 +388,11 @@ and the edge after the accepting edge clears both. The exact cycle counts and
 the acceptance rule are in the Interface Specification, sections 12.2 and
 12.3.
 
-All ten macros are active in every cycle of a run. A gate-level run of
-the first BIST run on the ECO's final netlist, with the typical corner's
-Liberty views and parasitics, gives 48.4 mW in the macros and 114.8 mW for
-the block, against 84.0 mW in the workload run, and a static IR drop of
-0.48% (5.80 mV) on VSS and 0.46% on VDD with the supply fed at the strap
-ends (run R21, on the database of release 1.1). The router's power report used for this gives the
-registers about half of sign-off's internal power, and OpenROAD's gave
-137 mW and 0.42% on an earlier build (run R18). These are estimates, since
-the macros' power comes from their Liberty views.
-
 A run tests the macros through their BIST pins: every word of each macro is
-written and read back by a March C- sequence, and the read data of a bank
-is taken through a buffer at its ``A_DOUT`` pins, and that of a reorder
-macro by the existing capture registers. Scan and the BIST together cover
-the logic around the macros as below.
+written and read back by a March C- sequence. The read data of a bank is
+taken into the read registers of its BIST lane, and that of a reorder macro
+into the existing capture registers. Scan and the BIST together cover the
+logic around the macros as below.
 
 =========================================  ==========================================================
 Logic                                      Covered
@@ -406,10 +405,22 @@ and their wires                            wires are observed neither by scan no
 BIST registers and compare logic           By scan, as any other register and gate
 =========================================  ==========================================================
 
-The scan chains of revision 1.1 keep the numbering of section 7, and the twelve
-``clk_core`` chains grow by the 355 new registers to 1,588 or 1,589
-registers each (run R16), so a full shift takes 1,589 cycles of the test
-clock. The receiver chains stay at 548.
+The BIST's registers are scan registers on the twelve ``clk_core`` chains of
+section 7, stitched with every other ``clk_core`` register, so the chain
+lengths given there include them.
+
+All ten macros are active in every cycle of a run, so a run draws more than
+the workload. ``make ir-bist`` simulates the first BIST run of the bench on
+the final netlist and solves the grid on its activity, with the typical
+corner's Liberty views, the typical parasitics of sign-off run S35 and the
+supply fed at the strap ends. It gives
+@@FIG: power of the BIST run, block and macros, make ir-bist on the S35 database@@
+and a static IR drop of
+@@FIG: static IR drop on VDD and on VSS, BIST run, make ir-bist on the S35 database@@.
+These figures are estimates, because the macros' power comes from their
+Liberty views. The script takes the power from the router's report, which
+gave the registers about half of sign-off's internal power on the release
+1.1 database (run R21).
 
 A second chip reset during the restart of the first needs no spacing: the
 block restarts within 1 us of the later release in every case of the bench's
