@@ -320,12 +320,11 @@ Clock           Insertion and skew, slow (fast)                    Limit
 The limits are the specification's: insertion delay 3.0 ns on ``clk_core``
 and 2.7 ns on each ``clk_rxN``, and skew 0.6 ns. The block's Liberty views
 include the insertion delay in their arcs, so the chip balances its tree to
-the block's clock ports and needs no latency of its own for the block. On
-the sampled ports, the BIST pins among them, their setup, hold and
-clock-to-output arcs agree with flat timing of the netlist and SPEF within
-@@FIG: largest difference of Liberty arcs from flat timing, revision 2.0 views@@
-at every corner, the outputs at external loads of 0 to 200 fF (Ljutomer-MCB
-Hand-off Views, section 6).
+the block's clock ports and needs no latency of its own for the block. The
+read-back compares their setup, hold and clock-to-output arcs with flat
+timing of the netlist and SPEF on a sample of ports, the BIST pins among
+them, at every corner and at external loads of 0 to 200 fF. The Ljutomer-MCB
+Hand-off Views, section 6, give the result.
 
 The block's GDS holds filler cells but no metal fill. The chip adds metal
 fill over the block and checks density, which the block's own checks leave
