@@ -6,13 +6,10 @@ Ljutomer-MCB Hand-off Views
 =======
 
 The block is handed to chip integration as the views below. ``make handoff``
-builds them from the final database of the revision 1.1 ECO
-(``build/eco``), with the patched constraints of the ECO, into
-``build/handoff/``. It rebuilds them whenever the layout, the constraints or
-the hand-off scripts change. ``make handoff-1.0`` builds the views of the
-1.0 database (``build/mcb``) with the committed constraints into
-``build/handoff_1.0/``, and ``make check-handoff-1.0`` reads them back. Both
-revisions use the same scripts (section 6).
+builds them from the final database of revision 2.0 (``build/mcb``), with
+the constraints ``constraints/mcb_func.sdc`` and
+``constraints/mcb_shift.sdc``, into ``build/handoff/``. It rebuilds them
+whenever the layout, the constraints or the hand-off scripts change.
 
 .. list-table::
    :header-rows: 1
@@ -24,9 +21,9 @@ revisions use the same scripts (section 6).
      - Layout with the cells and SRAM macros merged, copied from the final
        stage
    * - ``mcb.lef``
-     - Abstract with the signal pins (355 in revision 1.1, 343 in 1.0), the
-       ``VDD`` and ``VSS`` straps on TopMetal2, antenna data on each pin and
-       the obstructions of section 3
+     - Abstract with the 355 signal pins of the RTL top, the ``VDD`` and
+       ``VSS`` straps on TopMetal2, antenna data on each pin and the
+       obstructions of section 3
    * - ``mcb.v``
      - Netlist of the routed block without fill cells
    * - ``mcb_slow.lib``, ``mcb_typ.lib``, ``mcb_fast.lib``
@@ -105,9 +102,11 @@ zero. The chip's own drivers and source latency then apply at the chip.
 5 Checks
 ========
 
-The views of run R10 (commit 674aec9, die 2981.76 x 1988.28 um) were built by
-``make handoff`` from the final routed database and read back by ``make
-check-handoff`` against the final stage's DEF and netlist. The GDS is read
+The checks are given below with their results on the views of release 1.0,
+and section 6 gives those of revision 2.0. The views of run R10 (commit
+674aec9, die 2981.76 x 1988.28 um) were built by ``make handoff`` from the
+final routed database and read back by ``make check-handoff`` against the
+final stage's DEF and netlist. The GDS is read
 in KLayout and the other views in OpenROAD, apart from the router that wrote
 them. Each corner is read in a session of its own with only that corner's
 libraries loaded. The read-back gave the results below. The same read-back
@@ -184,7 +183,9 @@ edge. The inputs are the west ingress ports ``s_axis_tvalid``,
 the modulator ready inputs ``mod0_ready`` and ``mod3_ready``. The outputs
 are ``m_axis_tvalid``, ``m_axis_tdata[0]``, ``m_axis_tdata[63]``,
 ``m_axis_tlast``, ``s_axis_tready``, ``mod0_valid``, ``mod1_data[15]`` and
-``mod3_start``.
+``mod3_start``. On views that have the BIST pins, ``mbist_start`` joins the
+inputs and ``mbist_done``, ``mbist_fail[0]`` and ``mbist_fail[9]`` join the
+outputs (section 6).
 
 Both sides see an ideal edge at the ports and no source latency, and clock
 uncertainty is left out. The flat timing keeps the 5% OCV derates of the
@@ -223,8 +224,8 @@ Corner     Setup         Hold          Output, 0 fF        Output, 10 fF       O
 ``fast``   −0.6 ps       +1.8 ps       −0.2 to +2.9 ps     −0.6 to +1.9 ps     −0.4 to +2.9 ps
 =========  ============  ============  ==================  ==================  ==================
 
-All 24 setup, 24 hold and 128 clock-to-output arcs of each corner hold
-within the tolerance. A further item checks the flat reference itself. In
+On R10 all 24 setup, 24 hold and 128 clock-to-output arcs of each corner
+held within the tolerance. A further item checks the flat reference itself. In
 the scene of each load, the driver of each sample output must see the
 capacitance that it sees without external load plus exactly that load, as
 read from the path report.
@@ -336,22 +337,20 @@ The whole target took 117 s. With four more scenes in each timing read-back,
 1.0.1, against 16 min 42 s before. Most of it is spent on the timing sessions
 of the eleven damaged cases that read Liberty, SDC, SPEF or the netlist.
 
-6 Revision 1.1
+6 Revision 2.0
 ==============
 
-Revision 1.1 adds the memory BIST ports ``mbist_start``, ``mbist_done`` and
-``mbist_fail[9:0]`` beside ``test_mode`` (Ljutomer-MCB Interface
-Specification, section 12). Its views are made by the scripts of section 4
-from the ECO's final database, with the patched ``mcb_func.sdc`` and
-``mcb_shift.sdc`` of the ECO's source copy. The read-back of section 5 runs
-on them against the ECO's final DEF and netlist.
+Revision 2.0 has the memory BIST ports ``mbist_start``, ``mbist_done`` and
+``mbist_fail[9:0]`` beside ``test_mode`` on the south edge (Ljutomer-MCB
+Interface Specification, section 12). They are ports of the RTL top, and the
+layout is built from that RTL, so the views are made by the scripts of
+section 4 from ``build/mcb`` with the committed constraints, as for every
+other port.
 
 The read-back also compares the ports of the views with the port list of
-the RTL top that the layout was built from, bit by bit, by name and
-direction. For revision 1.1 that is the patched top, and for 1.0 the
-committed one. The port bits that the committed 1.0 top lacks are named in
-each result, and they join the sample ports of the arc comparison, so the
-list of new ports is read from the two tops and written nowhere else.
+the RTL top, ``rtl/mcb.sv``, bit by bit, by name and direction. The top has
+355 port bits, the 343 of release 1.0 and the twelve of the BIST. The items
+are listed below.
 
 ===============  ==============================================================
 Item             Compared with the port list of the RTL top
@@ -361,8 +360,47 @@ Item             Compared with the port list of the RTL top
 ``lib_rtl``      pins of each corner's Liberty view
 ===============  ==============================================================
 
+The arc comparison of section 5 samples ``mbist_start`` among the inputs and
+``mbist_done``, ``mbist_fail[0]`` and ``mbist_fail[9]`` among the outputs, so
+it compares 26 setup, 26 hold and 176 clock-to-output arcs at each corner.
+Every damaged case of sections 5 and 6.3 runs on the views, and none is
+skipped.
+
 6.1 Results
 -----------
+
+The views of revision 2.0 are made by ``make handoff`` from the database of
+sign-off run S35 and read back by ``make check-handoff``, which gave
+@@FIG: run of make check-handoff on the S35 database, with items passed and damaged cases failing as expected@@.
+The results that differ from those of release 1.0 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Check
+     - Result on the revision 2.0 views
+   * - Liberty arcs against flat timing (26 setup, 26 hold and 176
+       clock-to-output arcs a corner)
+     - @@FIG: largest difference of the setup, hold and clock-to-output arcs from flat timing, with its arc and corner, revision 2.0 views@@
+   * - Clock-to-output of ``m_axis_tvalid`` at the least load, as written
+     - @@FIG: m_axis_tvalid clock-to-output at the least load, slow, typical and fast, revision 2.0 views@@
+
+The BIST gates the valid and ready outputs that a run blocks, which lengthens
+those outputs' paths. Sign-off times the port budgets, and on the S35
+database the worst output setup slack at the slow corner was
+@@FIG: worst output setup slack at the slow corner and its port, S35@@.
+
+6.2 Views of the revision 1.1 ECO
+---------------------------------
+
+Releases 1.1 and 1.1.1 handed off the views of the ECO database
+(``build/eco``), made by the same scripts with the patched ``mcb_func.sdc``
+and ``mcb_shift.sdc`` of the ECO's source copy and read back against the
+ECO's final DEF and netlist. The RTL comparison then took the patched top,
+and the twelve port bits that the committed 1.0 top lacked all joined the
+sample ports of the arc comparison. The figures below are those of the runs
+named.
 
 The views of run R20 were made by ``make handoff`` from the ECO database
 that sign-off run S13 checked (commit 8983467, final DEF SHA-256
@@ -438,12 +476,13 @@ of flat timing (``m_axis_tvalid`` rising at 0.05 pF, slow corner), and
 ``m_axis_tvalid`` leaves at 4.881, 2.920 and 1.835 ns at the least load
 (slow, typical and fast, rise). S29 met every output budget.
 
-6.2 Damaged cases of revision 1.1
----------------------------------
+6.3 Damaged cases of the BIST ports
+-----------------------------------
 
-All 23 cases of section 5 fail on their items on the views of R20, and the
-three cases below fail on the new items. They damage ports that only the
-revision 1.1 top has, so ``make check-handoff-1.0`` lists them as not run.
+The three cases below damage the BIST ports and must fail on the items of
+the RTL comparison. They run with the 23 cases of section 5, so ``make
+check-handoff`` runs 26 cases and skips none. On the ECO's views of R20 all
+26 failed on their items.
 
 =============================================  ===========================================  ===============
 Case                                           Damage                                       Fails on
@@ -467,7 +506,7 @@ The following is not made or not checked:
 - The clock-to-output tables are compared with flat timing at external
   loads of 0, 10, 50 and 200 fF only. Beyond 200 fF the tables extrapolate.
 - The models carry clock tree path arcs (1.56 ns least and 2.54 ns most on
-  ``clk_core`` at the slow corner), with which a timer takes the block's
+  ``clk_core`` at the slow corner in the views of R10), with which a timer takes the block's
   insertion delay out of the clock-to-output arcs while the chip's clock is
   ideal. These arcs, the tables' transition axes and the ports outside the
   sample were not compared with flat timing.
