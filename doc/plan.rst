@@ -866,11 +866,20 @@ the targets that the sign-off command does not measure (skew, insertion delay,
 hold-buffer share, utilization, keep-out, pin sides, macro orientation, chains
 and routing layers).
 
-11 Revision 1.1: memory BIST
-============================
+11 Memory BIST
+==============
+
+From revision 2.0 the memory BIST is part of the RTL, bench and constraints,
+and it is laid out with the rest of the block in one run of the flow
+(section 11.11). Sections 11.1 to 11.7 and 11.9 give the design of the BIST,
+which revision 2.0 keeps. Where they speak of the ECO (its tie cells, its
+synthesis and cell estimates, the restitched chains), and in sections 11.8
+and 11.10, they describe how releases 1.1 and 1.1.1 were built and the
+unreleased attempt with the 1.0 wiring held. The Revision 1.1 BIST ECO notes
+in the ``eco`` folder list the commit at which each of them runs.
 
 Release 1.0 ties the BIST inputs of the ten macros inactive, so the chip has
-no production test of its SRAMs (Ljutomer-MCB Integration Notes, section 7).
+no production test of its SRAMs.
 Revision 1.1 adds a memory BIST controller inside the block. It is made as an
 all-layer ECO on the routed 1.0 database. The 1.0 RTL and flow stay as they
 are and still rebuild release 1.0. The RTL change is a patch in ``eco/``,
@@ -1342,3 +1351,49 @@ buffers alone join to the driver of the unit's reset input) that has room
 for one more load. From one buffer, repair strung up to 30 buffers across
 the die, and with the 1.0 wiring held the recovery check of the farthest
 registers failed by 1.2 ns (run R26).
+
+11.11 Revision 2.0: layout from the RTL
+---------------------------------------
+
+Revision 2.0 applies ``eco/mbist.patch`` to the RTL, the bench, the
+constraints and the file list, and ``make finish`` lays the whole block out
+from that RTL in one run, in ``build/mcb``. The stages and settings are
+those of release 1.0, and so are the outline of section 8.1, the macro
+placement of section 8.2, the power grid of section 9 and the pins of
+section 8.3. The twelve BIST ports join the south row of section 8.3 beside
+the test ports, which then holds 48 pins, 355 in all. Both mode constraints
+give them the switch side's 3.1 ns of input and output delay, because the
+SoC's test controller runs on ``clk_core``.
+
+None of the ECO's layout of sections 11.8 and 11.10 is used. The BIST's cells
+are placed, clocked, repaired and routed with the rest of the block, and no
+cell or wire of 1.0 is held. The offset groups are found by walking from the
+macro pins (section 7), and the BIST pins match the same pin patterns, so the
+lane input registers join the ``reorderN_inputs`` and ``pktbuf_inputs``
+groups and the banks' read registers join ``pktbuf_capture``, as section 11.6
+plans. Placement plans each group at the offset that the clock tree builds,
+taken from the one table of offsets that both stages read (+0.7 ns at the
+macro inputs, +0.4 ns and +0.3 ns at the reorder and packet buffer capture).
+Each BIST clock pin is on the same ``clk_core`` net as the macro's
+functional ``clk_core`` pin in the SRAM wrapper, so the tree balances it as
+an ordinary sink.
+
+The scan stage takes every ``clk_core`` register but the first stages of
+the synchronizers, the BIST's registers included, onto the twelve
+``clk_core`` chains, which it balances within one register. The chain
+lengths are therefore those of the scan stage rather than the estimate of
+section 11.7, and no chain is restitched.
+
+The main figures of the layout are listed below, from sign-off run S35 on the
+database that it rebuilt. The chain lengths, clock figures and the BIST
+run's power and IR drop stand in the Ljutomer-MCB Integration Notes,
+sections 7, 8 and 10.
+
+====================================  ================================================  ======
+Figure                                Revision 2.0                                      Run
+====================================  ================================================  ======
+Cells after synthesis, 320 entries    @@FIG: cells after synthesis S35@@                S35
+Setup slack, slow corner, both modes  @@FIG: setup slack slow corner S35@@              S35
+Hold slack, both corners and modes    @@FIG: hold slack slow and fast corners S35@@     S35
+Hold buffers, share of cell area      @@FIG: hold-buffer share of cell area S35@@       S35
+====================================  ================================================  ======
