@@ -10,31 +10,117 @@ release below was rebuilt from a clean clone of its commit with an empty home
 folder and signed off by the machine's sign-off command. Releases 1.0 and
 1.0.1 share one layout. Release 1.1 adds a memory BIST as an ECO on that
 layout, and release 1.1.1 changes only the documents and the bench, so its
-two layouts are those of 1.1.
+two layouts are those of 1.1. Revision 2.0 merges the BIST into the RTL and
+lays the block out again in one run, and it is not released yet.
 
 The releases are listed below, newest first.
 
-=========  =======  ===================================================  ====================
-Release    Commit   Change                                               Deciding runs
-=========  =======  ===================================================  ====================
-1.1.1      5553783  Specification brought to the resequencer and         S31, S32, R22 to R25
-                    restart behaviour, the differential-delay bound
-                    counted in segments, new bench cases
-1.1        de0f573  Memory BIST of the ten SRAM macros, as an ECO on     S29, S30, R21
-                    the 1.0 database
-1.0.1      69b1df7  Hand-off read-back, counter bound from a port        S8, S9, R11
-                    event, records without machine folders
-1.0        6fb1b04  First release                                        S6, S7, R10
-=========  =======  ===================================================  ====================
+=========  ===================  ===================================================  =============================
+Release    Commit               Change                                               Deciding runs
+=========  ===================  ===================================================  =============================
+2.0        @@FIG: commit@@      Memory BIST in the RTL, one layout of the whole      @@FIG: deciding runs@@
+                                block from it, gap timer mended
+1.1.1      5553783              Specification brought to the resequencer and         S31, S32, R22 to R25
+                                restart behaviour, the differential-delay bound
+                                counted in segments, new bench cases
+1.1        de0f573              Memory BIST of the ten SRAM macros, as an ECO on     S29, S30, R21
+                                the 1.0 database
+1.0.1      69b1df7              Hand-off read-back, counter bound from a port        S8, S9, R11
+                                event, records without machine folders
+1.0        6fb1b04              First release                                        S6, S7, R10
+=========  ===================  ===================================================  =============================
 
 The sign-off figures of each release are those of its runs. Figures of one
 release are never carried over to another unless its runs repeated them, as
 said in each section.
 
-2 Release 1.1.1
-===============
+2 Revision 2.0
+==============
 
 2.1 Changes
+-----------
+
+Revision 2.0 builds the memory BIST of revision 1.1 into the RTL and lays
+the whole block out again from that RTL. It is not released yet. The
+changes since release 1.1.1 are listed below.
+
+* The BIST is part of the RTL, the bench, the constraints and the file list
+  (``eco/mbist.patch`` applied to ``rtl/``, ``tb/``, ``constraints/`` and
+  ``design.json``). Its function, ports and run are those of revision 1.1
+  (Interface Specification, section 12).
+* ``make finish`` lays the whole block out in one run of the 1.0 flow, in
+  ``build/mcb``. The outline, the macro placement and the pins of the other
+  ports are those of 1.0 (plan, section 11.11).
+* ``mbist_start``, ``mbist_done`` and ``mbist_fail[9:0]`` are placed on the
+  south edge beside the test ports and take the switch side's budgets of
+  3.1 ns in both modes.
+* The BIST registers are in the scan chains like every other register, since
+  the scan stage takes every ``clk_core`` register.
+* Placement plans every clock offset at the value that the clock tree builds,
+  from one table of offsets. The macro inputs are planned at +0.7 ns, where
+  placement planned +0.5 ns before.
+* The resequencer's gap timer counts only segments above E. It no longer
+  counts the entry issued in the same cycle, a late descriptor or one
+  numbered E. At ``GAP_TIMEOUT`` 0 an empty E with nothing later held was
+  skipped once the last held segment had gone out or a late segment
+  arrived. At other timeouts each late segment, and the issue of the last
+  held segment, brought the skip a cycle earlier. Neither happens now. New bench cases at ``GAP_TIMEOUT`` 0 and 16
+  run at the end of ``+test=loss`` and alone as ``+test=gap_rules``, which
+  is outside sign-off's twelve runs.
+* ``make handoff`` builds the views from ``build/mcb``, and ``make
+  check-handoff`` compares them with the RTL top, samples the BIST ports in
+  the arc comparison and runs all 26 damaged cases. ``make handoff-1.0`` and
+  ``make check-handoff-1.0`` are removed.
+* ``make ir-bist`` gives the BIST run's IR drop on the final database.
+* ``signoff/mcb.toml`` names the BIST ports and the bench's own SRAM models,
+  and the quick bench compiles the same models, so it runs ``+test=mbist``.
+  ``signoff/mcb_eco.toml`` belongs to the ECO and is outside the build.
+* The ECO's files stay in ``eco/``, outside the build and CI, and the notes
+  there name the commits at which they run (5553783 for release 1.1.1,
+  66ea57f for the attempt below).
+* The Interface Specification corrects statements in sections 3.2, 7.3 and
+  7.4 and states nine missing rules in sections 6.1, 6.2, 6.4, 7.2 and 7.3.
+
+The main branch also holds an attempt to redo the ECO with the 1.0 wiring
+held (plan, section 11.10), up to commit 66ea57f. Its timing did not close,
+and it was not released.
+
+2.2 Release runs
+----------------
+
+The release runs of revision 2.0 are listed below. Run S35 is ``make
+signoff`` with ``--record`` on the revision 2.0 database.
+
+==============================================  ================================================  ======
+Release check                                   Result                                            Run
+==============================================  ================================================  ======
+``make signoff``: layout rebuilt, sign-off      @@FIG: result of S35@@                            S35
+``make signoff``: the project's own checks      @@FIG: result of the project's own checks S35@@   S35
+Sign-off with the release bars                  @@FIG: result and run with the release bars@@
+``make check-handoff`` on the 2.0 database      Ljutomer-MCB Hand-off Views,
+                                                section 6.1
+``.ci/run``, empty home folder                  @@FIG: CI result, commit and time@@               CI
+==============================================  ================================================  ======
+
+2.3 Open points
+---------------
+
+* The two ``GAP_TIMEOUT`` 16 cases of the gap timer (five late segments
+  while E is empty, and an idle spell after the last held segment is
+  issued) compare the skip's timing between two runs and check only a floor
+  of 16 cycles. A fault that moves the skip alike in both runs is not seen.
+* The gap timer cases run only at ``GAP_TIMEOUT`` 0 and 16, with each
+  segment on a fixed carrier, one phase of the receiver clock against
+  ``clk_core``, and no index or lap wrap.
+* ``+test=carrier`` still fails on seeds 9, 15 and 17 (sign-off runs seed 1),
+  with the same errors before and after the gap timer change. The phase in
+  which carrier 2 comes back sends traffic before the carrier has rejoined
+  (``runs/r24_restart_rules.rst``, section 5).
+
+3 Release 1.1.1
+===============
+
+3.1 Changes
 -----------
 
 Release 1.1.1 is commit 5553783. It changes the Ljutomer-MCB Interface
@@ -58,7 +144,7 @@ The changes are listed below.
 * The README is cut to the design, the current figures and the open items,
   and the release detail stands in this document.
 
-2.2 Release runs
+3.2 Release runs
 ----------------
 
 The release runs below were made from a clean clone of commit 5553783 with
@@ -83,13 +169,13 @@ Every sign-off figure of S31 and S32 equals that of S29 and S30, apart from
 the bench's run time (R25, section 3). The bench changes no figure that
 ``runs/signoff.csv`` records.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Release runs
+4.1 Release runs
 ----------------
 
-Release 1.1 is commit de0f573. It adds the memory BIST of section 4 as an ECO
+Release 1.1 is commit de0f573. It adds the memory BIST of section 4.2 as an ECO
 on the release 1.0 database, whose cells and wires it leaves in place
 (``cells_moved`` 0). The release runs below were made from a clean clone of
 that commit with an empty home folder, with the release bars on both
@@ -115,7 +201,7 @@ Final DEF of the ECO, SHA-256                   31cc592d..., as in S28      S29
 The release bars run DRC without the deck's extra rules. Neither run checked
 metal density, and the hand-off GDS had no DRC of its own.
 
-3.2 Revision 1.1
+4.2 Revision 1.1
 ----------------
 
 Revision 1.1 adds a March C- memory BIST of the ten SRAM macros, with the
@@ -186,7 +272,7 @@ runs for scan registers (R16, section 3).
 
 .. image:: images/mcb_eco_layout.png
 
-3.3 Open points of the ECO layout
+4.3 Open points of the ECO layout
 ---------------------------------
 
 * The worst setup and hold paths of the ECO database are 1.0 paths. The
@@ -208,7 +294,7 @@ runs for scan registers (R16, section 3).
 * ``make -n signoff`` is not a dry run. Make runs every recipe line that calls
   make, and the sign-off command is on such a line.
 
-3.4 BIST bench
+4.4 BIST bench
 --------------
 
 The patched bench adds the run ``+test=mbist``, which runs the good cases and
@@ -249,7 +335,7 @@ faulty macros, the segment after the restart and the clearing of
 broken variant of the patched sources (``tests/cases/mbist_*.patch``, each
 applied with ``patch -p1`` to a scratch copy of ``build/eco/src``).
 
-3.5 Open points of the BIST bench
+4.5 Open points of the BIST bench
 ---------------------------------
 
 * The faults are injected through the project's own models of the two macros
@@ -284,7 +370,7 @@ applied with ``patch -p1`` to a scratch copy of ``build/eco/src``).
   part of it. The BIST cases run at gate level on the ECO's netlist in
   sign-off's gate-level check.
 
-4 Release 1.0.1
+5 Release 1.0.1
 ===============
 
 Release 1.0.1 is commit 69b1df7. It changes no RTL, no constraint and no
@@ -316,10 +402,10 @@ modules and 19 of 20 in control logic. The release bars of S9 run DRC without
 the deck's extra rules, which S8 ran on the same GDS. Neither run checked
 metal density.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
-5.1 RTL freeze
+6.1 RTL freeze
 --------------
 
 The RTL was frozen at commit 06a22e8. Its synthesis gave 91,036 cells, and
@@ -328,7 +414,7 @@ The RTL was frozen at commit 06a22e8. Its synthesis gave 91,036 cells, and
 outline of the block. Later RTL changes need a reason from a report, a review
 finding or a failing test.
 
-5.2 Release runs
+6.2 Release runs
 ----------------
 
 Release 1.0 is commit 6fb1b04. The release runs below were made from clean
@@ -359,7 +445,7 @@ of the hand-off GDS apart from sign-off's own run on the final GDS, and timing
 of the block inside a chip. The views are built by ``make handoff`` and are
 not committed.
 
-5.3 Figures of 1.0
+6.3 Figures of 1.0
 ------------------
 
 The figures of 1.0 below come from the sign-off command in run S6, which S8 of
