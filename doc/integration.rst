@@ -10,15 +10,15 @@ one instance per chip. It connects the switch on its west edge to four carrier
 modems on its east edge. The outline is 2981.76 x 1988.28 um (5.929 mm2)
 with ten SRAM macros inside, derived from the synthesis at 320 entries in the
 Ljutomer-MCB Block Specification, section 8.1. It is fixed at RTL freeze and
-stays within 7 mm2. The block contains a memory BIST of its ten SRAM macros
-(section 10).
+stays within 7 mm2.
 The ports, registers and behaviour are specified in the Ljutomer-MCB Interface
 Specification.
 
-These notes describe revision 2.0, in which the BIST is part of the RTL and
-the whole block is laid out in one run of the flow. The outline, the macro
-placement and the pins of release 1.0 are kept, and the twelve BIST pins are
-added on the south edge.
+These notes describe revision 2.0. It contains a memory BIST of the ten SRAM
+macros (section 10), which is part of the RTL, and the whole block is laid
+out from that RTL in one run of the flow. The outline, the macro placement
+and the pins of release 1.0 are kept, and the twelve BIST pins are added on
+the south edge.
 
 2 Both ends of a link
 =====================
