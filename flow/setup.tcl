@@ -205,8 +205,9 @@ set offset_tolerance        0.10
 set offset_insertion_margin 0.15
 
 # Hold is repaired with this much in hand at both corners and in both modes,
-# because routing and extraction move the short paths by a few tens of ps.
-set hold_margin 0.05
+# because detailed routing and extraction take up to 0.07 ns from the
+# shortest paths, those into the packet buffer's write-data pins.
+set hold_margin 0.10
 
 # Repair names its hold buffers hold followed by a number, and any other
 # delay cell outside the offsets counts as one too. Their area must stay
