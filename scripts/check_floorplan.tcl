@@ -488,7 +488,8 @@ foreach bterm [$block getBTerms] {
     set top [expr {$die_ury - $carrier * $band}]
     set ok [expr {$side eq "east" && $y <= $top && $y >= $top - $band}]
   } elseif {[lsearch -exact {clk_core rst_core_n test_mode scan_en} $name] >= 0 ||
-            [string match scan_in* $name] || [string match scan_out* $name]} {
+            [string match scan_in* $name] || [string match scan_out* $name] ||
+            [string match mbist_* $name]} {
     set ok [expr {$side eq "south"}]
   } else {
     set ok 0
@@ -497,10 +498,10 @@ foreach bterm [$block getBTerms] {
     lappend wrong [format "%s on %s at y %.1f" $name $side $y]
   }
 }
-if {$count != 343 || [llength $wrong] > 0} {
+if {$count != 355 || [llength $wrong] > 0} {
   fail pins "$count signal ports, [llength $wrong] misplaced: [lrange $wrong 0 4]"
 } else {
-  pass pins "343 ports on their sides: s_axis west south, m_axis west north, carriers east by band, clock, reset and test south"
+  pass pins "355 ports on their sides: s_axis west south, m_axis west north, carriers east by band, clock, reset, test and BIST south"
 }
 
 # ---------------------------------------------------------------------------

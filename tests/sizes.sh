@@ -23,14 +23,13 @@ fail() {
 # Tools and kit files
 # ---------------------------------------------------------------------------
 
+# The bench's own SRAM models stand for the macros, as at sign-off, since the
+# bench imports their fault package.
+
 command -v verilator > /dev/null || fail "verilator not found"
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-for file in $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
-            $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-            $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-            $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v; do
+for file in $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v "$root/tb/mcb_sram_models.sv"; do
   [ -f "$file" ] || fail "missing $file"
 done
 [ -f "$root/rtl/mcb.sv" ] || fail "missing rtl/mcb.sv"
@@ -64,10 +63,8 @@ for entries in $sizes; do
 
   if ! verilator --binary --timing -Wno-fatal -j $jobs -DFUNCTIONAL --top-module mcb_tb \
          --Mdir "$dir/obj" -o bench \
-         "$root/model/mcb_model.sv" "$root/tb/mcb_tb.sv" "$dir"/rtl/*.sv \
-         $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
-         $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-         $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v "$cell_file" \
+         "$root/model/mcb_model.sv" "$root/tb/mcb_sram_models.sv" "$root/tb/mcb_tb.sv" "$dir"/rtl/*.sv \
+         "$cell_file" \
          > "$dir/build.log" 2>&1; then
     tail -20 "$dir/build.log"
     fail "build at $entries entries"
