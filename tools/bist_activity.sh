@@ -4,9 +4,9 @@
 # ---------------------------------------------------------------------------
 set -uo pipefail
 
-# Words: NETLIST SOURCES DUMP. The bench of the patched sources (SOURCES, the
-# ECO's copy) runs +test=mbist on the netlist, and scripts/bist_window.sv
-# dumps the design from the first run's acceptance to its done.
+# Words: NETLIST SOURCES DUMP. The bench of the sources (SOURCES, the project
+# root) runs +test=mbist on the netlist, and scripts/bist_window.sv dumps the
+# design from the first run's acceptance to its done.
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 threads=${BIST_THREADS:-4}
