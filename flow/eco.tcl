@@ -46,7 +46,7 @@ set hold_before  [worst_slack min]
 set limits_before [limit_violations]
 puts [format "eco: routed worst setup %.3f ns, hold %.3f ns, %d limit violations" $setup_before $hold_before $limits_before]
 
-if {$setup_before >= $setup_margin && $hold_before >= $hold_margin && $limits_before == 0} {
+if {$setup_before >= $setup_margin && $hold_before >= $routed_hold_margin && $limits_before == 0} {
   puts "eco: margins met, the routed database is kept as it is"
   write_stage 6_1_eco
   write_verilog -remove_cells $fill_cells $build_dir/6_1_eco.v
@@ -86,7 +86,7 @@ remove_fillers
 global_route -start_incremental
 repair_design -cap_margin $design_margin -slew_margin $design_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -206,8 +206,11 @@ set offset_insertion_margin 0.15
 
 # Hold is repaired with this much in hand at both corners and in both modes,
 # because detailed routing and extraction take up to 0.07 ns from the
-# shortest paths, those into the packet buffer's write-data pins.
-set hold_margin 0.10
+# shortest paths, those into the packet buffer's write-data pins. The ECO
+# stage repairs the routed and extracted design, where only sign-off's own
+# extraction is left to differ, so it keeps the smaller margin.
+set hold_margin        0.10
+set routed_hold_margin 0.05
 
 # Repair names its hold buffers hold followed by a number, and any other
 # delay cell outside the offsets counts as one too. Their area must stay

@@ -19,7 +19,7 @@ if {[catch {
 } message]} {
   stop "flow settings unreadable: $message"
 }
-foreach name {corner_libs reorder_pairs pktbuf_pair rcx_rules setup_margin hold_margin} {
+foreach name {corner_libs reorder_pairs pktbuf_pair rcx_rules setup_margin routed_hold_margin} {
   if {![info exists $name]} {
     stop "setting $name is missing"
   }
@@ -751,13 +751,13 @@ lappend text "the gap of the path that binds at sign-off. The gaps of the path c
 lappend text "section 3 are therefore counted too."
 lappend text ""
 lappend text "The ECO stage repairs setup to a slack of [format %.2f $setup_margin] ns and hold to"
-lappend text "[format %.2f $hold_margin] ns in the router's own timing. For sign-off to stay at or"
+lappend text "[format %.2f $routed_hold_margin] ns in the router's own timing. For sign-off to stay at or"
 lappend text "above zero after the next layout, each margin must cover the largest gap"
 lappend text "of its check over the scenes and the classes, and the 0.01 ns to which the"
 lappend text "router's report rounds."
 lappend text ""
 set rows {}
-foreach {word setting} [list setup $setup_margin hold $hold_margin] {
+foreach {word setting} [list setup $setup_margin hold $routed_hold_margin] {
   lassign [dict get $gaps $word] gap where
   if {[regexp {^class (\S+)$} $where -> class]} {
     set where [dict get $class_names $class]
