@@ -38,10 +38,11 @@ R23   ECO path, wiring; S29, S30   +0.053    0.000     +0.021    n/a      n/a   
 R24   bench, restart rules         n/a       n/a       n/a       n/a      n/a      n/a    n/a          r24_restart_rules.rst
 R25   release 1.1.1; S31, S32      +0.053    0.000     +0.021    n/a      0        91,944 2,242,832    r25_release_1_1_1.rst
 R26   ECO held wiring; S33, S34    -6.387    -53.930   +0.003    n/a      0        n/a    n/a          r26_eco_held_wiring.rst
+R27   revision 2.0 layout; S35     +0.238    0.000     +0.064    0        0        92,576 2,228,940    r27_revision_2_0.rst
 ===== ============================ ========= ========= ========= ======== ======== ====== ============ ======================
 
-The final timing record of the signed-off database, with the slack of each
+The final timing record of the revision 2.0 database (S35), with the slack of each
 scene, the worst path of each class, the correlation between the router and
 sign-off and the clock figures at both corners, is ``timing_record.rst``.
-``signoff.csv`` holds the figures that sign-off recorded in S6 for 1.0 and in
-S28 for the ECO (``mcb_eco``).
+``signoff.csv`` holds the figures that sign-off recorded in S35 for revision
+2.0 (``mcb``) and in S28 for the 1.1 ECO (``mcb_eco``).
