@@ -225,8 +225,8 @@ Net      Straps  Center lines (y from the die origin)    Feed points
 Sign-off's IR check feeds the straps at exactly these points, which
 ``signoff/mcb_power.toml`` lists (written by ``scripts/power_sources.tcl``
 from the power grid). At the workload run's activity and the typical corner
-the block draws @@FIG: block power, workload run, typical corner, S35@@ and
-drops @@FIG: static IR drop on VDD and on VSS, strap-end feed, S35@@ from the
+the block draws 80.0 mW and
+drops 0.19% on VDD and 0.21% on VSS from the
 strap ends in run S35. These figures are estimates, because the SRAM power
 comes from their Liberty views. The grid was sized for 150 mW, as derived in
 the Ljutomer-MCB Block Specification, section 9. A BIST run draws more
@@ -248,8 +248,8 @@ are those of the scan stage of the layout that sign-off run S35 rebuilt, and
 ==========  =======================  ==========================================
 Chains      Clock                    Registers
 ==========  =======================  ==========================================
-0 to 11     ``clk_core``             @@FIG: registers per clk_core chain, S35@@
-12 to 15    ``clk_rx0`` to           @@FIG: registers per clk_rx chain, S35@@
+0 to 11     ``clk_core``             1,588 or 1,589 (S35)
+12 to 15    ``clk_rx0`` to           548 (S35)
             ``clk_rx3``, in order
 ==========  =======================  ==========================================
 
@@ -313,8 +313,8 @@ offset, and the row of the receiver clocks gives the largest of the four.
 ==============  =================================================  ==========
 Clock           Insertion and skew, slow (fast)                    Limit
 ==============  =================================================  ==========
-``clk_core``    @@FIG: clk_core insertion and skew, S35@@          3.0 ns
-``clk_rxN``     @@FIG: largest clk_rx insertion and skew, S35@@    2.7 ns
+``clk_core``    2.932 (1.246) ns, skew 0.308 (0.178) ns              3.0 ns
+``clk_rxN``     1.910 (0.836) ns, skew 0.147 (0.114) ns              2.7 ns
 ==============  =================================================  ==========
 
 The limits are the specification's: insertion delay 3.0 ns on ``clk_core``
@@ -336,7 +336,8 @@ out.
 Revision 2.0 is not released yet. Its database is rebuilt from a clean
 checkout by ``make signoff``, which runs the sign-off command and the
 project's own checks on it. Sign-off run S35 gave
-@@FIG: outcome of S35 on the revision 2.0 database (SIGNOFF PASS, or the checks that failed)@@.
+SIGNOFF PASS (29 checks passed, 4 not applicable), and the project's own
+checks passed.
 The chain lengths, clock figures, offsets and power figures in these notes
 come from the layout that S35 rebuilt. The latest release is 1.1.1, commit
 5553783, whose database is the routed 1.0 layout with the BIST added as an
@@ -413,9 +414,9 @@ the workload. ``make ir-bist`` simulates the first BIST run of the bench on
 the final netlist and solves the grid on its activity, with the typical
 corner's Liberty views, the typical parasitics of sign-off run S35 and the
 supply fed at the strap ends. It gives
-@@FIG: power of the BIST run, block and macros, make ir-bist on the S35 database@@
+108.5 mW for the block, 48.4 mW of it in the macros,
 and a static IR drop of
-@@FIG: static IR drop on VDD and on VSS, BIST run, make ir-bist on the S35 database@@.
+0.41% (4.96 mV) on VDD and 0.43% (5.11 mV) on VSS (run R27).
 These figures are estimates, because the macros' power comes from their
 Liberty views. The script takes the power from the router's report, which
 gave the registers about half of sign-off's internal power on the release

@@ -1385,15 +1385,16 @@ lengths are therefore those of the scan stage rather than the estimate of
 section 11.7, and no chain is restitched.
 
 The main figures of the layout are listed below, from sign-off run S35 on the
-database that it rebuilt. The chain lengths, clock figures and the BIST
+database that it rebuilt and from the project's scripts in the same run
+(R27). The chain lengths, clock figures and the BIST
 run's power and IR drop stand in the Ljutomer-MCB Integration Notes,
 sections 7, 8 and 10.
 
 ====================================  ================================================  ======
 Figure                                Revision 2.0                                      Run
 ====================================  ================================================  ======
-Cells after synthesis, 320 entries    @@FIG: cells after synthesis S35@@                S35
-Setup slack, slow corner, both modes  @@FIG: setup slack slow corner S35@@              S35
-Hold slack, both corners and modes    @@FIG: hold slack slow and fast corners S35@@     S35
-Hold buffers, share of cell area      @@FIG: hold-buffer share of cell area S35@@       S35
+Cells after synthesis, 320 entries    92,576                                            S35
+Setup slack, slow corner, both modes  +0.238 ns                                         S35
+Hold slack, both corners and modes    +0.064 ns (fast corner), +0.241 ns (slow)         S35
+Hold buffers, share of cell area      0.438%                                            R27
 ====================================  ================================================  ======

@@ -18,7 +18,7 @@ The releases are listed below, newest first.
 =========  ===================  ===================================================  =============================
 Release    Commit               Change                                               Deciding runs
 =========  ===================  ===================================================  =============================
-2.0        @@FIG: commit@@      Memory BIST in the RTL, one layout of the whole      @@FIG: deciding runs@@
+2.0        not released         Memory BIST in the RTL, one layout of the whole      S35, R27
                                 block from it, gap timer mended
 1.1.1      5553783              Specification brought to the resequencer and         S31, S32, R22 to R25
                                 restart behaviour, the differential-delay bound
@@ -88,18 +88,19 @@ and it was not released.
 2.2 Release runs
 ----------------
 
-The release runs of revision 2.0 are listed below. Run S35 is ``make
-signoff`` with ``--record`` on the revision 2.0 database.
+The runs of revision 2.0 are listed below. Run S35 is ``make signoff`` with
+``--record`` at commit e877f22, and R27 its project checks
+(``runs/r27_revision_2_0.rst``).
 
 ==============================================  ================================================  ======
-Release check                                   Result                                            Run
+Check                                           Result                                            Run
 ==============================================  ================================================  ======
-``make signoff``: layout rebuilt, sign-off      @@FIG: result of S35@@                            S35
-``make signoff``: the project's own checks      @@FIG: result of the project's own checks S35@@   S35
-Sign-off with the release bars                  @@FIG: result and run with the release bars@@
-``make check-handoff`` on the 2.0 database      Ljutomer-MCB Hand-off Views,
-                                                section 6.1
-``.ci/run``, empty home folder                  @@FIG: CI result, commit and time@@               CI
+``make signoff``: layout rebuilt, sign-off      SIGNOFF PASS, 29 checks, 4 not applicable         S35
+``make signoff``: the project's own checks      all passed with their damaged cases, exit 0       R27
+Sign-off from a clean clone with the release    not run
+bars
+``make check-handoff`` on the S35 database      Ljutomer-MCB Hand-off Views, section 6.1          R27
+``.ci/run``, empty home folder                  8 passed, 0 failed (e877f22, 21 min)              CI
 ==============================================  ================================================  ======
 
 2.3 Open points
