@@ -551,13 +551,14 @@ to 11 run on ``clk_core``, and chains 12 to 15 on ``clk_rx0`` to ``clk_rx3`` in
 that order. No chain crosses a domain or ends on the first stage of a
 synchronizer, and the 145 first stages stay plain flip-flops. Each chain is
 ordered along columns of the placement, and the registers of each offset group
-sit together in it. The scan stage at 320 entries swaps 20,876 registers and
-builds the chains listed below.
+sit together in it. The scan stage at 320 entries swaps 21,251 registers, the
+BIST's among them, and builds the chains listed below (run S35).
 
 ==========  ============  ==========  ================
 Chains      Clock         Registers   Shift at 50 MHz
 ==========  ============  ==========  ================
-0 to 11     ``clk_core``  1,557 each  31.1 us
+0 to 11     ``clk_core``  1,588 or    31.8 us
+                          1,589
 12 to 15    ``clk_rxN``   548 each    11.0 us
 ==========  ============  ==========  ================
 
@@ -737,8 +738,9 @@ Ports                                                    Side   Range           
 ``mod1_*``, ``dem1_*``, ``clk_rx1``, ``rst_rx1_n``       east   999.14 to 1486.21    39
 ``mod2_*``, ``dem2_*``, ``clk_rx2``, ``rst_rx2_n``       east   502.07 to 989.14     39
 ``mod3_*``, ``dem3_*``, ``clk_rx3``, ``rst_rx3_n``       east   40.00 to 492.07      39
-``clk_core``, ``rst_core_n``, ``scan_*``, ``test_mode``  south  270.24 to 1786.56    36
-Total                                                                                343
+``clk_core``, ``rst_core_n``, ``scan_*``, ``test_mode``  south  270.24 to 1786.56    48
+and ``mbist_*``
+Total                                                                                355
 =======================================================  =====  ===================  =====
 
 The east bands stop 5 um short of each other, because the pin placer rounds to
