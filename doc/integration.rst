@@ -333,17 +333,18 @@ out.
 9 Status
 ========
 
-Revision 2.0 is not released yet. Its database is rebuilt from a clean
-checkout by ``make signoff``, which runs the sign-off command and the
-project's own checks on it. Sign-off run S35 gave
+These notes belong to release 2.0, commit cde09cb. Its database is rebuilt
+from a clean checkout by ``make signoff``, which runs the sign-off command
+and the project's own checks on it. Sign-off run S35 gave
 SIGNOFF PASS (29 checks passed, 4 not applicable), and the project's own
-checks passed.
-The chain lengths, clock figures, offsets and power figures in these notes
-come from the layout that S35 rebuilt. The latest release is 1.1.1, commit
-5553783, whose database is the routed 1.0 layout with the BIST added as an
-ECO (Ljutomer-MCB Release Notes). The repository's README lists each target
-against its result, with the run and commit of each figure, and what is
-still open.
+checks passed. The release run S36, from a clean clone of cde09cb with the
+release bars, rebuilt the same final DEF and gave SIGNOFF PASS with the same
+figures. The chain lengths, clock figures, offsets and power figures in
+these notes come from the layout that S35 rebuilt. The release before it is
+1.1.1, commit 5553783, whose database is the routed 1.0 layout with the BIST
+added as an ECO (Ljutomer-MCB Release Notes). The repository's README lists
+each target against its result, with the run and commit of each figure, and
+what is still open.
 
 10 Memory BIST
 ==============

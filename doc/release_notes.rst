@@ -10,15 +10,15 @@ release below was rebuilt from a clean clone of its commit with an empty home
 folder and signed off by the machine's sign-off command. Releases 1.0 and
 1.0.1 share one layout. Release 1.1 adds a memory BIST as an ECO on that
 layout, and release 1.1.1 changes only the documents and the bench, so its
-two layouts are those of 1.1. Revision 2.0 merges the BIST into the RTL and
-lays the block out again in one run, and it is not released yet.
+two layouts are those of 1.1. Release 2.0 merges the BIST into the RTL and
+lays the block out again in one run.
 
 The releases are listed below, newest first.
 
 =========  ===================  ===================================================  =============================
 Release    Commit               Change                                               Deciding runs
 =========  ===================  ===================================================  =============================
-2.0        not released         Memory BIST in the RTL, one layout of the whole      S35, R27
+2.0        cde09cb              Memory BIST in the RTL, one layout of the whole      S35, S36, R27, R28
                                 block from it, gap timer mended
 1.1.1      5553783              Specification brought to the resequencer and         S31, S32, R22 to R25
                                 restart behaviour, the differential-delay bound
@@ -34,15 +34,15 @@ The sign-off figures of each release are those of its runs. Figures of one
 release are never carried over to another unless its runs repeated them, as
 said in each section.
 
-2 Revision 2.0
-==============
+2 Release 2.0
+=============
 
 2.1 Changes
 -----------
 
-Revision 2.0 builds the memory BIST of revision 1.1 into the RTL and lays
-the whole block out again from that RTL. It is not released yet. The
-changes since release 1.1.1 are listed below.
+Release 2.0 is commit cde09cb. It builds the memory BIST of revision 1.1
+into the RTL and lays the whole block out again from that RTL. The changes
+since release 1.1.1 are listed below.
 
 * The BIST is part of the RTL, the bench, the constraints and the file list
   (``eco/mbist.patch`` applied to ``rtl/``, ``tb/``, ``constraints/`` and
@@ -88,19 +88,23 @@ and it was not released.
 2.2 Release runs
 ----------------
 
-The runs of revision 2.0 are listed below. Run S35 is ``make signoff`` with
+The runs of release 2.0 are listed below. Run S35 is ``make signoff`` with
 ``--record`` at commit e877f22, and R27 its project checks
-(``runs/r27_revision_2_0.rst``).
+(``runs/r27_revision_2_0.rst``). S36 is ``make signoff`` with the release
+bars from a clean clone of cde09cb, with an empty home folder, and R28 its
+project checks (``runs/r28_release_2_0.rst``).
 
 ==============================================  ================================================  ======
 Check                                           Result                                            Run
 ==============================================  ================================================  ======
 ``make signoff``: layout rebuilt, sign-off      SIGNOFF PASS, 29 checks, 4 not applicable         S35
 ``make signoff``: the project's own checks      all passed with their damaged cases, exit 0       R27
-Sign-off from a clean clone with the release    not run
-bars
+Sign-off from a clean clone with the release    SIGNOFF PASS, 29 checks, record 16 of 16,         S36
+bars                                            final DEF equal to that of S35
+Project checks of the release run               all passed, exit 0                                R28
 ``make check-handoff`` on the S35 database      Ljutomer-MCB Hand-off Views, section 6.1          R27
-``.ci/run``, empty home folder                  8 passed, 0 failed (e877f22, 21 min)              CI
+``.ci/run``, empty home folder                  8 passed, 0 failed (e877f22, 21 min; cde09cb,     CI
+                                                22 min)
 ==============================================  ================================================  ======
 
 2.3 Open points

@@ -39,6 +39,7 @@ R24   bench, restart rules         n/a       n/a       n/a       n/a      n/a   
 R25   release 1.1.1; S31, S32      +0.053    0.000     +0.021    n/a      0        91,944 2,242,832    r25_release_1_1_1.rst
 R26   ECO held wiring; S33, S34    -6.387    -53.930   +0.003    n/a      0        n/a    n/a          r26_eco_held_wiring.rst
 R27   revision 2.0 layout; S35     +0.238    0.000     +0.064    0        0        92,576 2,228,940    r27_revision_2_0.rst
+R28   release 2.0; S36             +0.238    0.000     +0.064    0        0        92,576 2,228,940    r28_release_2_0.rst
 ===== ============================ ========= ========= ========= ======== ======== ====== ============ ======================
 
 The final timing record of the revision 2.0 database (S35), with the slack of each

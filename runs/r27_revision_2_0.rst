@@ -164,7 +164,7 @@ IR drop of the first BIST run (108.5 mW, 0.43% on VSS, an estimate).
 * The router's setup is up to 0.424 ns more optimistic than sign-off on the
   paths out of E, and the flow repairs setup to 0.00 ns. S35 met setup with
   +0.238 ns (timing record, section 4).
-* The layout was not rebuilt from a clean clone with the release bars in
-  R27, and revision 2.0 is not released by it.
+* R27 did not rebuild the layout from a clean clone with the release bars.
+  The release run R28 did.
 * DRC does not check metal density, and CI builds the layout only through
   detailed routing.
